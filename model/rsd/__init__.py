@@ -1,0 +1,1 @@
+# Bowhead-RSD reference model
