@@ -1,0 +1,932 @@
+==========================
+Bowhead-RSD specification
+==========================
+
+Bowhead-RSD is the Reed-Solomon decoder of a four-line VDSL2 and ADSL2+
+receiver. It deinterleaves each line's byte stream, marks the bytes of every DMT
+symbol that the impulse-noise detector has judged erased, and corrects errors
+and erasures before the bytes go to the framer. It is built in IHP SG13G2 for a
+115 MHz core clock, has about 83,000 cells and 20 SRAM macros, and sits in an L
+shaped outline beside the demodulator's FFT.
+
+Ports, the register map and what you observe at them are in the Bowhead-RSD
+interface document. This document gives the architecture, the algorithms, the
+floorplan, the clocking and the budgets behind them. The code and the
+interleaver follow ITU-T G.993.2, *Very high speed digital subscriber line
+transceivers 2*, clause 9.3 (forward error correction) and clause 9.4
+(interleaving).
+
+
+Levels and instances
+====================
+
+=========  ============  ==========================  ======  ==========================================
+Level      Module        Instances                   Cells   Macros
+=========  ============  ==========================  ======  ==========================================
+partition  ``rsd_line``  ``u_line0`` to ``u_line3``  18,000  3 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                                                             (banks 0 and 1, tag store),
+                                                             1 x ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+                                                             (codeword buffer)
+top        ``rsd_top``   1                           11,000  4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                                                             (detector references)
+=========  ============  ==========================  ======  ==========================================
+
+The cell counts are the plan's, and the top's count excludes the partitions.
+The partition is hardened once and placed four times with no parameter
+override. It contains these units.
+
+=============  ===========================================================
+Unit           Function
+=============  ===========================================================
+``rsd_dil``    deinterleaver, two 512x64 banks, one byte each way a clock
+``rsd_tag``    tag store and symbol table, each leaving byte's erasure flag
+``rsd_synd``   syndromes and erasure locator as bytes arrive, double-buffered
+``rsd_kes``    key-equation solver for errors and erasures, up to R = 16
+``rsd_cwb``    codeword buffer, two codewords in the two-port 512x16
+``rsd_chien``  Chien search and Forney correction on the way out
+``rsd_mbist``  March test of the four macros through their BIST ports
+=============  ===========================================================
+
+The top holds ``rsd_ingress`` (register slices on each line's streams beside
+the pins, and arming), four ``rsd_detect``, ``rsd_regs`` (APB slave, register
+file, statistics counters and the two clock-domain transfers), ``rsd_merge``
+(the 64-bit framer stream) and its own ``rsd_mbist``.
+
+The solver's multiplier count is the parameter ``SOLVER_MULTS`` of
+``rsd_kes``. At 51 the solver does one iteration per clock. At 34 it takes two
+clocks per iteration and still meets the decode bound. The default is 51, and
+the value is set after the first synthesis to come nearest 18,000 cells a
+partition.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  ===================  =========  =====================================
+Clock     Period in ``func``   In         Domain
+          and ``bist``         ``shift``
+========  ===================  =========  =====================================
+``clk``   8.695 ns (115 MHz)   40 ns      partitions, ingress, detectors,
+                                          merge, statistics counters
+``pclk``  20 ns (50 MHz)       40 ns      APB slave and register file
+========  ===================  =========  =====================================
+
+The two clocks are asynchronous to each other. Setup uncertainty is 0.26 ns
+and hold uncertainty 0.05 ns on both clocks in every mode. Setup is closed at
+the slow corner (1.08 V, 125 C), hold at the slow and fast corners, with 5% OCV
+derates on cells and nets. Only ``rsd_regs`` crosses between the clocks, through
+the apply and snapshot handshakes described under Register transfers.
+
+The top's clock tree drives each partition's ``clk`` pin early by the
+partition's own insertion delay, as its timing view gives it, so that the
+registers of both levels see the clock at the same mean time. Every port budget
+counts from that mean arrival.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through ``rsd_rst_sync``, two flip-flops
+in its own domain. Every ``rsd_line`` synchronizes the raw ``rst_n`` itself, so a
+partition can leave reset one cycle before or after the top. Nothing crosses in
+that cycle, because every line is disabled after a reset. In ``test_mode`` the
+synchronizers are bypassed.
+
+A reset of one domain leaves the other running. ``rst_n`` stops all four lines
+and returns their configuration to the defaults. ``presetn`` returns the
+register file to its defaults but does not disturb the lines, which run on
+configuration shadows in the ``clk`` domain. No port accepts a transfer while
+the logic behind it is in reset. The interface document lists what each reset
+does at the ports.
+
+The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``pclk`` cycles
+for ``presetn``, with both clocks running at their functional periods. Every
+register with a reset clears at assertion, so the length is set by what the
+other domain and the macros must see:
+
+* A handshake signal that one reset drops must be sampled low by the other
+  domain's two-stage synchronizer. That takes two edges of the receiving clock
+  plus one for the asynchronous arrival, 3 x 20 = 60 ns for the acknowledges
+  that ``rst_n`` drops and 3 x 8.695 = 26.1 ns for the requests that ``presetn``
+  drops.
+* After ``rst_n`` a pending snapshot request is served again, which rewrites
+  the snapshot transfer register. That can happen no earlier than
+  (16 + 2 + 2) x 8.695 = 173.9 ns after ``rst_n`` falls (the reset, its
+  synchronizer and the request's synchronizer). A ``pclk`` capture that the
+  dropped acknowledge may still start ends within 60 ns, so the capture always
+  reads a stable register.
+* A transfer that the ``clk`` side had already begun when ``presetn`` dropped
+  its request (synchronize, capture, commit, raise and drop the acknowledge)
+  ends within about 8 ``clk`` cycles, 70 ns. The ``pclk`` side can load the
+  transfer register again only after 8 + 2 ``pclk`` cycles, 200 ns, so the
+  load never overlaps the capture.
+* Every macro sees at least 16 cycles with its enables low, more than the one
+  idle cycle that its datasheet asks for around a change of ``A_BIST_EN``.
+* The ingress skid buffers, the merge and every pipeline carry valid bits
+  with a reset, so data registers without a reset are never used after one.
+
+So 16 ``clk`` cycles (139.1 ns) exceed the 60 ns that ``rst_n`` needs by more
+than twice, and 8 ``pclk`` cycles (160 ns) exceed the 70 ns that ``presetn``
+needs by more than twice.
+
+Modes
+-----
+
+=========  =============  ===========  ============  ==============================
+Mode       ``test_mode``  ``scan_en``  ``mbist_en``  Use
+=========  =============  ===========  ============  ==============================
+``func``   0              0            0             normal operation
+``shift``  1              1            0             scan shift at 25 MHz on both
+                                                     clocks
+``bist``   0              0            1             memory BIST at 115 MHz
+=========  =============  ===========  ============  ==============================
+
+The mode pins are static in each mode and are held by case analysis in the
+sign-off constraints. Change ``mbist_en`` only while ``rst_n`` is low.
+
+
+Data flow
+=========
+
+For each line the demapper delivers a byte stream and a 12-bit per-tone error
+stream, both marked at the first and last element of every DMT symbol. The
+ingress takes the byte stream through a two-entry skid buffer and the error
+stream through one register stage. Bytes then go to the line's partition on
+``in_*`` with the symbol number on ``in_symbol``, and errors go to the line's
+detector. At the end of each symbol the detector sends its verdict to the
+partition on ``vd_*``. In the partition the deinterleaver reorders the bytes,
+the tag store attaches each byte's erasure flag as it leaves, and the decoder
+corrects the codeword. The decoded bytes with their status leave on ``out_*``,
+pass a two-entry skid buffer in the merge, and reach the framer as one 16-bit
+lane of ``fr_data``.
+
+Marker order
+------------
+
+The arming and the symbol numbers rely on this order at the demapper ports:
+
+* Both streams carry the same symbols in the same order.
+* A symbol's ``dmN_err_first`` comes no later than its ``dmN_byte_first`` (the
+  same cycle is allowed).
+* A symbol's ``dmN_byte_first`` comes before the next symbol's
+  ``dmN_err_first``.
+* ``dmN_byte_align`` is set with ``dmN_byte_first`` on every symbol whose first
+  byte starts a codeword. Because N is a multiple of I, that byte also starts
+  an interleaver block.
+
+The timing that the demapper must also keep (gaps between bursts, the verdict
+deadline, the gap between error streams) is listed in the interface document.
+
+Arming
+------
+
+A line that is disabled or not yet armed accepts and discards its bytes
+(``dmN_byte_ready`` is 1 outside reset) and ignores its errors, so the
+demapper is never blocked by it. A line is armed in these steps:
+
+1. The apply commits the line's enable (0 to 1).
+2. The detector writes ``REF_INIT`` into all 512 words of its reference, which
+   takes 512 cycles, and then reports ready.
+3. The ingress waits for a ``dmN_err_first``. A ``dmN_byte_first`` in the same
+   cycle or later belongs to the same symbol.
+4. If that ``dmN_byte_first`` has ``dmN_byte_align`` = 1, the symbol is armed.
+   Otherwise the ingress waits for the next ``dmN_err_first`` and tries again.
+
+The armed symbol is symbol 0 on both streams. Its errors go to the detector
+from its ``dmN_err_first`` on, and its bytes go to the partition from its
+``dmN_byte_first`` on. Each stream then counts symbols modulo 32 at its first
+marker, which gives the verdict number on the error side and ``in_symbol`` on
+the byte side. Input byte k = 0 is the armed symbol's first byte, and
+interleaver block 0 and codeword 0 start there. ``dmN_byte_align`` is not
+looked at again until the line is armed anew. A line is rearmed only after it
+is disabled and enabled, or after ``rst_n``.
+
+Waiting for the error marker first keeps both counts on the same symbol when
+the enable commits between a symbol's two first markers. Waiting for the align
+marker keeps codewords framed correctly when a line restarts in mid-traffic,
+since symbol and codeword starts coincide only now and then (with 100-byte
+symbols and N = 64, once in 16 symbols).
+
+
+Deinterleaver
+=============
+
+Addressing
+----------
+
+Input byte k is written to byte address k mod 8,192. Deinterleaved byte m, the
+j-th of its interleaver block (j = m mod I), stands at stream position
+p = m + (D - 1) j and is read from address p mod 8,192 in the cycle in which
+input byte k = m + L is accepted, with
+
+::
+
+   L = (D - 1)(I - 1) + E
+
+This is the deinterleaver of G.993.2 clause 9.4 with every branch delayed by E
+more bytes. One byte goes in and one comes out in the same cycle, and the first
+L input bytes release nothing. If the output cannot move, because the decoder
+cannot accept or the byte due to leave still has a pending verdict, nothing
+moves and ``in_ready`` is 0.
+
+E is at least the longest symbol burst. A byte at position p is read when
+input byte p + E + (D - 1)(I - 1 - j) arrives, which is at least E bytes later
+and so inside a later symbol. The next symbol's first byte has then been
+presented, which is the deadline for the byte's verdict, so the verdict is
+known. A pending verdict can hold the line only when a symbol is longer than E.
+
+Memory rule
+-----------
+
+The newest input address is k, and the oldest byte still to be read is at
+position k - L (j = 0). Every byte between them must still be in the 8 KB of
+the two banks, with a margin of 16:
+
+::
+
+   (D - 1)(I - 1) + E + 16 <= 8,192
+
+   examples   I = 64,  D = 33,  E = 896:   32 x 63 + 896 + 16   = 2,928
+              I = 255, D = 32:             31 x 254 + 16        = 7,890,  so E <= 302
+              I = 1:                       E + 16 <= 8,192,           so E <= 8,176
+
+The margin of 16 bytes covers the front end's pipeline. A read is issued a few
+cycles after the input byte that it pairs with has been accepted, and up to
+8 more bytes can be in flight when the decoder stops it. During that time later
+input bytes are written or wait in the combining registers, and none of them
+may reach an address whose earlier byte has not been read. The same margin
+keeps the newest input address a whole tag word (16 codes) clear of the oldest
+address still to be read, so no tag word holds live codes of two passes
+through the memory.
+
+Banks
+-----
+
+The bank bit b is the position of the lowest set bit of D, except that b = 0
+whenever I = 1. An address's bank is its bit b, and its address inside the bank
+is the other 12 bits (word = upper 9, byte lane = lower 3).
+
+Inside an interleaver block consecutive reads lie D bytes apart, and adding D
+flips bit b, so reads alternate between the banks. At a block boundary the step
+is 1 - (D - 1)(I - 1), which can leave bit b unchanged and gives at most one
+pair of reads in the same bank per block. With I = 1 every step is 1 (p = m),
+so bit 0 alternates while bit b of an even D would stay fixed for 2^b reads
+(128 for D = 128), which would starve the writes. D is not used in the
+addressing when I = 1, so any D is legal there.
+
+Combining writes and bypass
+---------------------------
+
+Input bytes are combined per bank into 64-bit words and written with the byte
+mask in a cycle whose read uses the other bank. Each bank fills a word at most
+once per 8 input bytes and gets a free cycle at least every other cycle, except
+once per block, so the combining registers never overflow. A read of a byte
+that is still in a combining register, or in a word waiting for its write slot,
+is served from there. This bypass covers short delays, for example I = 1 with a
+small E.
+
+Every macro output is captured in a flip-flop at the macro's pin edge before
+any logic. The address is registered into the macro at edge t and the data is
+captured at edge t + 1. The same rule holds for the tag store, the codeword
+buffer and the detector references. The timing reason is under Timing budgets.
+
+
+Tag store and symbol table
+==========================
+
+The tag store is a 512x64 macro that holds 16 four-bit codes a word (word =
+address >> 4), one for each of the 8,192 byte addresses. Code 14 means clean and
+code 15 erased. Tags 0 to 13 are the entries of a 14-entry symbol table in
+flip-flops. Each entry holds a valid bit, the symbol number modulo 32, the
+start address, the end address (known at the symbol's last byte), the verdict
+state (pending, clean or erased), a defaulted flag and a write pointer.
+
+A symbol takes a free entry at its first byte. A byte leaving the deinterleaver
+gets its code as follows. If its address lies in the part of a live entry's
+range that has not been written back, the code is that entry's tag and the
+byte takes the entry's verdict. Otherwise the code comes from the tag store and
+is 14 or 15. Only verdict codes are ever written to the tag store. Every byte
+that leaves belongs to a symbol that either has a live entry or has been
+written back, so the store's contents after power-up are never used.
+
+Write-back
+----------
+
+The tag store is read once for every byte that leaves, which uses every cycle
+of a burst. Once a symbol's verdict is known (or defaulted) and its last byte
+is in, its verdict code is written over its address range, 16 masked nibbles a
+word, in cycles without a tag read. Symbols are written back in order. When
+the write pointer passes the end address the entry is freed and its tag can be
+reused. If the table is full when a symbol's first byte is presented,
+``in_ready`` falls until an entry is freed.
+
+Cycles without a tag read are the cycles without an input byte, mostly the gap
+between bursts. A symbol of S bytes covers at most ceil(S/16) + 1 tag words,
+because partial words at its two ends can add one word to the count of whole
+words. Each word takes one write. Three more cycles are kept as margin for
+taking the verdict into the table and for the pipeline to the tag macro. The
+demapper therefore leaves this gap after each symbol, which keeps the input at
+one byte per clock through every burst:
+
+::
+
+   idle cycles after a symbol of S bytes  >=  ceil(S/16) + 1 + 3  =  ceil(S/16) + 4
+
+   S = 896:   56 + 4 = 60 cycles
+   S = 128:    8 + 4 = 12 cycles
+   S = 64:     4 + 4 =  8 cycles
+
+Tag and verdict-code lifetimes
+------------------------------
+
+A tag is live from its symbol's first byte until the end of that symbol's
+write-back, however long the symbol's bytes then stay in the deinterleaver.
+After the write-back the verdict code in the tag store carries the flag, so
+the number of live tags does not depend on D and I. With D = 127, I = 64 and
+64-byte symbols about 124 symbols are in the memory at once, with at most two
+live tags.
+
+With symbols of equal length, a symbol's verdict arrives before the next
+symbol's first byte, and its write-back needs ceil(S/16) + 1 cycles of the
+following gap, which has ceil(S/16) + 4. By induction every symbol is written
+back by the end of the gap after the next symbol, so when a symbol starts at
+most two tags are live (its own and the previous symbol's). With the peak
+workload's symbols of 896 and 128 bytes, a long symbol whose verdict comes at
+the end of its gap and is followed by a short one ends its write-back in the
+second gap after its own:
+
+::
+
+   long symbol  57 words,  short symbol  9 words
+   gap after the short symbol  12 cycles:  12 words of the long symbol
+   gap after the next long     60 cycles:  45 + 9 = 54 words, both freed
+
+   live tags at most 3 of 14
+
+A verdict code in the tag store stays valid until its address is written by
+the next pass through the memory, 8,192 input bytes later. By the memory rule
+every byte is read at least 16 bytes before that. A tag number is reused only
+after its entry is freed, so a byte can never take a later symbol's verdict.
+The 11 spare entries absorb symbol lengths that vary much more than the
+workload's. A full table holds the input at a symbol start, which costs rate
+but never data.
+
+
+Verdicts
+========
+
+The detector sends each symbol's verdict (``vd_valid``, ``vd_erased``) with the
+symbol number that the error stream counted (``vd_symbol``). The partition
+handles it as follows:
+
+* A verdict whose number matches a table entry with a pending verdict resolves
+  that entry.
+* A verdict for the symbol after the newest entry, whose first byte has not
+  reached the partition yet, is kept in a one-entry early register and used
+  when that first byte arrives.
+* Any other verdict is late and is ignored. This covers a verdict for a symbol
+  already resolved or defaulted, and a duplicate.
+
+The deadline for symbol s's verdict is the cycle in which symbol s + 1's first
+byte is presented at ``in_*`` (``in_valid`` and ``in_first``, accepted or not).
+If s's verdict is still pending then, s is taken as clean, its entry is
+flagged defaulted and ``ev_verdict_missing`` pulses. Its verdict is ignored if
+it arrives later. A verdict that arrives in the deadline cycle itself is used.
+Because the deadline needs only ``in_valid`` and ``in_first``, a missing
+verdict (for example after a lost ``dmN_err_last``) never holds the line, and
+the decoder never waits for a verdict.
+
+The early register holds one verdict, which is enough while the byte stream
+reaches the partition without delay. If the partition holds symbol s's first
+byte at its input (``in_ready`` low at a symbol start, after a long framer
+stall or with a full symbol table) while the demapper completes symbol
+s + 1's error stream, the verdict for s + 1 arrives when s is not yet in the
+table and is ignored, and s + 1 is taken as clean at its deadline and counted.
+
+The verdict of symbol s must reach the partition no later than its deadline.
+At the demapper ports this means that symbol s + 1's first byte is accepted no
+earlier than ``VD_CYCLES`` - ``INGRESS_CYCLES`` cycles after symbol s's last
+tone (see Fixed delays).
+
+
+Decoder
+=======
+
+Code
+----
+
+Arithmetic is in GF(256) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. Deinterleaved bytes
+m = cN to cN + N - 1 form codeword c. Its bytes B_0 to B_(N-1), in stream
+order, form c(x) = sum of B_t x^(N-1-t), so byte t is at position p = N - 1 - t,
+and bytes with t >= N - R are parity. The generator's roots are alpha^0 to
+alpha^(R-1), as in G.993.2 clause 9.3. The syndromes are S_j = c(alpha^j) for
+j = 0 to R - 1. A byte flagged erased at position p adds the factor
+(1 + alpha^p x) to the erasure locator Gamma(x). f is the number of erasures.
+
+If f > R, all erasures of the codeword are dropped (f = 0, Gamma = 1), the
+codeword is decoded for errors alone and ``ev_erasure_drop`` pulses when its
+solver starts. The bytes' erased status bits still show the input flags. With
+R = 0 the bytes pass unchanged.
+
+Key equation
+------------
+
+The solver runs the Berlekamp-Massey iteration for errors and erasures. An
+inversionless form gives the same L and a scaled Psi.
+
+::
+
+   Psi = Gamma;  B = Gamma;  L = f
+   for r = f .. R-1:
+       Delta = sum over i = 0..L of Psi_i S_(r-i)      (terms with r - i < 0 left out)
+       if Delta == 0:          B = x B
+       elif 2L <= r + f:       T = Psi - Delta x B;  B = Psi / Delta;  L = r + 1 + f - L;  Psi = T
+       else:                   Psi = Psi - Delta x B;  B = x B
+
+   Omega(x) = S(x) Psi(x) mod x^R,   S(x) = sum of S_j x^j
+
+The erasure locator is complete when the codeword's last byte arrives, and the
+solver then runs R - f iterations, at most 16.
+
+Chien search and Forney correction run over p = N - 1 down to 0, which is
+stream order, so a shortened code starts its search at alpha^-(N-1). At a root
+(Psi(alpha^-p) = 0) the error value is
+
+::
+
+   e = alpha^p Omega(alpha^-p) / Psi'(alpha^-p)
+
+and the byte is XORed with e.
+
+Failure rules
+-------------
+
+======  ==================================  ==================================
+Step    Failure                             Outcome
+======  ==================================  ==================================
+solver  2L > R + f                          Uncorrectable from the codeword's
+                                            first byte. No byte is changed.
+Chien   the number of roots among p = 0 to  Uncorrectable on the last byte
+        N - 1 differs from the degree of    only. Earlier bytes may have been
+        Psi                                 changed.
+Forney  Psi'(alpha^-p) = 0 at a root        That byte is left unchanged.
+                                            Uncorrectable on the last byte
+                                            only.
+======  ==================================  ==================================
+
+A failure that shows only in the Chien search is known only after the last
+root position, when up to N - 1 bytes have left. The status of a codeword's
+last byte is therefore final, and a consumer that must not pass wrong bytes
+waits for it.
+
+Status
+------
+
+Every output byte carries a status byte (bit layout in the interface
+document). First, last and parity follow the byte position. Corrected is set
+on a byte that was changed. Erased shows the byte's input flag. Uncorrectable
+follows the failure rules above. Verdict missing is set on every byte of a
+codeword that holds a byte whose verdict was defaulted. That flag needs the
+whole codeword, so the codeword buffer keeps it per codeword, and it is known
+before the first byte leaves.
+
+Decode latency
+--------------
+
+The decode latency of a codeword runs from the cycle in which its last byte
+enters the decoder (``cw_valid``, ``cw_ready`` and ``cw_last`` inside
+``rsd_line``) to the cycle of ``out_valid`` with its first byte. It is at most 48
+cycles. The last byte enters after its verdict, so this also bounds the time
+from the later of the last byte and the last verdict.
+
+========  ======  ============================================================
+51 mult.  34      Step, in cycles
+          mult.
+========  ======  ============================================================
+2         2       last syndrome update and solver start
+16        32      solver iterations (R - f <= 16)
+8         4       error evaluator, or its equivalent from B (overlapped at 34)
+8         8       Chien start for a shortened code, first buffer read, Forney,
+                  output register
+34        46      total
+14        2       margin to the bound of 48
+========  ======  ============================================================
+
+At the ports the latency of codeword c on line N is measured, while nothing
+stalls, as
+
+::
+
+   latency = t(fr_data lane N valid with the codeword's first byte)
+           - t(dmN_byte accepts stream byte k = cN + N - 1 + L)
+           - INGRESS_CYCLES - FRONT_CYCLES - PORT_DELAY_CYCLES
+
+where k counts from the armed symbol's first byte and the constants are those
+of Fixed delays.
+
+The decoder never waits, so one codeword's output never delays the next
+codeword's start. For N of 64 and more the partition delivers one byte per
+clock. For N below 64 it may hold its input between codewords.
+
+
+Detector
+========
+
+Each line's detector tracks an 8-bit noise reference for each of 4,096 tones in
+its 512x64 macro, eight tones a word (word t >> 3, byte lane t & 7). Tone t
+counts from ``dmN_err_first``. Tones from 4,096 on are neither compared nor
+counted. For each tone:
+
+::
+
+   scaled = min(255, err >> SHIFT)
+   exceed = scaled > ref + MARGIN                 (9-bit compare)
+   not exceed:  ref moves one step toward scaled  (+1, -1 or unchanged)
+   exceed:      ref unchanged, count + 1          (13-bit count)
+
+At the tone with ``dmN_err_last`` the symbol is erased when count > THRESH,
+and the verdict is issued ``VD_CYCLES`` after that tone is accepted. The
+reference is read one word ahead and written back a word at a time, which is
+why the demapper leaves at least 4 cycles between a symbol's last tone and the
+next symbol's first tone. When a line's enable commits, its detector writes
+``REF_INIT`` into every word before the line can arm. A symbol that loses its
+``dmN_err_last`` issues no verdict, and the next ``dmN_err_first`` starts the
+next symbol.
+
+
+Merge
+=====
+
+Each line's ``out_*`` enters a two-entry skid buffer with a registered
+``out_ready``. The output register holds one 16-bit lane per line (lane N is
+``fr_data[16N+15:16N]``) with the lane's valid in its bit 15, and ``fr_valid``
+is the OR of the lane valids. When ``fr_valid`` and ``fr_ready`` are both 1,
+every valid lane is consumed. When the register is empty or consumed, it loads
+the head of every non-empty skid buffer. Lanes are independent, so the framer
+takes each lane by its valid bit. A stall of ``fr_ready`` fills the skid
+buffers, and the partition, the ingress and finally ``dmN_byte_ready`` hold in
+turn, without loss.
+
+
+Register transfers
+==================
+
+The configuration lives in the ``pclk`` register file, and the lines run on
+shadows in the ``clk`` domain. Statistics count in the ``clk`` domain and are
+read from snapshots in the ``pclk`` domain. Each direction uses a four-phase
+handshake with a request, an acknowledge and a transfer register. These rules
+keep every value whole when either reset falls in any cycle of a transfer:
+
+* A transfer register has no reset and is written only by its own domain, and
+  only when the handshake is idle (request low and synchronized acknowledge
+  low), including after a reset. It stays unchanged until acknowledged.
+* The receiving side captures the transfer register into its own flip-flops
+  and commits in the next cycle.
+* Each handshake signal is reset only by the reset of the domain that drives
+  it. Resetting a request only lowers it, so a reset never starts a transfer.
+
+Apply (``pclk`` to ``clk``). A write of 1 to ``APPLY`` bit 0 while idle copies
+all four lines' ``LINE_CFG``, ``LINE_CFG2``, ``DET_CFG`` and ``DET_INIT`` into
+the transfer register and raises the request. The ``clk`` side synchronizes
+the request, captures, commits and raises the acknowledge, and drops it when
+the request falls. For each line, if the enable is 1 before and after the
+commit, every field of the line keeps its old value. Otherwise all fields take
+the new values, and a line whose enable goes from 1 to 0 is flushed. All four
+lines commit in the same cycle.
+
+Snapshot (``clk`` to ``pclk``). A write of 1 to ``SNAP`` bit 0 while idle
+raises the request, with ``CLEAR`` (bit 1) held beside it. The ``clk`` side
+copies all 32 counters into the transfer register in one cycle, clears them if
+``CLEAR`` is set, and raises the acknowledge. The ``pclk`` side, on the
+synchronized acknowledge rising while its request is high, captures the
+transfer register into the readable statistics registers and drops the
+request.
+
+The outcome of each reset in each phase is tabled in the interface document.
+
+
+Memory BIST
+===========
+
+With ``mbist_en`` = 1 the ``rsd_mbist`` controller of each level runs March C-
+after reset on its macros through their BIST ports at ``clk``:
+
+::
+
+   up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
+
+The controls are broadcast to every macro of the level, so all macros are
+tested together. The controller keeps one idle cycle (``A_BIST_MEN`` and
+``B_BIST_MEN`` low) before and after ``A_BIST_EN`` changes, as the macro
+datasheet asks, and ties ``A_DLY`` and ``B_DLY`` to 1. A read is compared after
+its capture flip-flop. ``mbist_done`` rises when the march has ended, and
+``mbist_fail`` is valid from then on. The top's done is its own done and all
+four partitions' done, and its fail is its own fail or any partition's fail.
+BIST must pass in simulation on the final netlists.
+
+
+Scan and clock gating
+=====================
+
+Every flip-flop is scanned. A partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The top has 20: chains 4N to 4N + 3 go straight through
+``u_lineN``, chains 16 to 18 hold the top's ``clk`` registers and chain 19 its
+``pclk`` registers, so no chain mixes the clocks. No chain ends on the first
+stage of a synchronizer. The scan ports are declared in the RTL with the
+outputs tied to 0, and the chains are stitched by location in layout.
+``scan_en`` gets its own buffer tree.
+
+Every register group with an enable is clock-gated through ``rsd_cg``, a
+wrapper around ``sg13g2_slgcp_1`` whose ``SCE`` is ``test_mode``, so every gate
+is transparent in test mode. Clock gates, synchronizers, reset synchronizers and
+SRAMs are only used through their wrappers.
+
+
+Floorplan
+=========
+
+Partition size
+--------------
+
+::
+
+   3 x 512x64      3 x 784.48 x 191.34     =   450,307 um2
+   1 x 512x16 2P       402.61 x 219.77     =    88,482 um2
+   macros                                  =   538,789 um2
+   cells           18,000 x 21.6 um2       =   388,800 um2
+   at 53 %         927,589 / 0.53          = 1,750,168 um2
+   outline         1,650 x 1,060 um        = 1,749,000 um2
+
+The cell size of 21.6 um2 is the average that the outline allows at 53%
+utilization including the macros. The outline also fits the macros
+themselves. The two banks take 2 x 784.48 = 1,569 um of the 1,650 um south
+edge. The tag macro and the codeword buffer take 784.48 + 402.61 = 1,187 um of
+the north edge, which leaves 463 um for the pin window and keep-outs. The macro
+rows are 191.34 and 219.77 um tall, which leaves a band of 649 um, about 171
+rows of 3.78 um, for the logic. The outline snaps to the 0.48 um site and the
+3.78 um row, and its exact size is fixed at RTL freeze from the first placed
+partition.
+
+Inside the partition, in its own frame, the banks stand along the south edge
+with their pins facing north (MX), and the tag macro and the codeword buffer
+along the north edge with their pins facing south (R0), the tag macro at the
+west. No macro is rotated, so every macro's supply pins stay upright on Metal4.
+All 106 signal pins, ``clk`` included, lie in a window in the west 200 um of
+the north edge, beside the tag macro. The deinterleaver fills the west of the
+band between the macro rows, and the solver and Chien logic its east, next to
+the codeword buffer. Partitions route on Metal1 to Metal5.
+
+Die size and outline
+--------------------
+
+The outline is an L in a box of three rows of two cells, with the southeast
+cell left to the FFT. Channels between cells are 40 um.
+
+::
+
+   width    30 + 1,650 + 40 + 1,650 + 30              = 3,400 um
+   height   20 + 1,060 + 40 + 1,060 + 40 + 1,060 + 20 = 3,300 um
+   notch    x > 1,720, y < 1,080:  1,680 x 1,080 um   = 1.814 mm2
+   L area   3.400 x 3.300 - 1.814                     = 9.406 mm2
+   macros   16 x 150,102 + 4 x 88,482 um2             = 2.756 mm2
+   cells    83,000 x 21.6 um2                         = 1.793 mm2
+   overall  4.549 / 9.406                             = 48 %
+
+The 30 um margins on the west and east edges hold pins and their routing, and
+the 20 um north margin holds the supply headers. The die's notch edges run
+40 um outside ``u_line3``'s east edge and ``u_line2``'s south edge, which
+leaves a channel of routing margin along both.
+
+::
+
+   y (um)     north edge: 10 supply taps on TopMetal2, headers in the margin
+   3,280  +-----------------------+    +-----------------------+
+          | u_line0 (MX)          |    | u_line1 (MX)          |
+          |WWW                    |    |WWW                    |
+   2,220  +-----------------------+    +-----------------------+
+   2,180  +-----------------------+    +-----------------------+
+          | top core              |    |WWW                    |
+          | west edge: APB,       |    | u_line2 (R0)          |
+          | framer, clocks, test  |    |                       |
+   1,120  +-----------------------X    +-----------------------+
+   1,080  +-----------------------+  +..........................  lines 0 and 1 enter
+          |WWW                    |  :                             at x 1,720 to 2,020
+          | u_line3 (R0)          |  :  lines 2 and 3 enter
+          |                       |  :  at y 780 to 1,080     FFT
+      20  +-----------------------+  :
+          30                  1,680  1,720                   3,370  x (um)
+
+   WWW: pin window of a partition,  X: corner (1,680, 1,120),  dots: notch edges
+
+``u_line0`` and ``u_line1`` are placed flipped (MX), so their windows are at
+the west end of their south edges. ``u_line2`` and ``u_line3`` are unflipped
+(R0), with their windows at the west end of their north edges. ``u_line0``'s
+window faces the top core's north edge and ``u_line3``'s its south edge.
+``u_line1``'s and ``u_line2``'s windows face each other at the west end of the
+channel between them, beside the top core's northeast corner. From there the
+nets of ``u_line1`` run west along that channel and those of ``u_line2`` turn
+south down the channel beside the top core.
+
+The top core, at the west of the middle row (x 30 to 1,680, y 1,120 to 2,180),
+has the APB, framer, clock, reset and test pins on the die's west edge, the
+ingress and the detectors at its southeast corner X (1,680, 1,120), and its
+four reference macros in two facing pairs, kept clear of the edges that face
+the partition windows:
+
+::
+
+   4 x 150,102 + 11,000 x 21.6 = 838,010 um2 in 1,749,000 um2 = 48 %
+
+The line pins sit on the notch edges within 300 um of X. Each line has 28 pins
+(13 on the byte stream, 15 on the error stream), so each edge carries 56.
+
+Channel loads
+-------------
+
+A 40 um channel has 95 tracks on each horizontal layer (Metal1, Metal3 and
+Metal5 at 0.42 um) and 83 on each vertical layer (Metal2 and Metal4 at
+0.48 um).
+
+====  ======  ===  ==========================================================
+Nets  Tracks  Use  Channel section
+====  ======  ===  ==========================================================
+212   285     74%  corner at the top core's northeast corner, crossed by
+                   ``u_line1`` and ``u_line2``, horizontal on Metal1, 3 and 5
+106   166     64%  beside the top core's east edge, ``u_line2`` going south,
+                   vertical on Metal2 and 4
+56    190     29%  below ``u_line2``, lines 0 and 1 going west to X, Metal3
+                   and 5
+56    166     34%  east of ``u_line3``, lines 2 and 3 going north to X,
+                   Metal2 and 4
+====  ======  ===  ==========================================================
+
+The corner section is the densest place of the top and needs Metal1 in the
+channel. The top's global routing must show no overflow there.
+
+
+Power grid
+==========
+
+Supply enters only at ten taps on TopMetal2 along the north edge, five VDD and
+five VSS, alternating at a pitch of 3,400 / 10 = 340 um from x = 170 um. The
+taps join two headers in the north margin, VDD on TopMetal2 and VSS on
+TopMetal1, so that the VDD trunks can cross the VSS header. TopMetal2 trunks
+of either net run south from the headers over the whole L. Each trunk stands
+above a partition TopMetal1 strap of its own net and is joined to it by
+TopVia2. Because MX keeps every x position, the straps line up with the trunks
+in both orientations. This gives ``u_line3``, 3 mm from the taps, a thick path.
+The top core has its own grid below the trunks.
+
+A partition carries its grid on Metal5 (horizontal) and TopMetal1 (vertical),
+and its TopMetal1 straps are its supply pins. Metal5 straps cross the macros'
+upright Metal4 supply pins (``VDD``, ``VDDARRAY`` and ``VSS``).
+
+The drop limit is 2% per rail at 1.25 times the peak-workload power. Static
+drop scales with current, and the levels' drops add:
+
+::
+
+   at the workload's power      2 % / 1.25        = 1.6 %  = 19.2 mV at 1.2 V
+   inside a partition           0.6 %             =  7.2 mV
+   taps to partition pins       1.0 %             = 12.0 mV
+
+With 400 to 500 um of TopMetal2 trunk width a net in the west column, the
+drop from the taps to the foot is estimated at about 10 mV of the 12 mV share.
+The grid report gives the measured drop per tap. Current density stays under
+70% of the kit's DC limit in every strap and via at that power. TopMetal2 lines
+wider than 5 um keep 5 um apart where they run side by side for more than
+50 um (TM2.bR), in trunks, headers and taps alike.
+
+
+Timing budgets
+==============
+
+The top's port budgets are in the interface document. The figures below come
+from the slow-corner Liberty tables of the kit's cells and macros, and the
+solver path is an estimate until synthesis.
+
+Partition ports
+---------------
+
+Every partition port is registered at its pin, with the flip-flop placed
+beside it. The project's own budgets for ``rsd_line``, against the mean clock
+arrival, are an input delay of 5.0 ns and an output delay of 5.0 ns (minimum
+0.0 ns in both directions), so the top's route from its own flip-flop gets
+5.0 ns of the cycle. A buffered route at the slow corner takes about
+0.37 ns per 0.5 mm stage (``sg13g2_buf_4`` driving 0.5 mm of wire at
+2.07 ohm/um and 0.173 fF/um, about 0.09 pF):
+
+::
+
+   top to partition, 2 mm route
+     clock skew of the launching flop to the mean          0.30
+     clock to output, sg13g2_sdfrbp_1                       0.50
+     four stages of 0.5 mm                                  1.48
+     5 % derate on 1.98                                     0.10
+     arrival at the partition pin                           2.38 ns  of 5.0,  margin 2.6 ns
+
+   partition to top, 2 mm route
+     four stages with derate                                1.55
+     capture setup                                          0.32
+     clock skew of the capturing flop                       0.30
+     used                                                   2.17 ns  of 5.0,  margin 2.8 ns
+
+   inside the partition
+     input:   8.695 - 5.0 - 0.26 - 0.32 = 3.12 ns from pin to flip-flop
+     output:  8.695 - 5.0 - 0.26        = 3.44 ns from clock to pin
+
+The longest top route in the floorplan, from X to ``u_line0``'s window, is
+about 2.7 mm and arrives at 2.9 ns. A route fits the budget up to
+((5.0 - 0.30) / 1.05 - 0.50) / 0.74 = 5.4 mm.
+
+SRAM read path
+--------------
+
+::
+
+   period                                                   8.695
+   setup uncertainty                                       -0.26
+   capture setup, sg13g2_sdfrbp_1, 0.06 ns data slew       -0.32
+   derate on the unshared clock path                       -0.10
+   required                                                 8.015 ns
+
+   macro clock to output, slow, 0.1 ns clock slew, 5 fF     6.47 x 1.05 = 6.79   slack 1.2 ns
+   worst table entry, 0.6 ns slew, 64 fF                    6.73 x 1.05 = 7.07   slack 0.9 ns
+
+The macro's clock to output ranges from 6.42 to 6.73 ns over its table at the
+slow corner, so a read leaves no room for logic or a long wire in the same
+cycle. That is why every macro output is captured at the pin edge.
+
+Solver path
+-----------
+
+At 51 multipliers the discrepancy sum over 17 products is broadcast to all 17
+coefficient updates in the same cycle. This is the partition's critical path:
+
+::
+
+   clock to output of the coefficient register              0.45
+   Psi_i x S_(r-i), AND array and 6 XOR levels              1.90
+   17-input XOR sum, 5 levels                               1.40
+   Delta buffer tree to 17 x 8 AND inputs a bit             0.45
+   Delta x B_(i-1)                                          1.90
+   XOR and branch select                                    0.55
+   wires                                                    0.30
+   total 6.95, with 5 % derate                              7.30 ns
+
+   available  8.695 - 0.26 - 0.32 - 0.10                   = 8.0 ns,  margin 0.7 ns
+
+At 34 multipliers the sum and the update fall into separate clocks.
+
+
+Peak workload
+=============
+
+The grid is sized on the activity of a testbench run in which all four lines
+burst at full rate with 64-byte codewords and 16 parity bytes, every other
+symbol erased, and every codeword carrying the most erasures and errors it can
+correct. With equal symbols that cannot exist: every other symbol erased would
+average N / 2 = 32 erasures a codeword against a limit of 16. The workload
+therefore uses erased symbols one seventh as long as clean ones:
+
+::
+
+   clean symbols 896 bytes, erased symbols 128 bytes, a pair = 1,024 bytes = 16 codewords
+   I = N = 64, D = 33, R = 16, E = 896,  L + 16 = 32 x 63 + 896 + 16 = 2,928
+   codeword c holds stream positions 64c + 33j (j = 0 to 63), and modulo the
+   1,024-byte pair exactly 8 of them fall in the erased 128 bytes, for every c
+   errors added per codeword: (16 - 8) / 2 = 4
+   gaps: 60 idle cycles after a clean symbol, 12 after an erased one
+
+Every codeword must come out corrected, with no erasure drop and no
+uncorrectable status. The run prints ``FIGURE burst_rate_pct`` (the lowest,
+over the lines, of bytes accepted per cycle of a symbol burst, in percent) and
+every run prints ``FIGURE decode_latency_cycles`` (the largest decode latency of
+the run, measured at the ports as above).
+
+
+Fixed delays
+============
+
+These fixed pipeline delays are used in the verdict deadline, the latency
+measurement and the testbench. Each holds while nothing stalls.
+
+=====================  ===============================================  =========
+Constant               From and to                                      Cycles
+=====================  ===============================================  =========
+``INGRESS_CYCLES``     acceptance of a byte at ``dmN_byte`` to its      to be
+                       presentation at ``u_lineN``'s ``in_*``           confirmed
+``FRONT_CYCLES``       acceptance of input byte k = m + L at ``in_*``   to be
+                       to deinterleaved byte m entering the decoder     confirmed
+                       (``cw_valid``)
+``VD_CYCLES``          acceptance of a symbol's last tone at            to be
+                       ``dmN_err`` to its verdict at ``u_lineN``'s      confirmed
+                       ``vd_*``
+``PORT_DELAY_CYCLES``  a byte at ``u_lineN``'s ``out_*`` to the same    to be
+                       byte in lane N of ``fr_data``                    confirmed
+=====================  ===============================================  =========
+
