@@ -1,0 +1,5 @@
+../../../tb/cells/sg13g2_slgcp_1.v
+../../../rtl/common/rsd_cg.sv
+../../../rtl/top/rsd_skid.sv
+../../../rtl/top/rsd_merge.sv
+tb_rsd_merge.sv
