@@ -1,0 +1,25 @@
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+tb/cells/sg13g2_slgcp_1.v
+rtl/common/rsd_cg.sv
+rtl/common/rsd_rst_sync.sv
+rtl/common/rsd_sram_sp512x64.sv
+rtl/common/rsd_sram_dp512x16.sv
+rtl/common/rsd_mbist.sv
+rtl/line/rsd_gf_mul.sv
+rtl/line/rsd_gf_cmul.sv
+rtl/line/rsd_gf_inv.sv
+rtl/line/rsd_gf_sqr.sv
+rtl/line/rsd_gf_dot.sv
+rtl/line/rsd_synd.sv
+rtl/line/rsd_kes.sv
+rtl/line/rsd_cwb.sv
+rtl/line/rsd_chien.sv
+rtl/line/rsd_decoder.sv
+rtl/line/rsd_dil.sv
+rtl/line/rsd_tag.sv
+rtl/line/rsd_line.sv
+tests/unit/line/rsd_line_tb.sv

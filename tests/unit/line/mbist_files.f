@@ -1,0 +1,2 @@
+rtl/common/rsd_mbist.sv
+tests/unit/line/rsd_mbist_tb.sv
