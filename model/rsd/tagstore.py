@@ -26,7 +26,7 @@ class VerdictTable:
 
     def __init__(self):
         self.symbols = []
-        self.early = None
+        self.early = {}
         self.missing_events = 0
         self.ignored_verdicts = 0
 
@@ -50,15 +50,17 @@ class VerdictTable:
 
     def accept_first(self, number, address):
         entry = SymbolEntry(index=len(self.symbols), number=number % SYMBOL_MODULO, start=address)
-        if self.early is not None and self.early[0] == entry.number:
-            entry.verdict = ERASED if self.early[1] else CLEAN
-        self.early = None
+        if entry.number in self.early:
+            entry.verdict = ERASED if self.early[entry.number] else CLEAN
+        following = (entry.number + 1) % SYMBOL_MODULO
+        self.early = {n: e for n, e in self.early.items() if n == following}
         self.symbols.append(entry)
         return entry
 
     def early_verdict_for(self, number):
-        if self.early is not None and self.early[0] == number % SYMBOL_MODULO:
-            return ERASED if self.early[1] else CLEAN
+        number %= SYMBOL_MODULO
+        if number in self.early:
+            return ERASED if self.early[number] else CLEAN
         return PENDING
 
     def accept_last(self, address):
@@ -70,8 +72,11 @@ class VerdictTable:
         if newest is not None and newest.verdict == PENDING and newest.number == number:
             newest.verdict = ERASED if erased else CLEAN
             return "resolved"
-        if number == self.expected_number():
-            self.early = (number, bool(erased))
+        # The byte stream can lag the error stream by a whole symbol while the
+        # input is held, so verdicts of the next two symbols are kept
+        expected = self.expected_number()
+        if number in (expected, (expected + 1) % SYMBOL_MODULO):
+            self.early[number] = bool(erased)
             return "early"
         self.ignored_verdicts += 1
         return "ignored"

@@ -13,17 +13,21 @@ def test_verdict_resolves_newest_symbol():
     assert table.newest.verdict == ERASED
 
 
-def test_early_verdict_is_kept_for_next_symbol():
+def test_early_verdict_is_kept_for_next_two_symbols():
     table = VerdictTable()
     assert table.verdict(0, True) == "early"
     table.present_first()
     table.accept_first(0, 0)
     assert table.newest.verdict == ERASED
     assert table.verdict(1, False) == "early"
-    assert table.verdict(2, True) == "ignored"
+    assert table.verdict(2, True) == "early"
+    assert table.verdict(3, True) == "ignored"
     assert not table.present_first()
     table.accept_first(1, 100)
     assert table.newest.verdict == CLEAN
+    assert not table.present_first()
+    table.accept_first(2, 200)
+    assert table.newest.verdict == ERASED
 
 
 def test_early_register_is_cleared_at_next_first_byte():
