@@ -1,7 +1,7 @@
 // Reed-Solomon decoder
 
 module rsd_decoder #(
-  parameter int SOLVER_MULTS = 51
+  parameter int SOLVER_MULTS = 34
 ) (
   input  logic        clk,
   input  logic        rst_n,

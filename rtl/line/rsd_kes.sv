@@ -1,7 +1,7 @@
 // Key-equation solver
 
 module rsd_kes #(
-  parameter int SOLVER_MULTS = 51
+  parameter int SOLVER_MULTS = 34
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 
 module tb_rsd_decoder;
 
-  parameter int SOLVER_MULTS = 51;
+  parameter int SOLVER_MULTS = 34;
 
   localparam int LATENCY_LIMIT = 48;
   localparam int POLY = 40;
