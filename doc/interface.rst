@@ -349,7 +349,7 @@ Where requests meet
    * - ``err_first`` and ``byte_first`` of a symbol in the same cycle
      - One symbol, which can be armed.
    * - A verdict before its symbol's first byte reaches the partition
-     - Kept in the early register (one verdict) and used at that first byte.
+     - Kept in the early register (verdicts of the next two symbols) and used at that first byte.
    * - A verdict in the cycle of its deadline
      - Used.
    * - A verdict after its deadline, a duplicate or one for no known symbol

@@ -54,9 +54,9 @@ file, statistics counters and the two clock-domain transfers), ``rsd_merge``
 
 The solver's multiplier count is the parameter ``SOLVER_MULTS`` of
 ``rsd_kes``. At 51 the solver does one iteration per clock. At 34 it takes two
-clocks per iteration and still meets the decode bound. The default is 51, and
-the value is set after the first synthesis to come nearest 18,000 cells a
-partition.
+clocks per iteration and still meets the decode bound. The first synthesis gave
+22,937 cells a partition at 51 and 20,559 at 34, so the value is 34, the one
+nearer the planned 18,000.
 
 
 Clocks, resets and modes
@@ -384,9 +384,9 @@ handles it as follows:
 
 * A verdict whose number matches a table entry with a pending verdict resolves
   that entry.
-* A verdict for the symbol after the newest entry, whose first byte has not
-  reached the partition yet, is kept in a one-entry early register and used
-  when that first byte arrives.
+* A verdict for one of the two symbols after the newest entry, whose first
+  bytes have not reached the partition yet, is kept in a two-entry early
+  register and used when that symbol's first byte arrives.
 * Any other verdict is late and is ignored. This covers a verdict for a symbol
   already resolved or defaulted, and a duplicate.
 
@@ -399,12 +399,12 @@ Because the deadline needs only ``in_valid`` and ``in_first``, a missing
 verdict (for example after a lost ``dmN_err_last``) never holds the line, and
 the decoder never waits for a verdict.
 
-The early register holds one verdict, which is enough while the byte stream
-reaches the partition without delay. If the partition holds symbol s's first
-byte at its input (``in_ready`` low at a symbol start, after a long framer
-stall or with a full symbol table) while the demapper completes symbol
-s + 1's error stream, the verdict for s + 1 arrives when s is not yet in the
-table and is ignored, and s + 1 is taken as clean at its deadline and counted.
+The early register holds two verdicts. One would be enough while the byte
+stream reaches the partition without delay, but the partition can hold symbol
+s's first byte at its input (``in_ready`` low at a symbol start, after a long
+framer stall or with a full symbol table) while the demapper completes symbol
+s + 1's error stream. The verdicts of s and s + 1 then both arrive before s
+is in the table, and both are kept.
 
 The verdict of symbol s must reach the partition no later than its deadline.
 At the demapper ports this means that symbol s + 1's first byte is accepted no
@@ -471,8 +471,8 @@ Step    Failure                             Outcome
 solver  2L > R + f                          Uncorrectable from the codeword's
                                             first byte. No byte is changed.
 Chien   the number of roots among p = 0 to  Uncorrectable on the last byte
-        N - 1 differs from the degree of    only. Earlier bytes may have been
-        Psi                                 changed.
+        N - 1 differs from L, the solver's  only. Earlier bytes may have been
+        length                              changed.
 Forney  Psi'(alpha^-p) = 0 at a root        That byte is left unchanged.
                                             Uncorrectable on the last byte
                                             only.
@@ -509,12 +509,18 @@ from the later of the last byte and the last verdict.
 ========  ======  ============================================================
 2         2       last syndrome update and solver start
 16        32      solver iterations (R - f <= 16)
-8         4       error evaluator, or its equivalent from B (overlapped at 34)
-8         8       Chien start for a shortened code, first buffer read, Forney,
+8         8       error evaluator, or its equivalent from B
+4         4       handover, buffer read and Forney pipeline to the decoder's
                   output register
-34        46      total
-14        2       margin to the bound of 48
+1         1       partition output stage
+31        47      total, measured in the partition's unit testbench
+17        1       margin to the bound of 48
 ========  ======  ============================================================
+
+The solver runs a fixed schedule of 16 iteration slots whatever R and f are,
+and fills the first f slots with the erasure locator, so the latency is the
+same for every codeword. Each slot is one clock at 51 multipliers and two at
+34.
 
 At the ports the latency of codeword c on line N is measured, while nothing
 stalls, as
@@ -918,15 +924,15 @@ measurement and the testbench. Each holds while nothing stalls.
 =====================  ===============================================  =========
 Constant               From and to                                      Cycles
 =====================  ===============================================  =========
-``INGRESS_CYCLES``     acceptance of a byte at ``dmN_byte`` to its      to be
-                       presentation at ``u_lineN``'s ``in_*``           confirmed
-``FRONT_CYCLES``       acceptance of input byte k = m + L at ``in_*``   to be
-                       to deinterleaved byte m entering the decoder     confirmed
+``INGRESS_CYCLES``     acceptance of a byte at ``dmN_byte`` to its      1
+                       presentation at ``u_lineN``'s ``in_*``
+``FRONT_CYCLES``       acceptance of input byte k = m + L at ``in_*``   4
+                       to deinterleaved byte m entering the decoder
                        (``cw_valid``)
-``VD_CYCLES``          acceptance of a symbol's last tone at            to be
-                       ``dmN_err`` to its verdict at ``u_lineN``'s      confirmed
+``VD_CYCLES``          acceptance of a symbol's last tone at            6
+                       ``dmN_err`` to its verdict at ``u_lineN``'s
                        ``vd_*``
-``PORT_DELAY_CYCLES``  a byte at ``u_lineN``'s ``out_*`` to the same    to be
-                       byte in lane N of ``fr_data``                    confirmed
+``PORT_DELAY_CYCLES``  a byte at ``u_lineN``'s ``out_*`` to the same    2
+                       byte in lane N of ``fr_data``
 =====================  ===============================================  =========
 
