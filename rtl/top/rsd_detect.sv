@@ -242,9 +242,12 @@ module rsd_detect (
   // leaves through the write-back register instead.
   assign work_refill = tone_valid & tone_fresh & ~tone_beyond & (tone_word != 9'd0);
 
+  // Merge the tracked lane with a fixed slice per lane, because a variable
+  // slice here comes out of Yosys as a negative shift that Verilator misreads
   always_comb begin
-    work_updated = work;
-    work_updated[8*cmp_lane +: 8] = ref_new;
+    for (int lane = 0; lane < 8; lane++) begin
+      work_updated[8*lane +: 8] = (cmp_lane == lane) ? ref_new : work[8*lane +: 8];
+    end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_work
