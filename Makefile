@@ -1,0 +1,134 @@
+# Bowhead-RSD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD := build
+
+.PHONY: all
+all: line
+
+# Content stamps
+# $(call when_changed,STAMP,INPUTS,COMMANDS[,SETTINGS]) runs COMMANDS unless
+# STAMP holds the hash of the INPUTS' names and contents, and of SETTINGS, from
+# the last run that passed.
+define when_changed
+	@mkdir -p $(dir $(1))
+	@sum=$$( (echo "$(2) $(4)"; cat $(2)) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  $(3); \
+	  echo $$sum > $(1); \
+	fi
+endef
+
+# ---------------------------------------------------------------------------
+# Line partition
+# ---------------------------------------------------------------------------
+
+LINE_BUILD := $(BUILD)/rsd_line
+LINE_JSON := designs/rsd_line.json
+LINE_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LINE_JSON)"))["files"]))')
+LINE_CONSTRAINTS := $(wildcard constraints/rsd_line/*.sdc)
+LINE_NETLIST := $(LINE_BUILD)/synth/rsd_line.v
+LINE_FLOORPLAN := $(LINE_BUILD)/floorplan/floorplan.tcl
+LINE_FLOW_SCRIPTS := $(wildcard flow/rsd_line/*.tcl) flow/rsd_line/config.mk
+LINE_WORK := $(abspath $(LINE_BUILD))/flow
+LINE_RESULTS := $(LINE_WORK)/results/ihp-sg13g2/rsd_line/base
+LINE_PLACED := $(LINE_BUILD)/place/3_place.def
+LINE_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+ORFS_LINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/rsd_line/config.mk) WORK_HOME=$(LINE_WORK) \
+	PROJECT_ROOT=$(CURDIR) LINE_BUILD=$(abspath $(LINE_BUILD)) $(ORFS_TOOLS) \
+	-o $(LINE_RESULTS)/1_2_yosys.v -o $(LINE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: line line-synth line-floorplan line-place line-early line-equiv line-floorplan-check \
+	line-picture line-ci line-check-tests
+
+line: line-synth line-floorplan line-place line-early line-floorplan-check line-picture line-equiv
+
+# Synthesis
+line-synth:
+	$(call when_changed,$(LINE_BUILD)/synth.stamp,$(LINE_FILES) $(LINE_CONSTRAINTS) $(SYNTH_INPUTS), \
+	  mkdir -p $(LINE_BUILD)/synth && \
+	  printf '%s\n' $(LINE_FILES) > $(LINE_BUILD)/synth/files.f && \
+	  $(SYNTH_CMD) rsd_line $(LINE_BUILD)/synth/files.f constraints/rsd_line/layout.sdc $(LINE_BUILD)/synth \
+	    > $(LINE_BUILD)/synth/synth.log 2>&1 && \
+	  grep -E '^(cells|registers|area|worst slack)' $(LINE_BUILD)/synth/results.rpt)
+
+# Floorplan script
+line-floorplan: line-synth
+	$(call when_changed,$(LINE_BUILD)/floorplan.stamp,$(LINE_BUILD)/synth/results.rpt floorplan/rsd_line.py, \
+	  $(PYTHON) floorplan/rsd_line.py --synth-report $(LINE_BUILD)/synth/results.rpt --out $(LINE_FLOORPLAN))
+
+# Placement, global and detailed, with a database and a DEF of each stage
+line-place: line-floorplan
+	$(call when_changed,$(LINE_BUILD)/place.stamp,$(LINE_NETLIST) $(LINE_FLOORPLAN) $(LINE_CONSTRAINTS) $(LINE_FLOW_SCRIPTS), \
+	  $(MAKE) --no-print-directory line-flow)
+
+.PHONY: line-flow
+line-flow:
+	rm -rf $(LINE_WORK) $(LINE_BUILD)/place
+	mkdir -p $(LINE_RESULTS) $(LINE_BUILD)/place
+	cp $(LINE_NETLIST) $(LINE_RESULTS)/1_2_yosys.v
+	cp constraints/rsd_line/layout.sdc $(LINE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_LINE) place > $(LINE_BUILD)/place/flow.log 2>&1 || (tail -30 $(LINE_BUILD)/place/flow.log; exit 1)
+	for odb in $(LINE_RESULTS)/[23]_*.odb; do \
+	  stage=$$(basename $$odb .odb); \
+	  STAGE_ODB=$$odb STAGE_DEF=$(LINE_BUILD)/place/$$stage.def $(PNR) -exit flow/rsd_line/write_def.tcl \
+	    > $(LINE_BUILD)/place/$$stage.def.log 2>&1; \
+	done
+	PLACED_ODB=$(LINE_RESULTS)/3_place.odb PLACED_SDC=$(LINE_RESULTS)/3_place.sdc \
+	PLACED_NETLIST=$(LINE_BUILD)/place/rsd_line.v SLOW_LIBS="$(LINE_SLOW_LIBS)" \
+	  $(PNR) -exit flow/rsd_line/place_report.tcl > $(LINE_BUILD)/place/report.txt 2>&1
+	grep -E '^(wns|tns) |^Design area' $(LINE_BUILD)/place/report.txt
+
+# Flow checks: constraints, check_setup, supplies and placement
+LINE_LOGS := $(LINE_WORK)/logs/ihp-sg13g2/rsd_line/base
+line-ci: line-place
+	$(PYTHON) flow/rsd_line/check_flow.py --synth-log $(LINE_LOGS)/1_synth.log \
+	  --floorplan-log $(LINE_LOGS)/2_1_floorplan.log --pdn-log $(LINE_LOGS)/2_4_floorplan_pdn.log \
+	  --place-log $(LINE_LOGS)/3_3_place_gp.log --detail-log $(LINE_LOGS)/3_5_place_dp.log
+	$(MAKE) --no-print-directory line-equiv
+
+# Early sign-off of the placed design
+line-early: line-place
+	$(call when_changed,$(LINE_BUILD)/early.stamp,$(LINE_PLACED) signoff/rsd_line.toml signoff/rsd_line.limits.toml \
+	    $(LINE_JSON) $(LINE_CONSTRAINTS), \
+	  signoff run signoff/rsd_line.toml --early $(LINE_PLACED) --out $(LINE_BUILD)/early | tail -20)
+
+# Equivalence of the placed netlist with the RTL
+line-equiv: line-place
+	$(call when_changed,$(LINE_BUILD)/equiv.stamp,$(LINE_BUILD)/place/rsd_line.v $(LINE_FILES) $(EQUIV_INPUTS), \
+	  THREADS=$(THREADS) $(EQUIV_CMD) rsd_line $(LINE_BUILD)/equiv $(LINE_BUILD)/place/rsd_line.v \
+	    $(LINE_BUILD)/synth/files.f $(LINE_BUILD)/synth/stages $(LINE_SLOW_LIBS))
+
+# Floorplan and scan targets on the placed design
+line-floorplan-check: line-place
+	$(PYTHON) flow/rsd_line/check_floorplan.py --def $(LINE_PLACED)
+
+# Layout picture, at so many um a pixel that the PNG stays under 300 KB
+LINE_PICTURE_RESOLUTION := 3.6
+LINE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+line-picture: line-place
+	$(call when_changed,$(LINE_BUILD)/picture.stamp,$(LINE_PLACED) flow/rsd_line/picture.tcl, \
+	  mkdir -p runs && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LINE_LEFS)" PICTURE_DEF=$(LINE_PLACED) \
+	    PICTURE_RESOLUTION=$(LINE_PICTURE_RESOLUTION) PICTURE_PNG=runs/rsd_line_placed.png \
+	    $(OPENROAD) -exit flow/rsd_line/picture.tcl > $(LINE_BUILD)/picture.log 2>&1 && \
+	  ls -l runs/rsd_line_placed.png, $(LINE_PICTURE_RESOLUTION))
+
+# Each own check fails on its bad inputs
+line-check-tests:
+	$(PYTHON) flow/rsd_line/test_checks.py
+
+-include flow/rsd_top/top.mk

@@ -1,0 +1,59 @@
+# Line partition flow settings
+
+export DESIGN_NAME = rsd_line
+export DESIGN_NICKNAME = rsd_line
+export PLATFORM = ihp-sg13g2
+
+LINE_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(LINE_SOURCE)/../..)
+LINE_BUILD ?= $(PROJECT_ROOT)/build/rsd_line
+
+# Constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rsd_line/layout.sdc
+
+# SRAMs, from the platform where it has them and from the kit otherwise
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+export ADDITIONAL_LEFS = $(SRAM_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                         $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                        $(SRAM_KIT)/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.1
+
+# Floorplan
+# The floorplan script sets the outline again from the synthesized area; this
+# first outline only lets the step start.
+export CORE_UTILIZATION = 40
+export LINE_FLOORPLAN_TCL = $(LINE_BUILD)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LINE_SOURCE)/floorplan.tcl
+export MAKE_TRACKS = $(LINE_SOURCE)/tracks.tcl
+export FASTROUTE_TCL = $(LINE_SOURCE)/fastroute.tcl
+# The macro placer finds the macros fixed and only sets soft keep-outs round
+# them, as wide as the hard ones on the pin edges.
+export MACRO_PLACE_HALO = 15 15
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
+# Power grid
+export PDN_TCL = $(LINE_SOURCE)/pdn.tcl
+export TAPCELL_TCL = $(LINE_SOURCE)/tapcell.tcl
+export POST_PDN_TCL = $(LINE_SOURCE)/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LINE_SOURCE)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LINE_SOURCE)/place_check.tcl

@@ -1,0 +1,9 @@
+# Layout picture
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw in headless mode, which takes no display controls
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -1,0 +1,4 @@
+# Stage database to DEF
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

@@ -1,0 +1,58 @@
+# Top level of Bowhead-RSD
+
+export DESIGN_NAME = rsd_top
+export DESIGN_NICKNAME = rsd_top
+export PLATFORM = ihp-sg13g2
+
+# Build folders and partition views
+export PROJECT_ROOT ?= $(CURDIR)
+export TOP_BUILD ?= $(PROJECT_ROOT)/build/rsd_top
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/rsd_line/views
+export PARTITION_LEF ?= $(PARTITION_VIEWS)/rsd_line.lef
+export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/rsd_line_slow.lib
+export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/rsd_line_fast.lib
+export PARTITION_TYP_LIB ?= $(PARTITION_VIEWS)/rsd_line_typ.lib
+export PARTITION_GDS ?= $(PARTITION_VIEWS)/rsd_line.gds
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/rsd_top.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rsd_top/layout.sdc
+
+# Macros
+export REFERENCE = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(REFERENCE).lef $(PARTITION_LEF)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(REFERENCE).gds $(PARTITION_GDS)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(REFERENCE)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(REFERENCE)_fast_1p32V_m55C.lib $(PARTITION_FAST_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/$(REFERENCE)_typ_1p20V_25C.lib $(PARTITION_TYP_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+include $(TOP_BUILD)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/rsd_top/tracks.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rsd_top/rows.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/rsd_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/rsd_top/headers.tcl
+
+# Placement
+export MACRO_PLACE_HALO = 2 2
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/fastroute.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+

@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+
+include tools/top.mk
+
+TOP_BUILD := $(BUILD)/rsd_top
+TOP_JSON := design.json
+TOP_ALL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+TOP_FILES = $(filter-out rtl/line/%,$(TOP_ALL_FILES))
+TOP_CONSTRAINTS := $(wildcard constraints/rsd_top/*.sdc)
+TOP_NETLIST := $(TOP_BUILD)/synth/rsd_top.v
+TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk
+TOP_WORK := $(abspath $(TOP_BUILD))/flow
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsd_top/base
+TOP_PLACED := $(TOP_BUILD)/place/3_place.def
+TOP_GRID := $(TOP_BUILD)/place/2_4_floorplan_pdn.def
+
+# Partition views: from the partition's build, or from PARTITION_VIEWS=FOLDER
+PARTITION_VIEWS ?= $(BUILD)/rsd_line/views
+TOP_PARTITION_LEF = $(PARTITION_VIEWS)/rsd_line.lef
+TOP_PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/rsd_line_slow.lib
+TOP_REFERENCE_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PARTITION_SLOW_LIB)
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(TOP_REFERENCE_LEF) $(TOP_PARTITION_LEF)
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/rsd_top/config.mk) WORK_HOME=$(TOP_WORK) \
+	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+	$(ORFS_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top top-synth top-floorplan top-place top-grt top-early top-floorplan-check top-tm2-check \
+	top-picture top-check-tests top-flow
+
+top: top-synth top-floorplan top-place top-floorplan-check top-tm2-check top-early top-picture
+
+# Synthesis, with the partitions as cells
+top-synth:
+	@test -f $(TOP_PARTITION_SLOW_LIB) || (echo "top: no partition timing view $(TOP_PARTITION_SLOW_LIB)"; exit 1)
+	$(call when_changed,$(TOP_BUILD)/synth.stamp,$(TOP_FILES) $(TOP_CONSTRAINTS) $(TOP_SYNTH_INPUTS) $(TOP_PARTITION_SLOW_LIB), \
+	  mkdir -p $(TOP_BUILD)/synth && \
+	  printf '%s\n' $(TOP_FILES) > $(TOP_BUILD)/synth/files.f && \
+	  $(TOP_SYNTH_CMD) rsd_top $(TOP_BUILD)/synth/files.f constraints/rsd_top/layout.sdc $(TOP_BUILD)/synth \
+	    > $(TOP_BUILD)/synth/synth.log 2>&1 && \
+	  grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/synth/results.rpt)
+
+# Floorplan script, sized from the partition's abstract
+top-floorplan:
+	@test -f $(TOP_PARTITION_LEF) || (echo "top: no partition abstract $(TOP_PARTITION_LEF)"; exit 1)
+	$(call when_changed,$(TOP_BUILD)/floorplan.stamp,$(TOP_PARTITION_LEF) floorplan/rsd_top.py, \
+	  $(PYTHON) floorplan/rsd_top.py --line-lef $(TOP_PARTITION_LEF) --macro-lef $(TOP_REFERENCE_LEF) --out $(TOP_BUILD))
+
+# Floorplan, grid and placement, with a database and a DEF of each stage
+top-place: top-synth top-floorplan
+	$(call when_changed,$(TOP_BUILD)/place.stamp,$(TOP_NETLIST) $(TOP_BUILD)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_FLOW_SCRIPTS), \
+	  $(MAKE) --no-print-directory top-flow)
+
+top-flow:
+	rm -rf $(TOP_WORK) $(TOP_BUILD)/place
+	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/place
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/rsd_top/layout.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TOP) place > $(TOP_BUILD)/place/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/place/flow.log; exit 1)
+	for odb in $(TOP_RESULTS)/[23]_*.odb; do \
+	  stage=$$(basename $$odb .odb); \
+	  STAGE_ODB=$$odb STAGE_DEF=$(TOP_BUILD)/place/$$stage.def $(TOP_LAYOUT) flow/rsd_top/write_def.tcl \
+	    > $(TOP_BUILD)/place/$$stage.def.log 2>&1 || exit 1; \
+	done
+	PLACED_ODB=$(TOP_RESULTS)/3_place.odb SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  $(TOP_LAYOUT) flow/rsd_top/place_report.tcl > $(TOP_BUILD)/place/report.txt 2>&1
+	grep -E '^(wns|tns|hold|cells|buffers) |^Design area' $(TOP_BUILD)/place/report.txt
+
+# Trial global route of the placed design
+top-grt: top-place
+	PLACED_ODB=$(TOP_RESULTS)/3_place.odb ROUTED_ODB=$(TOP_BUILD)/place/grt.odb ROUTED_DEF=$(TOP_BUILD)/place/grt.def \
+	CONGESTION_REPORT=$(TOP_BUILD)/place/congestion.rpt PROJECT_ROOT=$(CURDIR) \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(TOP_LAYOUT) flow/rsd_top/global_route.tcl > $(TOP_BUILD)/place/grt.log 2>&1
+	grep -iE 'overflow|GRT-0096|GRT-0018' $(TOP_BUILD)/place/grt.log | tail -20
+
+# Early sign-off of the placed design
+top-early: top-place
+	$(call when_changed,$(TOP_BUILD)/early.stamp,$(TOP_PLACED) signoff/rsd_top.toml signoff/rsd_top.limits.toml \
+	    $(TOP_JSON) $(TOP_CONSTRAINTS), \
+	  signoff run signoff/rsd_top.toml --early $(TOP_PLACED) --out $(TOP_BUILD)/early \
+	    -D partition_views=$(PARTITION_VIEWS) | tail -20)
+
+# Floorplan targets on the placed design and the flow's settings
+top-floorplan-check: top-place
+	$(PYTHON) flow/rsd_top/check_floorplan.py --def $(TOP_PLACED) --config flow/rsd_top/config.mk --signoff signoff/rsd_top.toml \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
+
+# Wide TopMetal2 spacing on the built grid
+top-tm2-check: top-place
+	$(PYTHON) flow/rsd_top/check_tm2_spacing.py $(TOP_GRID)
+
+# Layout picture
+top-picture: top-place
+	$(call when_changed,$(TOP_BUILD)/picture.stamp,$(TOP_PLACED) $(TOP_GRID) flow/rsd_top/picture.tcl, \
+	  mkdir -p runs && \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PLACED) PICTURE_RESOLUTION=4.0 \
+	    PICTURE_HIDE="Metal1 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2" \
+	    PICTURE_PNG=runs/rsd_top_placed.png $(TOP_PICTURE) flow/rsd_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 && \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_GRID) PICTURE_RESOLUTION=4.0 PICTURE_HIDE="Metal1 Metal5" \
+	    PICTURE_PNG=runs/rsd_top_grid.png $(TOP_PICTURE) flow/rsd_top/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1 && \
+	  ls -l runs/rsd_top_placed.png runs/rsd_top_grid.png)
+
+# Each own check fails on its bad input
+top-check-tests: top-place
+	! $(PYTHON) flow/rsd_top/check_tm2_spacing.py tests/cases/tm2_close_trunks.def
+	! $(PYTHON) flow/rsd_top/check_floorplan.py --def $(TOP_PLACED) --config tests/cases/floorplan_top_layers.mk --signoff signoff/rsd_top.toml \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	@echo "top: both checks failed on their bad inputs, as they must"

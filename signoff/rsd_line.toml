@@ -1,0 +1,57 @@
+include = "signoff/rsd_line.limits.toml"
+design = "designs/rsd_line.json"
+
+[files]
+synth = "build/rsd_line/synth/rsd_line.v"
+def = "build/rsd_line/place/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rsd_line/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsd_line/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rsd_line/bist.sdc"]
+
+# Port budgets
+# Every port is registered next to its pin. The partition keeps 5.0 ns of the
+# cycle on each side, and the top's route from or to its own register the rest.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into four chains after the first placement; the RTL ties scan_out low"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every reset pin from rst_n and holds it while shifting"

@@ -1,0 +1,117 @@
+include = "signoff/rsd_top.limits.toml"
+design = "design.json"
+
+# Views of the hardened partition, from its own build
+[vars]
+partition_views = "build/rsd_line/views"
+
+[files]
+synth = "build/rsd_top/synth/rsd_top.v"
+def = "build/rsd_top/place/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rsd_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsd_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rsd_top/bist.sdc"]
+
+# Port budgets beyond the specification's, against the mean arrival of the port's clock
+# Drivers and loads of every port, clocks and resets included
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The functional budgets hold in scan shift too
+[[timing.port]]
+name = ["dm*"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["fr_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Scan chains and BIST status, against clk, and chain 19 against pclk
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "mbist_done", "mbist_fail"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+# Reference memories, and the codeword buffer inside the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Line partition, placed four times
+[[macro]]
+name = "rsd_line"
+lef = "$partition_views/rsd_line.lef"
+gds = "$partition_views/rsd_line.gds"
+lib = { slow = "$partition_views/rsd_line_slow.lib", typical = "$partition_views/rsd_line_typ.lib", fast = "$partition_views/rsd_line_fast.lib" }
+
+# Supply taps on TopMetal2 along the north edge, five of each net
+[power]
+sources.VDD = [["TopMetal2", 164.0, 3242.02], ["TopMetal2", 824.0, 3242.02], ["TopMetal2", 1484.0, 3242.02], ["TopMetal2", 2144.0, 3242.02], ["TopMetal2", 2804.0, 3242.02]]
+sources.VSS = [["TopMetal2", 496.0, 3242.02], ["TopMetal2", 1152.0, 3242.02], ["TopMetal2", 1812.0, 3242.02], ["TopMetal2", 2472.0, 3242.02], ["TopMetal2", 3132.0, 3242.02]]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains 0 to 15 run through the partitions, whose scan flops are inserted in their own layout; the top's chains 16 to 19 are stitched in layout, and the RTL ties their outputs low"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_line*.rst_n"]
+modes = ["func", "bist"]
+reason = "each partition releases the raw rst_n through its own two-flop synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "rst_n and presetn are asserted asynchronously and released through the two-flop synchronizers u_clk_rst_sync and u_pclk_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin from the ports and holds them while shifting"
+
+# Configuration apply and statistics snapshot between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apply_req", "u_regs.apply_ack", "u_regs.snap_req", "u_regs.snap_ack"]
+reason = "request and acknowledge of the four-phase apply and snapshot handshakes, each through a two-flop rsd_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apply_data", "u_regs.snap_clear"]
+reason = "written only by pclk while no apply or snapshot runs, and taken into clk only under the synchronized request (apply_capture_load, snap_copy)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.*snap_q"]
+reason = "written only by clk in the copy cycle and held until the next request, and taken into pclk only under the synchronized acknowledge (snap_capture)"
