@@ -28,3 +28,6 @@ SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
 # Equivalence, as EQCHECK_CMD TOP RUN_DIR NETLIST FILE_LIST STAGES LIBERTY..
 EQUIV_CMD = tools/eqcheck.sh
 EQUIV_INPUTS = tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_ports.py
+
+# Unit testbenches, as UNIT_SIM FILE_LIST TOP SEED [PLUSARGS..]
+UNIT_SIM = tools/unit_sim.sh
