@@ -50,10 +50,10 @@ ORFS_LINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) LINE_BUILD=$(abspath $(LINE_BUILD)) $(ORFS_TOOLS) \
 	-o $(LINE_RESULTS)/1_2_yosys.v -o $(LINE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: line line-synth line-floorplan line-place line-early line-equiv line-floorplan-check \
+.PHONY: line line-synth line-floorplan line-place line-views line-early line-equiv line-floorplan-check \
 	line-picture line-ci line-check-tests
 
-line: line-synth line-floorplan line-place line-early line-floorplan-check line-picture line-equiv
+line: line-synth line-floorplan line-place line-views line-early line-floorplan-check line-picture line-equiv
 
 # Synthesis
 line-synth:
@@ -90,6 +90,40 @@ line-flow:
 	PLACED_NETLIST=$(LINE_BUILD)/place/rsd_line.v SLOW_LIBS="$(LINE_SLOW_LIBS)" \
 	  $(PNR) -exit flow/rsd_line/place_report.tcl > $(LINE_BUILD)/place/report.txt 2>&1
 	grep -E '^(wns|tns) |^Design area' $(LINE_BUILD)/place/report.txt
+
+# Partition views for the top, from the placed database: the abstract and one timing view a
+# corner, each corner in a session of its own. The constraints are the placed ones without
+# set_driving_cell, which names the slow library and would count a driver into every arc.
+LINE_VIEWS := $(LINE_BUILD)/views
+LINE_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+LINE_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
+LINE_VIEW_SCRIPTS := flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl
+
+define line_timing_view
+	PLACED_ODB=$(LINE_RESULTS)/3_place.odb VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+	VIEW_LIB=$(LINE_VIEWS)/rsd_line_$(1).lib \
+	  $(PNR) -exit flow/rsd_line/timing_view.tcl > $(LINE_VIEWS)/$(1).log 2>&1 || (tail -20 $(LINE_VIEWS)/$(1).log; exit 1)
+endef
+
+line-views: line-place
+	$(call when_changed,$(LINE_BUILD)/views.stamp,$(LINE_PLACED) $(LINE_VIEW_SCRIPTS), \
+	  $(MAKE) --no-print-directory line-views-flow)
+
+.PHONY: line-views-flow
+line-views-flow:
+	rm -rf $(LINE_VIEWS)
+	mkdir -p $(LINE_VIEWS)
+	grep -v '^set_driving_cell' $(LINE_RESULTS)/3_place.sdc > $(LINE_VIEWS)/rsd_line.sdc
+	PLACED_ODB=$(LINE_RESULTS)/3_place.odb VIEW_LEF=$(LINE_VIEWS)/rsd_line.lef \
+	  $(PNR) -exit flow/rsd_line/abstract.tcl > $(LINE_VIEWS)/abstract.log 2>&1 || (tail -20 $(LINE_VIEWS)/abstract.log; exit 1)
+	$(call line_timing_view,slow,$(LINE_SLOW_LIBS))
+	$(call line_timing_view,typ,$(LINE_TYP_LIBS))
+	$(call line_timing_view,fast,$(LINE_FAST_LIBS))
+	ls -l $(LINE_VIEWS)/rsd_line.lef $(LINE_VIEWS)/rsd_line_*.lib
 
 # Flow checks: constraints, check_setup, supplies and placement
 LINE_LOGS := $(LINE_WORK)/logs/ihp-sg13g2/rsd_line/base
@@ -132,3 +166,4 @@ line-check-tests:
 	$(PYTHON) flow/rsd_line/test_checks.py
 
 -include flow/rsd_top/top.mk
+-include ci.mk

@@ -2,6 +2,7 @@
 """Line partition floorplan."""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -26,10 +27,27 @@ CORE_INSET_Y = 2 * ROW_HEIGHT
 HALO_PIN_EDGE = 15.0
 HALO_OTHER = 10.0
 
-# Pin window at the west end of the north edge
-WINDOW_START = 20.0
-WINDOW_LENGTH = 240.0
+# Pin window round the north-west corner: the west end of the north edge and
+# the north end of the west edge, each segment starting 20 um from the corner
+NORTH_START = 20.0
+NORTH_LENGTH = 80.0
+WEST_START = 20.0
+WEST_LENGTH = 200.0
 WINDOW_TO_MACRO = 10.0
+
+# Port groups and their window segment. In the top the byte stream and the
+# verdicts come from the ingress and detector at the top core's corner X, and
+# every other group goes to the west: the register file, the merge and the
+# clock, reset and test pins on the die's west edge.
+PORT_GROUPS = [
+    ("byte stream", ["in_*"], "north"),
+    ("verdicts", ["vd_*"], "north"),
+    ("clock and reset", ["clk", "rst_n"], "west"),
+    ("decoded stream", ["out_*"], "west"),
+    ("configuration", ["cfg_*"], "west"),
+    ("events", ["ev_*"], "west"),
+    ("test", ["test_mode", "scan_*", "mbist_*"], "west"),
+]
 
 # Least band of logic between the macro rows, and least gap between the banks
 LEAST_BAND = 300.0
@@ -74,6 +92,20 @@ def synthesized_area(report):
     return float(match.group(1))
 
 
+def port_side(name):
+    """The window segment of a port, by its group; None if no group takes it."""
+    base = name.split("[")[0]
+    for _group, patterns, side in PORT_GROUPS:
+        if any(fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
+            return side
+    return None
+
+
+def west_window(die_top):
+    """Lowest and highest y of the west segment."""
+    return (die_top - WEST_START - WEST_LENGTH, die_top - WEST_START)
+
+
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
@@ -93,7 +125,7 @@ def plan(area):
     # Size the core for the target utilization, at the plan's aspect ratio
     core_area = area / TARGET_UTILIZATION
     least_width = 2 * bank_width + LEAST_BANK_GAP
-    least_width = max(least_width, WINDOW_START + WINDOW_LENGTH + WINDOW_TO_MACRO + HALO_OTHER
+    least_width = max(least_width, NORTH_START + NORTH_LENGTH + WINDOW_TO_MACRO + HALO_OTHER
                       + bank_width + 2 * HALO_OTHER + buffer_width)
     core_width = snap_up(max(math.sqrt(core_area * PLAN_ASPECT), least_width), SITE_WIDTH)
     least_height = bank_height + buffer_height + LEAST_BAND
@@ -111,8 +143,8 @@ def plan(area):
     ]
 
     # Tag store beside the pin window and codeword buffer at the east end, pins facing south
-    window = (WINDOW_START, WINDOW_START + WINDOW_LENGTH)
-    tag_x = snap_up(window[1] + WINDOW_TO_MACRO + HALO_OTHER, SITE_WIDTH)
+    north_window = (NORTH_START, NORTH_START + NORTH_LENGTH)
+    tag_x = snap_up(north_window[1] + WINDOW_TO_MACRO + HALO_OTHER, SITE_WIDTH)
     tag_y = snap_down(core[3] - bank_height, ROW_HEIGHT / 2)
     buffer_x = snap_down(core[2] - buffer_width, SITE_WIDTH)
     buffer_y = snap_down(core[3] - buffer_height, ROW_HEIGHT / 2)
@@ -130,7 +162,8 @@ def plan(area):
         "die": die,
         "utilization": area / (core_width * core_height),
         "macros": banks + north,
-        "window": window,
+        "north_window": north_window,
+        "west_window": west_window(die[3]),
     }
 
 
@@ -201,15 +234,34 @@ def write_tcl(floor, path):
     lines.append("# Close the channel between the banks, whose mouth global routing cannot serve")
     lines.append(f"keep_out $block {{{' '.join(f'{v:.3f}' for v in gap)}}}")
     lines.append("")
-    lines.append("# Every signal pin in the window beside the tag store")
-    start, end = floor["window"]
-    lines.append("set signal_ports {}")
+    lines.append("# Sort the signal pins into the two segments of the corner window by port group")
+    groups = " ".join(f"{{{pattern} {side}}}" for _group, patterns, side in PORT_GROUPS for pattern in patterns)
+    lines.append(f"set port_groups {{{groups}}}")
+    lines.append("set window {north {} west {}}")
     lines.append("foreach term [$block getBTerms] {")
-    lines.append("  if {[$term getSigType] ni {POWER GROUND}} {")
-    lines.append("    lappend signal_ports [$term getName]")
+    lines.append("  if {[$term getSigType] in {POWER GROUND}} {")
+    lines.append("    continue")
     lines.append("  }")
+    lines.append("  set name [$term getName]")
+    lines.append("  set base [lindex [split $name \\[] 0]")
+    lines.append("  set side {}")
+    lines.append("  foreach group $port_groups {")
+    lines.append("    lassign $group pattern group_side")
+    lines.append("    if {$side eq {} && [string match $pattern $base]} {")
+    lines.append("      set side $group_side")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  if {$side eq {}} {")
+    lines.append("    error \"floorplan: port $name belongs to no port group\"")
+    lines.append("  }")
+    lines.append("  dict lappend window $side $name")
     lines.append("}")
-    lines.append(f"set_io_pin_constraint -region top:{start:.2f}-{end:.2f} -pin_names $signal_ports")
+    north_start, north_end = floor["north_window"]
+    west_low, west_high = floor["west_window"]
+    lines.append(f"set_io_pin_constraint -region top:{north_start:.2f}-{north_end:.2f} -pin_names [dict get $window north]")
+    lines.append(f"set_io_pin_constraint -region left:{west_low:.2f}-{west_high:.2f} -pin_names [dict get $window west]")
+    lines.append("puts \"floorplan: [llength [dict get $window north]] pins on the north edge, "
+                 "[llength [dict get $window west]] on the west edge\"")
     lines.append("")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines))
@@ -224,9 +276,10 @@ def main():
     floor = plan(synthesized_area(args.synth_report))
     write_tcl(floor, args.out)
     die = floor["die"]
+    north, west = floor["north_window"], floor["west_window"]
     print(f"floorplan: synthesized area {floor['area']:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um, "
-          f"utilization {100 * floor['utilization']:.1f}% of the core, pin window {floor['window'][0]:.0f} "
-          f"to {floor['window'][1]:.0f} um on the north edge")
+          f"utilization {100 * floor['utilization']:.1f}% of the core, pin window x = {north[0]:.0f} to "
+          f"{north[1]:.0f} um on the north edge and y = {west[0]:.2f} to {west[1]:.2f} um on the west edge")
 
 
 if __name__ == "__main__":

@@ -22,6 +22,11 @@ EDGE_MARGIN = 10.0
 HEADER_BAND = 60.0
 ROW_HALO = 4.0
 
+# The partition pins on u_line0's and u_line3's west edges face the die's west edge, and their nets
+# run north or south in the west margin, one a track on Metal2 and Metal4 less the global router's
+# adjustments of those layers, beside the edge margin that the top's own pins take
+VERTICAL_TRACKS_PER_UM = ((1 - 0.3) + (1 - 0.1)) / VERTICAL_PITCH
+
 # Line pins near the corner X
 LINE_PIN_STEP = 16
 LINE_PIN_START = 10.0
@@ -33,6 +38,12 @@ WEST_PIN_STEP = 8
 MACRO_EAST_STRIP = 250.0
 MACRO_EDGE_GAP = 15.0
 MACRO_BACK_GAP = 20.0
+MACRO_PIN_HALO = 15.0
+MACRO_HALO = 10.0
+
+# Global routing cells: 15 Metal2 pitches, counted from the die origin
+GCELL = 15 * VERTICAL_PITCH
+PIN_EDGE_INSET = 0.5
 
 PARTITION = "rsd_line"
 REFERENCE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -68,12 +79,24 @@ def lef_size(path, macro):
     return float(found.group(1)), float(found.group(2))
 
 
+def west_edge_pins(path, macro):
+    text = Path(path).read_text()
+    body = re.search(r"MACRO\s+" + re.escape(macro) + r"\b(.*?)^END\s+" + re.escape(macro), text, re.S | re.M).group(1)
+    count = 0
+    for _name, pin in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
+        if "USE SIGNAL" in pin and re.search(r"RECT\s+0(\.0+)?\s", pin):
+            count += 1
+    return count
+
+
 def plan(line_lef, macro_lef):
     width, height = lef_size(line_lef, PARTITION)
     macro_width, macro_height = lef_size(macro_lef, REFERENCE)
+    west_pins = west_edge_pins(line_lef, PARTITION)
+    west_margin = EDGE_MARGIN + west_pins / VERTICAL_TRACKS_PER_UM
 
     # Columns and rows of the outline, on the site and track grids
-    west_x = ceil_to(EDGE_MARGIN, SITE_WIDTH)
+    west_x = ceil_to(west_margin, SITE_WIDTH)
     south_y = ceil_to(EDGE_MARGIN, ROW_HEIGHT)
     east_x = floor_to(west_x + width + CHANNEL, SITE_WIDTH)
     middle_y = floor_to(south_y + height + CHANNEL, HORIZONTAL_PITCH)
@@ -108,6 +131,15 @@ def plan(line_lef, macro_lef):
         [macro_x, snap(top_core[1] + MACRO_EDGE_GAP), "MX"],
     ]
 
+    # Move each pin edge to just inside a gcell boundary. The gcell row that holds the pins is then
+    # free of the macro but for half a micron, and keeps nearly all its tracks for the pin nets.
+    for slot in slots:
+        if slot[2] == "R0":
+            slot[1] = snap(round(slot[1] / GCELL) * GCELL - PIN_EDGE_INSET)
+        else:
+            pin_edge = round((slot[1] + macro_height) / GCELL) * GCELL + PIN_EDGE_INSET
+            slot[1] = snap(pin_edge - macro_height)
+
     channels = {
         "north_vertical": [snap(west_x + width), north_y, east_x, snap(north_y + height)],
         "middle_vertical": [snap(west_x + width), middle_y, east_x, snap(middle_y + height)],
@@ -118,6 +150,7 @@ def plan(line_lef, macro_lef):
 
     return {
         "partition_size": [width, height],
+        "west_pins": west_pins,
         "macro_size": [macro_width, macro_height],
         "die": die,
         "core": core,
@@ -181,6 +214,19 @@ def emit(fp):
     add("foreach reference $references slot $slots {")
     add("  lassign $slot x y orient")
     add("  place_at $reference $x $y $orient")
+    add("}")
+    add("")
+
+    # Unturned, a reference macro has its pins on its south edge
+    add("# Keep cells off the reference macros, wider on the pin edge, so that the pin nets have room")
+    macro_width, macro_height = fp["macro_size"]
+    keep_outs = []
+    for x, y, orient in fp["macros"]:
+        south, north = (MACRO_PIN_HALO, MACRO_HALO) if orient == "R0" else (MACRO_HALO, MACRO_PIN_HALO)
+        keep_outs.append([snap(x - MACRO_HALO), snap(y - south), snap(x + macro_width + MACRO_HALO),
+                          snap(y + macro_height + north)])
+    add(f"foreach box {{{' '.join(tcl_list(b) for b in keep_outs)}}} {{")
+    add("  odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]")
     add("}")
     add("")
 
@@ -309,7 +355,8 @@ def main():
         f"export CORE_AREA = {' '.join(f'{v:g}' for v in core)}\n")
     (out / "floorplan.json").write_text(json.dumps(fp, indent=2) + "\n")
 
-    print(f"floorplan: die {die[2] - die[0]:g} x {die[3] - die[1]:g} um, core {core}")
+    print(f"floorplan: die {die[2] - die[0]:g} x {die[3] - die[1]:g} um, core {core}, west margin "
+          f"{core[0]:g} um for {fp['west_pins']} partition pins on the west edge")
     for name, where in fp["partitions"].items():
         print(f"floorplan: {name} at {where['origin']} {where['orient']}")
     for name, box in fp["channels"].items():

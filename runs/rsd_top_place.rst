@@ -1,59 +1,132 @@
-Top level, first placement
-==========================
+Top level, placement on the partition's views
+=============================================
 
-The top was synthesized from ``rtl/top`` and placed with the stock flow, the partitions
-taken as macros from a stand-in abstract and timing view (outline and pin window of the
-partition's placed DEF, scalar arcs of 0.6 ns setup and 1.1 ns clock to output). Every
-figure that involves a partition rests on that stand-in and is an estimate.
+The top was synthesized from ``rtl/top`` and placed with the stock flow, the four
+partitions taken as macros from the partition's own abstract and slow, typical and fast
+timing views (``make line-views``). Those views come from the placed, not the routed,
+partition, with ideal clocks and placement parasitics, so every figure that involves a
+partition is an estimate. You can rebuild the figures below with ``make top-place
+top-grt``, and the picture ``rsd_top_placed.png`` with ``make top-picture``.
 
 Results
 -------
 
-================================  ===================================================
-Figure                            Value
-================================  ===================================================
-die                               3,297.04 x 3,257.02 um, (0, 0) to (3297.04, 3257.02)
-core                              (10.08, 11.34) to (3287.04, 3247.02)
-u_line0, u_line1                  (10.08, 2155.02) and (1668.48, 2155.02), MX
-u_line2, u_line3                  (1668.48, 1083.18) and (10.08, 11.34), R0
-channels                          39.84 um between columns, 39.90 um between rows
-notch                             (1668.48, 0) to (3297.04, 1042.86)
-synthesized cells                 16,448
-placed cells of the top           19,436, of them 2,065 buffers
-WNS, TNS (func, slow, placed)     +1.380 ns, 0.000 ns
-worst paths                       reference SRAM read to its capture flops
-                                  (``u_detectN.u_ref.rdata``), 6.86 ns against 8.24 ns
-early sign-off                    SIGNOFF PARTIAL: lock, constrained, exceptions, sdc pass
-global route                      1,123 tracks of overflow
-================================  ===================================================
+The first column is the first placement, on a stand-in abstract of the partition with
+its pin window at the west end of the north edge. The second is the placement on the
+partition's own views with the corner pin window and the fixes below.
 
-The worst pclk path is the APB read data, 3.68 ns of slack against 20 ns.
+================================  ==========================  ==========================
+Figure                            Stand-in, north window      Own views, corner window
+================================  ==========================  ==========================
+die                               3,297.04 x 3,257.02 um      3,322.00 x 3,223.00 um,
+                                                              (0, 0) to (3322, 3223)
+core                              (10.08, 11.34) to           (35.04, 11.34) to
+                                  (3287.04, 3247.02)          (3312.00, 3213.00)
+west margin                       10.08 um                    35.04 um
+u_line0, u_line1 (MX)             (10.08, 2155.02),           (35.04, 2132.34),
+                                  (1668.48, 2155.02)          (1693.44, 2132.34)
+u_line2, u_line3 (R0)             (1668.48, 1083.18),         (1693.44, 1071.84),
+                                  (10.08, 11.34)              (35.04, 11.34)
+channels                          39.84 and 39.90 um          39.84 and 39.90 um
+notch                             (1668.48, 0) to             (1693.44, 0) to
+                                  (3297.04, 1042.86)          (3322.00, 1031.52)
+synthesized cells                 16,448                      16,424
+placed cells of the top           19,436 (2,065 buffers)      19,565 (2,205 buffers)
+WNS, TNS (func, slow, placed)     +1.380 ns, 0.000 ns         +1.359 ns, 0.000 ns
+global route overflow             1,123 tracks                0
+early sign-off                    PARTIAL, 4 checks pass      PARTIAL, 4 checks pass
+================================  ==========================  ==========================
 
-Overflow at the north-east corner of the top core
--------------------------------------------------
+The core's west edge and the tap positions moved with the wider west margin, and
+``power.sources`` in ``signoff/rsd_top.toml`` lists the new taps (y = 3208.0 um, VDD at
+x = 168, 832, 1496, 2160 and 2824 um, VSS at x = 500, 1164, 1828, 2492 and 3156 um).
 
-R4 asks for no overflow at the top, and this run has 1,123 tracks of it. Of the 444
-congested gcell edges, 334 lie in the square from (1,600, 2,000) to (1,800, 2,200) um,
-where the windows of u_line1 and u_line2 face each other across their 40 um channel.
-Every net of both windows must cross the channel's section at the top core's east edge
-on Metal3 or Metal5, which holds about 190 tracks, while the two windows have 212 pins::
+Timing
+------
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal3          450583         76179           16.91%             5 /  0 / 507
-    Metal5          547526         58945           10.77%             5 /  0 / 411
-    [INFO GRT-9011] Tightest area (1670.4, 2088.0) (1699.2, 2116.8) um: 344% of what detailed routing can fill
+Placed timing uses the slow corner alone, the functional mode, placement parasitics and
+ideal clocks. The worst paths are the reference SRAM reads into their capture flops
+(``u_detectN.u_ref.rdata``), 6.87 ns of arrival against 8.23 ns required, +1.36 ns in
+all four detectors. The worst pclk path is the APB read data (``u_regs.prdata[11]``),
++4.53 ns against 20 ns. Across the partition boundary the worst paths are the scan
+chains, which have no register in the top::
 
-Lowering the global-route layer adjustments (Metal2 0.65 to 0.3, Metal3 0.5 to 0.15,
-above 0.15 to 0.1) took the overflow of an earlier placement from 1,805 to 1,085 tracks
-and left the corner as it was, so the flow keeps the lower values.
+    Endpoint                               Delay   Delay   Slack
+    u_line2/scan_in[2] (rsd_line)           7.27    5.22    2.04 (MET)
+    scan_out[10] (output)                   5.34    3.69    1.65 (MET)
 
-A trial with half of the stand-in's pins moved from the north edge to the west edge next
-to the north-west corner took the overflow from 1,085 to 353 tracks, at the lower
-adjustments and from a placement of its own. u_line2's pins then face the top core
-across the vertical channel. What remained lay at the die's west edge, where u_line0's
-and u_line3's west pins face a margin of only 10 um. A pin window that turns the corner
-onto the west edge, with a wider west margin at the top, is the change to weigh. The
-window is set by the partition's floorplan, and the trial moved only the stand-in's pins.
+Hold is not yet repaired, since there is no clock tree. With ideal clocks the reference
+SRAMs' data inputs miss their 1.02 ns hold requirement by 0.77 ns.
+
+Global-route overflow
+---------------------
+
+With the stand-in, every net of ``u_line1``'s and ``u_line2``'s windows had to cross
+the channel section at the top core's north-east corner, about 190 horizontal tracks for
+212 nets, and the run overflowed by 1,123 tracks there. The partition's pin window now
+turns the north-west corner of its outline (``runs/rsd_line_placement.rst``): the byte
+stream and verdicts (24 pins) stay on the north edge, and the other 82 pins sit on the
+north end of the west edge. ``u_line2``'s west pins face the top core across the middle
+vertical channel, and ``u_line1``'s face the channel between ``u_line0`` and
+``u_line1``. ``u_line0``'s and ``u_line3``'s west pins face the die's west margin, which
+the floorplan now sizes from the abstract: 10 um for the top's own pins, plus one
+Metal2 or Metal4 track for each west-edge pin at the global router's layer
+adjustments (3.33 tracks a micron), which gives 35.04 um for 82 pins.
+
+Each of runs 2 to 5 took the fix that the congestion report of the run before it
+pointed to:
+
+======  ==============================================================  ==========  =========
+Run     Change                                                          Overflow    WNS, ns
+======  ==============================================================  ==========  =========
+0       stand-in abstract, window on the north edge, 10 um margin       1,123       +1.380
+1       own views, corner window, 35.04 um west margin                  215         +1.372
+2       one TopMetal2 trunk every 45.36 um, not over every strap        3           +1.375
+3       keep-outs round the reference macros, 15 um on the pin edge     1           +0.921
+4       reference macro pin edges 0.5 um inside a gcell boundary        1           +1.355
+5       four cuts a level in the rail to TopMetal1 stacks               0           +1.359
+6       abstract without a TopMetal1 obstruction, trunks 24 um wide     0           +1.359
+======  ==============================================================  ==========  =========
+
+In run 1 the channels and the west margin were clean, and all 215 tracks lay in the
+top core, 214 of them on Metal2 and Metal4. The partition repeats its TopMetal1 straps every
+30.24 um for each net, so the grid, which put a trunk over every partition strap, had a
+TopMetal1 strap every 15.12 um across the top core, each 10 um wide and joined to every
+row's rail by a full-width via stack. Those stacks closed two thirds of the vertical
+tracks. A trunk now stands over a partition strap only every 45 um or more, with the
+nets alternating, which gives 18 trunks a net in each column, near the grid plan's 16.
+
+The last tracks lay at the corners of the reference macros' pin edges, where the 64-bit
+buses of the macros' east ends turn. Cells now keep 15 um off each pin edge and 10 um
+off the other edges. Each pin edge is also moved to 0.5 um inside a boundary of the
+global router's 7.2 um gcells, so that the gcell row holding the pins keeps nearly all
+its tracks. Before, ``u_detect1``'s pin edge lay 5.1 um into its row::
+
+    violation type: Horizontal congestion
+        comment: capacity:9 usage:10 congestion:1
+        bbox = (1396.8000, 1778.4000) - (1404.0000, 1785.6000) on Layer -
+
+The one track left after that lay under a TopMetal1 strap beside ``u_detect0``'s
+corner, with 5 of 24 vertical tracks free. The rails there carry microamperes, so the
+stacks from the rails to TopMetal1 now have at most four cuts a level in place of 24
+and leave most of the tracks under the strap open. Metal2's capacity rose from 285,405
+to 331,532 tracks and Metal4's from 368,949 to 428,551::
+
+    Metal2          331532         48320           14.57%             0 /  0 /  0
+    Metal4          428551         54472           12.71%             0 /  0 /  0
+    Total          1821123        235966           12.96%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (1238.4, 1814.4) (1267.2, 1843.2) um: 102% of what
+    detailed routing can fill; 0.0% of the die is above 100%.
+
+The slack of run 3 came back in run 4 with the same keep-outs, so its dip was the
+placer's, not the keep-outs'. A trial from run 5 with a 25 um west margin overflowed
+by 98 tracks, 90 of them in the margin beside ``u_line0`` and ``u_line3``, which bears
+out the margin's sizing.
+
+The partition's abstract first blocked TopMetal1 over its whole outline, and the grid
+generator then drew the TopMetal2 trunks 10 um wide in place of 24 um. The abstract now
+leaves TopMetal1 to the partition's supply pins (run 6), and sign-off's grid check on
+the placed top passes 7 of 7 items.
 
 Rows next to the notch
 ----------------------
@@ -64,11 +137,25 @@ cut off, all in the row that lies on the notch's north edge::
     fail connected/VDD: 76 pins and shapes are cut off: input3883/VDD, input3881/VDD, ...
 
 The notch's routing blockages, which cover every layer, left that row's rail without a via.
-The floorplan now keeps rows 4 um clear of the notch, as the flow does around macros, and
-the grid check passes (7 of 7 items).
+The floorplan keeps rows 4 um clear of the notch, as the flow does around macros, and
+the grid check passes.
+
+Checks
+------
+
+``make top-floorplan-check`` passes on the placed top. It now also holds every
+partition pin within 300 um of the top core and the west margin to the width that its
+facing pins need. ``make top-check-tests`` sees each of its four checks fail on a bad
+input: two TopMetal2 trunks 3 um apart, signal routing up to TopMetal1, an abstract with
+its window at the east end of the north edge (``tests/cases/floorplan_top_window.lef``)
+and an abstract with every pin on the west edge (``tests/cases/floorplan_top_margin.lef``,
+41.80 um of margin needed). ``signoff run --early`` on ``3_place.def`` gave SIGNOFF
+PARTIAL with ``lock``, ``constrained``, ``exceptions`` and ``sdc`` passed and found no
+constraint fault.
 
 Not done
 --------
 
-The top's own scan chains (16 to 19) are not stitched, and no clock tree, detailed route
-or power run was made.
+The top's own scan chains (16 to 19) are not stitched, and no clock tree, hold repair,
+detailed route or power run was made. The route was judged at global route alone. The
+partition views carry no clock tree latency and no routed parasitics.

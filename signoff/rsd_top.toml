@@ -70,8 +70,8 @@ lib = { slow = "$partition_views/rsd_line_slow.lib", typical = "$partition_views
 
 # Supply taps on TopMetal2 along the north edge, five of each net
 [power]
-sources.VDD = [["TopMetal2", 164.0, 3242.02], ["TopMetal2", 824.0, 3242.02], ["TopMetal2", 1484.0, 3242.02], ["TopMetal2", 2144.0, 3242.02], ["TopMetal2", 2804.0, 3242.02]]
-sources.VSS = [["TopMetal2", 496.0, 3242.02], ["TopMetal2", 1152.0, 3242.02], ["TopMetal2", 1812.0, 3242.02], ["TopMetal2", 2472.0, 3242.02], ["TopMetal2", 3132.0, 3242.02]]
+sources.VDD = [["TopMetal2", 168.0, 3208.0], ["TopMetal2", 832.0, 3208.0], ["TopMetal2", 1496.0, 3208.0], ["TopMetal2", 2160.0, 3208.0], ["TopMetal2", 2824.0, 3208.0]]
+sources.VSS = [["TopMetal2", 500.0, 3208.0], ["TopMetal2", 1164.0, 3208.0], ["TopMetal2", 1828.0, 3208.0], ["TopMetal2", 2492.0, 3208.0], ["TopMetal2", 3156.0, 3208.0]]
 
 # Scan
 [[inserted]]

@@ -172,28 +172,44 @@ def check_keep_outs(layout, sizes, found, core):
 
 def check_pins(layout, found):
     die = layout["die"]
-    start, end = plan.WINDOW_START, plan.WINDOW_START + plan.WINDOW_LENGTH
+    north_low, north_high = plan.NORTH_START, plan.NORTH_START + plan.NORTH_LENGTH
+    west_low, west_high = plan.west_window(die[3])
     tag_west = found["tag"][0][2][0]
     faults = []
-    count = 0
+    counts = {"north": 0, "west": 0}
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        count += 1
         if not pin["place"]:
             faults.append(f"pin {name} is not placed")
             continue
+        side = plan.port_side(name)
+        if side is None:
+            faults.append(f"pin {name} belongs to no port group")
         for layer, (x1, y1, x2, y2) in pin_box(pin):
-            if abs(y2 - die[3]) > 0.01:
-                faults.append(f"pin {name} is not on the north edge")
-            elif x1 < start or x2 > end:
-                faults.append(f"pin {name} at x = {x1:.2f} um lies outside the window {start:.0f} to {end:.0f} um")
-            elif x2 > tag_west:
-                faults.append(f"pin {name} lies over the tag store")
+            if abs(y2 - die[3]) <= 0.01:
+                edge = "north"
+                if x1 < north_low or x2 > north_high:
+                    faults.append(f"pin {name} at x = {x1:.2f} um lies outside the window's north segment, "
+                                  f"{north_low:.0f} to {north_high:.0f} um")
+                elif x2 > tag_west:
+                    faults.append(f"pin {name} lies over the tag store")
+            elif abs(x1 - die[0]) <= 0.01:
+                edge = "west"
+                if y1 < west_low or y2 > west_high:
+                    faults.append(f"pin {name} at y = {y1:.2f} um lies outside the window's west segment, "
+                                  f"{west_low:.2f} to {west_high:.2f} um")
+            else:
+                faults.append(f"pin {name} is on neither the north nor the west edge")
+                continue
+            counts[edge] += 1
+            if side is not None and edge != side:
+                faults.append(f"pin {name} is on the {edge} edge, and its group belongs on the {side} edge")
             if layer not in PIN_LAYERS:
                 faults.append(f"pin {name} is on {layer}, not on Metal3 or Metal4")
-    print(f"check_floorplan: {count} signal pins checked against the window {start:.0f} to {end:.0f} um")
-    if count == 0:
+    print(f"check_floorplan: {counts['north']} signal pins on the north edge and {counts['west']} on the west "
+          f"edge checked against the corner window")
+    if not sum(counts.values()):
         faults.append("the DEF has no signal pins")
     return faults
 

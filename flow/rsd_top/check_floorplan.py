@@ -12,6 +12,10 @@ PARTITION = "rsd_line"
 REFERENCE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CHANNEL_MAX = 40.0
 PIN_REACH = 300.0
+# The west margin takes the nets of the partition pins that face it, one a track on Metal2 and
+# Metal4 less the global router's adjustments of those layers, beside the top's own pins
+EDGE_CLEARANCE = 10.0
+VERTICAL_TRACKS_PER_UM = ((1 - 0.3) + (1 - 0.1)) / 0.48
 EDGE_TOLERANCE = 2.0
 TAPS_PER_NET = 5
 TAP_LAYER = "TopMetal2"
@@ -41,6 +45,35 @@ def lef_sizes(paths):
         for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def lef_pins(paths, macro):
+    """Signal pin rectangles of a macro, from the last LEF that defines it."""
+    pins = None
+    for path in paths:
+        text = Path(path).read_text()
+        found = re.search(r"^MACRO\s+" + re.escape(macro) + r"\b(.*?)^END\s+" + re.escape(macro), text, re.S | re.M)
+        if not found:
+            continue
+        pins = []
+        for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", found.group(1), re.S | re.M):
+            if re.search(r"USE\s+(POWER|GROUND)", body):
+                continue
+            for rect in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", body):
+                pins.append((name, tuple(float(v) for v in rect)))
+    if not pins:
+        raise CheckError(f"no signal pins of {macro} in the LEFs")
+    return pins
+
+
+def placed_rect(rect, x, y, orient, size):
+    """A rectangle of a macro's own frame, placed unturned (N) or mirrored about its x axis (FS)."""
+    x0, y0, x1, y1 = rect
+    if orient == "FS":
+        y0, y1 = size[1] - y1, size[1] - y0
+    elif orient != "N":
+        raise CheckError(f"no rule for pins of a macro placed {orient}")
+    return (x + x0, y + y0, x + x1, y + y1)
 
 
 def settings(path):
@@ -209,6 +242,32 @@ def check(def_path, config_path, lef_paths, signoff_path):
         note(f"notch free of cells and rows ({len(design['components'])} components, {len(design['rows'])} rows)")
     if middle_east[1] <= notch[3] or south_west[2] >= notch[0]:
         fault("a partition reaches the notch edge, with no routing margin")
+
+    # Partition pin windows: each faces the top core, or a channel or margin next to it
+    partition_pins = lef_pins(lef_paths, PARTITION)
+    core_box = (south_west[0], middle_east[1], south_west[2], middle_east[3])
+    west_facing = 0
+    for (name, master, x, y, orient), (place, expected) in zip(partitions, PARTITION_PLACES):
+        worst = 0.0
+        facing = 0
+        for pin, rect in partition_pins:
+            box = placed_rect(rect, x, y, orient, sizes[PARTITION])
+            reach = distance(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), core_box)
+            worst = max(worst, reach)
+            if reach > PIN_REACH:
+                fault(f"pin {pin} of {name} is {reach:.1f} um from the top core")
+            if abs(box[0] - x) < 0.01 and place in ("north-west", "south-west"):
+                facing += 1
+        west_facing = max(west_facing, facing)
+        note(f"{name}: {len(partition_pins)} pins, farthest {worst:.1f} um from the top core")
+
+    # West margin: room for the nets of the pins that face it
+    margin = min(north_west[0], south_west[0]) - die[0]
+    needed = EDGE_CLEARANCE + west_facing / VERTICAL_TRACKS_PER_UM
+    if margin < needed:
+        fault(f"the west margin is {margin:.2f} um, and the {west_facing} partition pins that face it need {needed:.2f} um")
+    else:
+        note(f"west margin {margin:.2f} um for {west_facing} partition pins that face it, {needed:.2f} um needed")
 
     # Line pins near the corner X of the top core
     corner_x = (south_west[2], middle_east[1])

@@ -70,16 +70,32 @@ proc strap_centres {inst net_name} {
   return [lsort -real -unique $centres]
 }
 
-# Put a trunk over every partition strap, so each column gets its share of TopMetal2 width
-set trunks {}
+# Find the partition straps of both nets, west to east
+set straps {}
 foreach inst $partitions {
   foreach net {VDD VSS} {
     foreach centre [strap_centres $inst $net] {
-      lappend trunks [list $centre $net]
+      lappend straps [list $centre $net]
     }
   }
 }
-set trunks [lsort -real -index 0 -unique $trunks]
+set straps [lsort -real -index 0 -unique $straps]
+
+# Put a trunk over a partition strap at least every trunk pitch, alternating the nets. Each trunk
+# brings a TopMetal1 strap into the top core, whose via stacks down to the rails close the
+# vertical routing tracks beneath it, so the partition's 15 um strap pitch is far too dense.
+set trunk_pitch 45.0
+set trunks {}
+set last_x -1e9
+set last_net {}
+foreach strap $straps {
+  lassign $strap x net
+  if {$net ne $last_net && $x - $last_x >= $trunk_pitch} {
+    lappend trunks $strap
+    set last_x $x
+    set last_net $net
+  }
+}
 
 # Keep wide trunks of either net 5 um apart, the kit's TM2.bR
 set widths {}
@@ -133,7 +149,10 @@ foreach trunk $trunks {
   add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width $under_strap_width \
     -pitch [expr {$core_x1 - $core_x0}] -offset [expr {$x - $core_x0}] -number_of_straps 1
 }
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# A full-width stack from a rail to a 10 um strap closes Metal2 and Metal4 under the whole strap at
+# every row. A rail carries microamperes there, so four cuts a level are ample and leave most of the
+# vertical tracks under the strap open.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

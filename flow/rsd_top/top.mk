@@ -36,6 +36,11 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top: top-synth top-floorplan top-place top-floorplan-check top-tm2-check top-early top-picture
 
+# Write the partition's views first, unless PARTITION_VIEWS names a folder of its own
+ifeq ($(PARTITION_VIEWS),$(LINE_VIEWS))
+top-synth top-floorplan: line-views
+endif
+
 # Synthesis, with the partitions as cells
 top-synth:
 	@test -f $(TOP_PARTITION_SLOW_LIB) || (echo "top: no partition timing view $(TOP_PARTITION_SLOW_LIB)"; exit 1)
@@ -54,7 +59,8 @@ top-floorplan:
 
 # Floorplan, grid and placement, with a database and a DEF of each stage
 top-place: top-synth top-floorplan
-	$(call when_changed,$(TOP_BUILD)/place.stamp,$(TOP_NETLIST) $(TOP_BUILD)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_FLOW_SCRIPTS), \
+	$(call when_changed,$(TOP_BUILD)/place.stamp,$(TOP_NETLIST) $(TOP_BUILD)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_FLOW_SCRIPTS) \
+	    $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW_LIB), \
 	  $(MAKE) --no-print-directory top-flow)
 
 top-flow:
@@ -107,9 +113,24 @@ top-picture: top-place
 	    PICTURE_PNG=runs/rsd_top_grid.png $(TOP_PICTURE) flow/rsd_top/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1 && \
 	  ls -l runs/rsd_top_placed.png runs/rsd_top_grid.png)
 
-# Each own check fails on its bad input
+# Each own check fails on its bad input, with its own fault
+# $(call expect_fault,LOG,FAULT,COMMAND) runs COMMAND, which must fail and print FAULT
+define expect_fault
+	if $(3) > $(1) 2>&1; then echo "top: $(notdir $(1)) passed a bad input"; exit 1; fi
+	grep -m1 -e "$(2)" $(1)
+endef
+
+TOP_FLOORPLAN_CHECK = $(PYTHON) flow/rsd_top/check_floorplan.py --def $(TOP_PLACED) --signoff signoff/rsd_top.toml \
+	$(foreach lef,$(TOP_LEFS),--lef $(lef))
+
 top-check-tests: top-place
-	! $(PYTHON) flow/rsd_top/check_tm2_spacing.py tests/cases/tm2_close_trunks.def
-	! $(PYTHON) flow/rsd_top/check_floorplan.py --def $(TOP_PLACED) --config tests/cases/floorplan_top_layers.mk --signoff signoff/rsd_top.toml \
-	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
-	@echo "top: both checks failed on their bad inputs, as they must"
+	mkdir -p $(TOP_BUILD)/check_tests
+	$(call expect_fault,$(TOP_BUILD)/check_tests/tm2.log,are 3.000 um apart, \
+	  $(PYTHON) flow/rsd_top/check_tm2_spacing.py tests/cases/tm2_close_trunks.def)
+	$(call expect_fault,$(TOP_BUILD)/check_tests/layers.log,MAX_ROUTING_LAYER is TopMetal1, \
+	  $(TOP_FLOORPLAN_CHECK) --config tests/cases/floorplan_top_layers.mk)
+	$(call expect_fault,$(TOP_BUILD)/check_tests/window.log,FAULT pin .* um from the top core, \
+	  $(TOP_FLOORPLAN_CHECK) --config flow/rsd_top/config.mk --lef tests/cases/floorplan_top_window.lef)
+	$(call expect_fault,$(TOP_BUILD)/check_tests/margin.log,the west margin is, \
+	  $(TOP_FLOORPLAN_CHECK) --config flow/rsd_top/config.mk --lef tests/cases/floorplan_top_margin.lef)
+	@echo "top: all four checks failed on their bad inputs, as they must"

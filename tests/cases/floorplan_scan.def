@@ -15,51 +15,55 @@ COMPONENTS 8 ;
     - chain2_flop sg13g2_sdfrbpq_1 + PLACED ( 800000 300000 ) N ;
     - chain3_flop sg13g2_sdfrbpq_1 + PLACED ( 1000000 300000 ) N ;
 END COMPONENTS
-PINS 13 ;
+PINS 14 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 606380 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 602380 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 598380 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 594380 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 590380 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 586380 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 582380 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 578380 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 574380 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 570380 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 566380 ) N ;
+    - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
         + PLACED ( 40000 646020 ) N ;
-    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 44000 646020 ) N ;
-    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 48000 646020 ) N ;
-    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 52000 646020 ) N ;
-    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 56000 646020 ) N ;
-    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 60000 646020 ) N ;
-    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 64000 646020 ) N ;
-    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 68000 646020 ) N ;
-    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 72000 646020 ) N ;
-    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 76000 646020 ) N ;
-    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 80000 646020 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal1 ( -1600 -315190 ) ( 1600 315190 )

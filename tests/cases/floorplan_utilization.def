@@ -15,51 +15,55 @@ COMPONENTS 8 ;
     - chain2_flop sg13g2_sdfrbpq_1 + PLACED ( 800000 300000 ) N ;
     - chain3_flop sg13g2_sdfrbpq_1 + PLACED ( 1000000 300000 ) N ;
 END COMPONENTS
-PINS 13 ;
+PINS 14 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 860000 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 856000 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 852000 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 848000 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 844000 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 840000 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 836000 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 832000 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 828000 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 824000 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 820000 ) N ;
+    - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
         + PLACED ( 40000 899640 ) N ;
-    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 44000 899640 ) N ;
-    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 48000 899640 ) N ;
-    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 52000 899640 ) N ;
-    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 56000 899640 ) N ;
-    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 60000 899640 ) N ;
-    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 64000 899640 ) N ;
-    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 68000 899640 ) N ;
-    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 72000 899640 ) N ;
-    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 76000 899640 ) N ;
-    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 80000 899640 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal1 ( -1600 -442000 ) ( 1600 442000 )
