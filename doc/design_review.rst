@@ -64,9 +64,13 @@ in both columns and orientations.
        faced ``u_line1``'s across one 40 um channel, 190 horizontal tracks for
        about 200 nets.
      - high
-     - The window moves to the west end of the north edge. ``u_line0`` and
-       ``u_line1`` are placed MX, ``u_line2`` and ``u_line3`` R0. Line pins sit
-       on the notch edges near X, with the partitions set back by a channel.
+     - The window moves to the partition's northwest corner. The byte stream
+       and verdicts sit at the west end of the north edge, the other 82 pins at
+       the north end of the west edge. ``u_line0`` and ``u_line1`` are placed
+       MX, ``u_line2`` and ``u_line3`` R0, and the die's west margin is 35 um.
+       Line pins sit on the notch edges near X, with the partitions set back by
+       a channel. A window on the north edge alone still overflowed the top's
+       global route by 1,123 tracks at ``u_line1`` and ``u_line2``.
      - floorplan check (pin sides, channel widths, orientations), top global
        routing without overflow
    * - R5

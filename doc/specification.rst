@@ -681,8 +681,15 @@ Inside the partition, in its own frame, the banks stand along the south edge
 with their pins facing north (MX), and the tag macro and the codeword buffer
 along the north edge with their pins facing south (R0), the tag macro at the
 west. No macro is rotated, so every macro's supply pins stay upright on Metal4.
-All 106 signal pins, ``clk`` included, lie in a window in the west 200 um of
-the north edge, beside the tag macro. The deinterleaver fills the west of the
+The 106 signal pins, ``clk`` included, lie in a window that wraps the
+partition's northwest corner. The byte stream and the verdicts (``in_*`` and
+``vd_*``, 24 pins) sit on the north edge at x 20 to 100 um, beside the tag
+macro. The other 82 pins (``clk``, ``rst_n``, ``out_*``, ``cfg_*``, ``ev_*``
+and the test ports) sit on the west edge at y 800.6 to 1,000.6 um. Each group
+faces the other end of its nets in the top: the byte stream and verdicts come
+from the ingress and detectors at corner X, and the rest go to the register
+file, the merge and the die's west edge. In the first placed partition the tag
+macro stands 160 um from the west edge, beside the window. The deinterleaver fills the west of the
 band between the macro rows, and the solver and Chien logic its east, next to
 the codeword buffer. Partitions route on Metal1 to Metal5.
 
@@ -703,7 +710,12 @@ cell left to the FFT. Channels between cells are 40 um.
    overall  4.549 / 9.406                             = 48 %
 
 The 30 um margins on the west and east edges hold pins and their routing, and
-the 20 um north margin holds the supply headers. The die's notch edges run
+the 20 um north margin holds the supply headers. As placed from the first
+partition (1,618.56 x 1,020.60 um), the die is 3,322.00 x 3,223.00 um. Its west
+margin is 35 um (10 um plus one Metal2 or Metal4 track for each of the
+partition's 82 west-edge pins), because the west pins of ``u_line0`` and
+``u_line3`` open into it. A die margin is not a channel between partitions, so
+the 40 um limit does not bind it. The die's notch edges run
 40 um outside ``u_line3``'s east edge and ``u_line2``'s south edge, which
 leaves a channel of routing margin along both.
 
@@ -728,14 +740,15 @@ leaves a channel of routing margin along both.
 
    WWW: pin window of a partition,  X: corner (1,680, 1,120),  dots: notch edges
 
-``u_line0`` and ``u_line1`` are placed flipped (MX), so their windows are at
-the west end of their south edges. ``u_line2`` and ``u_line3`` are unflipped
-(R0), with their windows at the west end of their north edges. ``u_line0``'s
-window faces the top core's north edge and ``u_line3``'s its south edge.
-``u_line1``'s and ``u_line2``'s windows face each other at the west end of the
-channel between them, beside the top core's northeast corner. From there the
-nets of ``u_line1`` run west along that channel and those of ``u_line2`` turn
-south down the channel beside the top core.
+``u_line0`` and ``u_line1`` are placed flipped (MX), so their windows wrap
+their southwest corners. ``u_line2`` and ``u_line3`` are unflipped (R0), with
+their windows at their northwest corners. ``u_line0``'s north-edge pins face
+the top core's north edge and ``u_line3``'s its south edge, and their
+west-edge pins open into the die's west margin. ``u_line2``'s west-edge pins
+face the top core's east edge across the vertical channel, and ``u_line1``'s
+run down the channel between ``u_line0`` and ``u_line1``. Only the 24 byte and
+verdict pins of each of ``u_line1`` and ``u_line2`` meet in the channel between
+those two partitions.
 
 The top core, at the west of the middle row (x 30 to 1,680, y 1,120 to 2,180),
 has the APB, framer, clock, reset and test pins on the die's west edge, the
@@ -760,18 +773,23 @@ Metal5 at 0.42 um) and 83 on each vertical layer (Metal2 and Metal4 at
 ====  ======  ===  ==========================================================
 Nets  Tracks  Use  Channel section
 ====  ======  ===  ==========================================================
-212   285     74%  corner at the top core's northeast corner, crossed by
-                   ``u_line1`` and ``u_line2``, horizontal on Metal1, 3 and 5
-106   166     64%  beside the top core's east edge, ``u_line2`` going south,
-                   vertical on Metal2 and 4
+48    190     25%  between ``u_line1`` and ``u_line2`` at the top core's
+                   northeast corner, byte and verdict pins of both, Metal3
+                   and 5
+164   190     86%  beside the top core's east edge, ``u_line2``'s 82 west
+                   pins going west and ``u_line1``'s 82 coming down,
+                   horizontal and vertical on Metal2 to 5
 56    190     29%  below ``u_line2``, lines 0 and 1 going west to X, Metal3
                    and 5
 56    166     34%  east of ``u_line3``, lines 2 and 3 going north to X,
                    Metal2 and 4
 ====  ======  ===  ==========================================================
 
-The corner section is the densest place of the top and needs Metal1 in the
-channel. The top's global routing must show no overflow there.
+With the window at the west end of the north edge alone, all 212 pins of
+``u_line1`` and ``u_line2`` had to run west through the corner section, which
+has 190 tracks on Metal3 and Metal5, and the first global route of the top
+overflowed by 1,123 tracks there. With the corner window the top's global route
+has no overflow.
 
 
 Power grid
