@@ -33,5 +33,5 @@ cd "$run"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E "Verdict|Found difference|diagnosis" run.log | cut -c1-240 || true
-echo "eqcheck: exit $status"
+echo "eqcheck: exit $status after $SECONDS s"
 exit $status
