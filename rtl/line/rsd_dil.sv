@@ -90,7 +90,8 @@ module rsd_dil (
   logic        ahead_block_end;
   logic        count_clk;
 
-  logic [15:0][7:0] recent;
+  logic [15:1][7:0] recent;
+  logic [15:0][7:0] fill_bytes;
   logic             recent_clk;
   logic [15:0][7:0] group_data;
   logic [8:0]       group_index;
@@ -204,7 +205,7 @@ module rsd_dil (
     end
   end
 
-  // Keep the last 16 input bytes
+  // Keep the last 15 input bytes
   rsd_cg u_recent_cg (
     .clk     (clk),
     .enable  (push),
@@ -213,7 +214,7 @@ module rsd_dil (
   );
 
   always_ff @(posedge recent_clk) begin
-    recent <= {push_data, recent[15:1]};
+    recent <= {push_data, recent[15:2]};
   end
 
   // Hand each finished group of 16 bytes to the bank write
@@ -227,7 +228,7 @@ module rsd_dil (
   );
 
   always_ff @(posedge group_clk) begin
-    group_data  <= {push_data, recent[15:1]};
+    group_data  <= {push_data, recent};
     group_index <= write_position[12:4];
   end
 
@@ -309,18 +310,20 @@ module rsd_dil (
     .bist_bm   (bist_bm)
   );
 
-  // Serve bytes not yet in a bank from the registers
+  // Serve bytes not yet in a bank from the registers. Fill index 0 is the
+  // byte being pushed.
   assign self_hit    = (read_position == write_position);
   assign fill_hit    = (read_position[12:4] == write_position[12:4]);
   assign group_hit   = (|todo) & (read_position[12:4] == group_index);
   assign fill_index  = read_position[3:0] - write_position[3:0];
+  assign fill_bytes  = {recent, push_data};
   assign bypass      = self_hit | fill_hit | group_hit;
 
   always_comb begin
     if (self_hit) begin
       bypass_byte = push_data;
     end else if (fill_hit) begin
-      bypass_byte = recent[fill_index];
+      bypass_byte = fill_bytes[fill_index];
     end else begin
       bypass_byte = group_data[read_position[3:0]];
     end

@@ -33,6 +33,7 @@ module rsd_tag (
 );
 
   localparam int ENTRIES = 14;
+  localparam int ROWS    = 16;
 
   // A byte's symbol is found from the address ranges in the table until its
   // verdict code is written, so the store only holds verdict codes. Code 13
@@ -58,13 +59,13 @@ module rsd_tag (
     return (index == 4'(ENTRIES - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
-  logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_complete;
-  logic [ENTRIES-1:0] entry_erased;
-  logic [ENTRIES-1:0] entry_defaulted;
+  logic [ROWS-1:0]    entry_valid;
+  logic [ROWS-1:0]    entry_complete;
+  logic [ROWS-1:0]    entry_erased;
+  logic [ROWS-1:0]    entry_defaulted;
   logic [ENTRIES-1:0] entry_wrapped;
-  logic [12:0]        entry_start  [ENTRIES];
-  logic [12:0]        entry_finish [ENTRIES];
+  logic [12:0]        entry_start  [ROWS];
+  logic [12:0]        entry_finish [ROWS];
   logic [ENTRIES-1:0] entry_clk;
 
   logic [3:0]  head;
@@ -411,6 +412,17 @@ module rsd_tag (
     assign entry_wrapped[e]   = wrapped;
     assign entry_start[e]     = start;
     assign entry_finish[e]    = finish;
+  end
+
+  // Rows 14 and 15 are never indexed. Let them repeat rows 12 and 13, so the
+  // 4-bit reads stay defined at the least cost in gates.
+  for (genvar e = ENTRIES; e < ROWS; e++) begin : g_spare
+    assign entry_valid[e]     = entry_valid[e-2];
+    assign entry_complete[e]  = entry_complete[e-2];
+    assign entry_erased[e]    = entry_erased[e-2];
+    assign entry_defaulted[e] = entry_defaulted[e-2];
+    assign entry_start[e]     = entry_start[e-2];
+    assign entry_finish[e]    = entry_finish[e-2];
   end
 
   // Carry the lookup over the macro access

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something. Every layout figure so far comes
+from placement or global routing with ideal clocks, so hold, detailed-route
+DRC and final area are not measured yet (n/r: not run). The records beside
+this file give the paths, diagnosis and fix of each.
+
+=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
+Level  Run (record)              Commit   Stage         WNS ns   TNS ns    Hold ns    Overflow  DRC  Area
+=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
+line   solver size               768ccf8  synthesis     -0.298   n/r       n/r        n/r       n/r  22,937 cells at 51 mults
+       (solver_mults)
+line   solver size               768ccf8  synthesis     -0.013   n/r       n/r        n/r       n/r  20,559 cells at 34 mults
+       (solver_mults)
+line   first placement           e585ca7  placement     +0.70    0         n/r        n/r       n/r  1,618.56 x 1,020.60 um,
+       (rsd_line_placement)                                                                          56.6 % placed
+line   corner pin window         c7f5610  placement     +0.53    0         n/r        n/r       n/r  56.7 % placed
+       (rsd_line_placement)
+top    stand-in partition        e585ca7  global route  +1.380   0         -0.785     1,123     n/r  3,297.04 x 3,257.02 um
+       (rsd_top_place)                                                     (ideal)
+top    own views, corner window  c7f5610  global route  +1.359   0         -0.77      0         n/r  3,322.00 x 3,223.00 um,
+       (rsd_top_place)                                                     (ideal)                   19,565 top cells
+=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
+
+Sign-off function runs
+----------------------
+
+=======  =======================  ==================================================
+Level    Commit                   Result
+=======  =======================  ==================================================
+top      d96535c                  bench 16 of 16, burst rate 100 %, decode latency 47
+top      d96535c                  mutants 0 of 12 runs pass with no mutant (mutants_baseline)
+top      82dc873                  mutants 22 of 30 over all modules (needs 26), control passed
+line     e585ca7                  bench 15 of 15, mutants passed (both draws)
+=======  =======================  ==================================================
