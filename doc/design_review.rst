@@ -36,14 +36,15 @@ in both columns and orientations.
        (D - 1)(I - 1) + E + 16 <= 8,192. The line holds while a leaving byte's
        verdict is pending.
      - workload (every codeword corrected with its full erasure load),
-       late_verdict (a symbol longer than E holds the line, flags checked)
+       verdicts (a symbol longer than E holds the line, flags checked)
    * - R2
      - With N = 255, 51 multipliers and 1,000-byte bursts, codewords waiting
        for verdicts held the output, so a burst's last codeword left about 230
        cycles after its verdict (54 to 61 with N = 64 and 34 multipliers).
      - high
      - With R1 the decoder never waits. Latency counts from the last byte
-       entering the decoder, 34 or 46 cycles.
+       entering the decoder, 47 cycles at the partition's ports with 34
+       solver multipliers (31 with 51).
      - every run checks each codeword against 48 cycles and prints
        ``FIGURE decode_latency_cycles``, with a locked goal on its maximum
    * - R3
@@ -52,10 +53,11 @@ in both columns and orientations.
        is reused while bytes of its earlier symbol are stored, and they take
        the wrong verdict.
      - high
-     - Codes 14 and 15 are verdict codes. Tags 0 to 13 live only until their
-       symbol's verdict is written back into the tag store, and are reused
+     - The tag store holds only verdict codes (13 defaulted clean, 14 clean,
+       15 erased). A symbol keeps one of 14 table entries only until its
+       verdict code is written back for all its bytes, and an entry is reused
        only after that.
-     - tag_reuse (I = N = 64, D = 127, short symbols, verdicts that differ
+     - tags (I = N = 64, D = 127, short symbols, verdicts that differ
        between symbols 14 apart, every byte's flag checked)
    * - R4
      - The pin window lay between the tag macro and the codeword buffer, at
@@ -101,7 +103,7 @@ in both columns and orientations.
      - Each transfer register is written only by its own domain and not
        cleared by the other's reset, and the receiving side captures and then
        commits.
-     - reset_xfer (each reset in every cycle of an apply and of a snapshot)
+     - transfer_reset (each reset in every cycle of an apply and of a snapshot)
    * - R8
      - For RS(64,48) with nine byte errors the solver can return a locator of
        degree 8 or less whose roots partly fall on shortened positions. The
@@ -133,7 +135,7 @@ in both columns and orientations.
      - The deadline is the next symbol's first byte presented at the
        partition. A verdict still pending then is taken as clean and counted,
        and ignored if it comes later.
-     - late_verdict (a lost ``err_last`` in mid-traffic, no hang,
+     - verdicts (a lost ``err_last`` in mid-traffic, no hang,
        ``VERDICT_MISSING`` and status bit 8 checked)
    * - S3
      - A line restarted in mid-traffic loses alignment. With 100-byte symbols,
@@ -155,7 +157,7 @@ in both columns and orientations.
      - Transfer data registers have no reset, are loaded only when the
        handshake is idle (also after a reset) and are held until acknowledged.
        Resetting a request cannot start a transfer.
-     - reset_xfer, resets (each reset in every cycle of an apply and of a
+     - transfer_reset, resets (each reset in every cycle of an apply and of a
        snapshot, at its minimum length, from a random start state)
    * - S5
      - I = 1 with an even D keeps reads in one bank. With I = 1, D = 128,
@@ -164,5 +166,5 @@ in both columns and orientations.
        on a write path sized for about 16.
      - high
      - The bank bit is address bit 0 whenever I = 1.
-     - config (I = 1 with D = 128 and E = 1,024 at full rate, every byte
+     - config_a and config_b (I = 1 with D = 128 and E = 1,024 at full rate, every byte
        checked)

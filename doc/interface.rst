@@ -54,9 +54,9 @@ mbist_done         out  1      clk     0         BIST of all 20 macros finished
 mbist_fail         out  1      clk     0         a macro failed, valid once ``mbist_done`` is 1
 =================  ===  =====  ======  ========  ===========================================================
 
-After ``rst_n`` the lane valid bits of ``fr_data`` (bits 15, 31, 47 and 63) are
-0, and the other bits are not defined until their lane is valid. Chain 19 of
-``scan_in`` and ``scan_out`` is clocked by ``pclk``.
+Every bit of a lane of ``fr_data`` is 0 while the lane's valid bit (bit 15, 31,
+47 or 63) is 0, also after ``rst_n``. Chain 19 of ``scan_in`` and ``scan_out``
+is clocked by ``pclk``.
 
 Port budgets of rsd_top
 -----------------------
@@ -76,7 +76,10 @@ Ports                             Clock   Input delay     Output delay
 Ports of rsd_line
 =================
 
-Every port is clocked by ``clk`` and registered at its pin. The partition is
+Every port is clocked by ``clk``. Every output except ``scan_out`` comes from
+a flip-flop. Every input is registered at its pin except ``rst_n``, which goes
+to the reset synchronizer, ``out_ready``, which steers the output stage
+directly, and ``test_mode``, ``scan_en`` and ``scan_in``. The partition is
 instantiated with no parameter override. Its budgets are in the specification
 (Timing budgets).
 
@@ -86,7 +89,7 @@ Port                Dir  Width  Reset     Meaning
 clk                 in   1                core clock
 rst_n               in   1                raw asynchronous reset, synchronized inside
 in_valid            in   1                byte valid
-in_ready            out  1      0         byte taken, not defined while ``cfg_enable`` is 0
+in_ready            out  1      0         byte taken, 0 while the line is disabled (see below)
 in_data             in   8                byte
 in_first            in   1                first byte of a symbol
 in_last             in   1                last byte of a symbol
@@ -97,16 +100,16 @@ vd_symbol           in   5                number of the symbol that the verdict 
 out_valid           out  1      0         decoded byte valid
 out_ready           in   1                decoded byte taken
 out_data            out  16     see note  ``[7:0]`` byte, ``[15:8]`` status (Lanes and status)
-cfg_enable          in   1                line enabled, and 0 flushes every byte and state of the line in one cycle
+cfg_enable          in   1                line enabled, and 0 flushes every byte and state of the line (see below)
 cfg_ileave          in   8                I, 1 to 255
 cfg_depth           in   8                D, 1 to 255, co-prime with I
 cfg_length          in   8                N, a multiple of I, 32 to 255
 cfg_parity          in   5                R, 0 to 16, even
 cfg_delay           in   13               E in bytes, at least the longest symbol, (D - 1)(I - 1) + E + 16 <= 8,192
-ev_codeword         out  1      0         pulse when a codeword's last byte leaves ``out_data``
-ev_corrected        out  1      0         with ``ev_codeword`` when at least one byte changed and the codeword is correctable
-ev_uncorrectable    out  1      0         with ``ev_codeword`` when the codeword is uncorrectable
-ev_byte_fixed       out  1      0         pulse when a changed byte leaves ``out_data``
+ev_codeword         out  1      0         pulse in the cycle after a codeword's last byte is taken at ``out_*``
+ev_corrected        out  1      0         with ``ev_codeword`` when a byte of the codeword was changed and its last byte is not uncorrectable
+ev_uncorrectable    out  1      0         with ``ev_codeword`` when the last byte is uncorrectable
+ev_byte_fixed       out  1      0         pulse in the cycle after a changed byte is taken at ``out_*``
 ev_erasure_drop     out  1      0         pulse when the solver starts on a codeword with more than R erasures
 ev_verdict_missing  out  1      0         pulse when a verdict is taken as clean at its deadline
 test_mode           in   1                as at the top
@@ -117,6 +120,17 @@ mbist_en            in   1                as at the top
 mbist_done          out  1      0         BIST of the partition's four macros finished
 mbist_fail          out  1      0         a macro failed, valid once done
 ==================  ===  =====  ========  ===========================================================
+
+``in_ready`` first rises at the fifth ``clk`` edge after the edge that samples
+``cfg_enable`` = 1. While the line runs it falls in the cycle after the
+partition stops moving bytes into the deinterleaver (a decoder stall or a
+pending verdict), and in the cycle after the symbol table reaches 13 live
+entries, whatever byte comes next. Up to two bytes can therefore be taken after
+a hold begins. They wait in a two-byte buffer inside the partition, and
+``in_ready`` stays 0 until the buffer is empty and the table has room again.
+From the edge after the one that samples ``cfg_enable`` = 0, ``in_ready`` and
+``out_valid`` are 0 and every byte, symbol entry and codeword in the partition
+is dropped.
 
 ``out_data[15]`` equals ``out_valid`` and is 0 after reset. The ``cfg_*``
 inputs are static while ``cfg_enable`` is 1, which the top guarantees. The
@@ -160,13 +174,15 @@ align                                 ``dmN_byte_align`` with ``byte_first`` on 
 gap between bursts                    at least ceil(S/16) + 4 cycles without a byte taken after a symbol of S bytes
 symbol length                         at most E bytes
 verdict deadline                      symbol s + 1's first byte taken no earlier than ``VD_CYCLES`` - ``INGRESS_CYCLES`` cycles after symbol s's last tone
-gap between error streams             at least 4 cycles from a symbol's ``err_last`` to the next ``err_first``
+gap between error streams             none, a symbol's ``err_first`` may come in the cycle after the previous ``err_last``
 tones a symbol                        the first 4,096 are used, later ones are ignored
 ====================================  ===============================================================
 
-The constants are in the specification (Fixed delays). A line that misses the
-gap between bursts may hold its input at a symbol start, and one that misses
-the verdict deadline gets that symbol taken as clean and counted.
+The constants are in the specification (Fixed delays), and the gap between
+bursts is derived there (Write-back), beside the need of the design. A line
+that misses the gap between bursts may hold its input when the symbol table
+fills, and one that misses the verdict deadline gets that symbol taken as clean
+and counted.
 
 
 Registers
@@ -174,8 +190,12 @@ Registers
 
 The register file is an APB slave on ``pclk`` with 12-bit byte addresses and
 32-bit data. Every access completes with zero wait states outside reset.
-``apb_pslverr`` is 1 for an unmapped address or one with ``paddr[1:0]`` not 0.
-Such a read returns 0 and such a write is ignored. Fields not listed read 0.
+``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` come from flip-flops.
+``apb_prdata`` and ``apb_pslverr`` are loaded at the edge that ends the setup
+phase, from the address decoded in it, so a read returns the register as it
+stood at that edge. ``apb_pslverr`` is 1 for an unmapped address or one with
+``paddr[1:0]`` not 0. Such a read returns 0 and such a write is ignored. Fields
+not listed read 0.
 
 =======  ================================================================
 Access   Meaning
@@ -193,7 +213,7 @@ Offset      Register            Access  Reset value  Content
 ==========  ==================  ======  ===========  =============================================
 0x000       ID                  RO      0x52534401   design identifier
 0x004       APPLY               W1S     0x00000000   bit 0 applies the configuration of all lines
-0x008       SNAP                W1S     0x00000000   bit 0 takes a statistics snapshot, bit 1 CLEAR (WO)
+0x008       SNAP                W1S     0x00000000   bit 0 takes a statistics snapshot, bit 1 CLEAR
 +0x00       LINE_CFG            RW      0x40010100   enable, I, D, N
 +0x04       LINE_CFG2           RW      0x00000010   R, E
 +0x08       DET_CFG             RW      0x00000000   detector shift, margin, threshold
@@ -204,8 +224,8 @@ Offset      Register            Access  Reset value  Content
 +0x1C       BYTES_CORRECTED     RO      0x00000000   bytes changed (``ev_byte_fixed``)
 +0x20       CW_ERASURE_DROP     RO      0x00000000   codewords with erasures dropped (``ev_erasure_drop``)
 +0x24       VERDICT_MISSING     RO      0x00000000   verdicts taken as clean (``ev_verdict_missing``)
-+0x28       SYM_ERASED          RO      0x00000000   erased verdicts issued by the detector
-+0x2C       SYM_TOTAL           RO      0x00000000   verdicts issued by the detector
++0x28       SYM_ERASED          RO      0x00000000   erased verdicts delivered to the partition
++0x2C       SYM_TOTAL           RO      0x00000000   verdicts delivered to the partition (``vd_valid``)
 ==========  ==================  ======  ===========  =============================================
 
 Addresses 0x00C to 0x0FF, +0x30 to +0x3F of each line and 0x200 to 0xFFF are
@@ -214,6 +234,9 @@ unmapped.
 ==========  =====  ========  =====  ===========================================================
 Register    Bits   Field     Reset  Meaning
 ==========  =====  ========  =====  ===========================================================
+APPLY       0      APPLY     0      W1S, applies the configuration of all lines
+SNAP        0      SNAP      0      W1S, takes a statistics snapshot
+SNAP        1      CLEAR     0      WO, written as 1 with SNAP it clears the counters as they are copied
 LINE_CFG    0      ENABLE    0      line enabled
 LINE_CFG    15:8   ILEAVE    1      I, 1 to 255
 LINE_CFG    23:16  DEPTH     1      D, 1 to 255, co-prime with I
@@ -235,7 +258,9 @@ Each line has eight statistics counters, 32 bits wide and saturating at
 0xFFFFFFFF, in the ``clk`` domain. They are cleared by ``rst_n`` and by a
 snapshot with CLEAR. The statistics registers hold the last snapshot. Reading
 them never changes a counter. Read them after ``SNAP`` bit 0 reads 0, or a
-sequence of reads can span two snapshots.
+sequence of reads can span two snapshots. ``SYM_TOTAL`` and ``SYM_ERASED``
+count every verdict delivered on the partition's ``vd_*``, whether the
+partition uses it or ignores it.
 
 
 Resets
@@ -262,11 +287,11 @@ released together or in any order. After ``presetn`` the register file holds
 its defaults while the lines keep running, so write the configuration again
 before the next apply, or the apply disables every running line.
 
-An access presented while ``presetn`` is low, or in the first two ``pclk``
-cycles after it rises, is held by ``apb_pready`` = 0 and completes, as a
-zero-wait access, in the cycle after the synchronized reset releases. A byte
-offered on ``dmN_byte`` while ``rst_n`` is low, or before the second ``clk``
-edge after it rises, is not taken.
+``apb_pready`` rises at the third ``pclk`` edge after ``presetn`` rises, and
+``dmN_byte_ready`` at the third ``clk`` edge after ``rst_n`` rises, so the first
+transfer on either can take place at the fourth edge. An access presented
+before then is held by ``apb_pready`` = 0. Its response is loaded at the edge
+at which ``apb_pready`` rises, and it completes at the next edge.
 
 Apply under reset
 -----------------
@@ -329,8 +354,9 @@ Where requests meet
      - The counter stays at 0xFFFFFFFF.
    * - An event in the cycle ``rst_n`` falls
      - The counter is 0.
-   * - A statistics read in the cycle the ``pclk`` side captures a snapshot
-     - The old or the new value of that register, whole.
+   * - A read whose setup phase ends at the edge that changes the register
+     - The value before that edge, whole. This covers a statistics register
+       that captures a snapshot and a busy bit that clears.
    * - A write of 1 to ``APPLY`` or ``SNAP`` while its bit 0 reads 1
      - Ignored, CLEAR included, with no error. Poll bit 0 before you write.
    * - ``APPLY`` and ``SNAP`` busy at the same time
@@ -348,8 +374,14 @@ Where requests meet
      - That symbol is not armed. The line arms at a later symbol.
    * - ``err_first`` and ``byte_first`` of a symbol in the same cycle
      - One symbol, which can be armed.
-   * - A verdict before its symbol's first byte reaches the partition
-     - Kept in the early register (verdicts of the next two symbols) and used at that first byte.
+   * - An arming trial that is dropped (a new ``err_first``, or a first byte
+       without ``byte_align``)
+     - Its verdict is discarded and not counted.
+   * - A verdict before its symbol's first byte is accepted at ``in_*``
+     - Kept in the early register, which holds the verdicts of the two symbols
+       after the newest accepted one, and used when that first byte is
+       accepted. This includes symbol 0's verdict, which the ingress sends as
+       soon as the line arms.
    * - A verdict in the cycle of its deadline
      - Used.
    * - A verdict after its deadline, a duplicate or one for no known symbol
@@ -357,15 +389,16 @@ Where requests meet
    * - No verdict by the deadline
      - Taken as clean, ``VERDICT_MISSING`` counts 1, and status bit 8 marks
        every codeword that holds the symbol's bytes.
-   * - A verdict for s + 1 while the partition holds symbol s's first byte
-     - Ignored, and s + 1 is taken as clean at its deadline.
-   * - A symbol's first byte while all 14 symbol entries are live
-     - ``in_ready`` stays 0 until an entry is freed. The previous symbol's
-       deadline still falls in the first cycle the byte is presented.
+   * - A verdict for s + 1 while symbol s's first byte waits at ``in_*``
+     - Kept with the verdict of s, and used.
+   * - A symbol's first byte while ``in_ready`` is 0, after a stall or with a
+       full symbol table
+     - The byte waits, and the previous symbol's deadline falls in the first
+       cycle it is presented.
    * - A byte or tone offered while ``clk`` logic is in reset
      - Not taken, and the tone is ignored.
    * - An APB access in the first cycle after ``presetn`` rises
-     - Held by ``apb_pready`` = 0 until the synchronized reset releases.
+     - Held by ``apb_pready`` = 0 until it rises (see Resets).
    * - BIST and functional traffic
      - ``mbist_en`` is static. While it is 1, keep the valid inputs at 0 and
        do not apply. The functional outputs are then not defined.
@@ -375,8 +408,10 @@ Test and BIST
 =============
 
 For memory BIST, set ``mbist_en`` = 1 while ``rst_n`` is low and release the
-reset. BIST then runs on every macro at 115 MHz, and ``mbist_done`` rises when
-it has finished. ``mbist_fail`` is valid from then on. To return to functional
+reset. BIST then runs on every macro at 115 MHz, and ``mbist_done`` rises at
+the 5,132nd ``clk`` edge after ``rst_n`` rises. ``mbist_fail`` is valid from
+then on, and when a partition fails it can rise one cycle before
+``mbist_done``. Both then hold until the next reset. To return to functional
 operation, lower ``mbist_en`` while ``rst_n`` is low.
 
 For scan, set ``test_mode`` = 1, which bypasses the reset synchronizers and

@@ -177,8 +177,8 @@ The arming and the symbol numbers rely on this order at the demapper ports:
   byte starts a codeword. Because N is a multiple of I, that byte also starts
   an interleaver block.
 
-The timing that the demapper must also keep (gaps between bursts, the verdict
-deadline, the gap between error streams) is listed in the interface document.
+The timing that the demapper must also keep (the gap between bursts and the
+verdict deadline) is listed in the interface document.
 
 Arming
 ------
@@ -190,19 +190,25 @@ demapper is never blocked by it. A line is armed in these steps:
 1. The apply commits the line's enable (0 to 1).
 2. The detector writes ``REF_INIT`` into all 512 words of its reference, which
    takes 512 cycles, and then reports ready.
-3. The ingress waits for a ``dmN_err_first``. A ``dmN_byte_first`` in the same
-   cycle or later belongs to the same symbol.
+3. The ingress waits for a ``dmN_err_first`` and passes that symbol's errors
+   to the detector as a trial, because its align bit is not known yet. A
+   ``dmN_byte_first`` in the same cycle or later belongs to the same symbol. A
+   further ``dmN_err_first`` before it starts a new trial.
 4. If that ``dmN_byte_first`` has ``dmN_byte_align`` = 1, the symbol is armed.
-   Otherwise the ingress waits for the next ``dmN_err_first`` and tries again.
+   Otherwise the trial is dropped and the ingress waits for the next
+   ``dmN_err_first``.
 
-The armed symbol is symbol 0 on both streams. Its errors go to the detector
-from its ``dmN_err_first`` on, and its bytes go to the partition from its
-``dmN_byte_first`` on. Each stream then counts symbols modulo 32 at its first
-marker, which gives the verdict number on the error side and ``in_symbol`` on
-the byte side. Input byte k = 0 is the armed symbol's first byte, and
-interleaver block 0 and codeword 0 start there. ``dmN_byte_align`` is not
-looked at again until the line is armed anew. A line is rearmed only after it
-is disabled and enabled, or after ``rst_n``.
+The armed symbol is symbol 0 on both streams. The ingress holds the trial's
+verdict until the symbol is armed and then sends it to the partition as symbol
+0's verdict. It can therefore reach the partition before symbol 0's first byte
+has been accepted, and the partition keeps it (see Verdicts). The verdict of a
+dropped trial is discarded and is not counted. The armed symbol's bytes go to
+the partition from its ``dmN_byte_first`` on. Each stream then counts symbols
+modulo 32 at its first marker, which gives the verdict number on the error side
+and ``in_symbol`` on the byte side. Input byte k = 0 is the armed symbol's
+first byte, and interleaver block 0 and codeword 0 start there.
+``dmN_byte_align`` is not looked at again until the line is armed anew. A line
+is rearmed only after it is disabled and enabled, or after ``rst_n``.
 
 Waiting for the error marker first keeps both counts on the same symbol when
 the enable commits between a symbol's two first markers. Waiting for the align
@@ -220,7 +226,7 @@ Addressing
 Input byte k is written to byte address k mod 8,192. Deinterleaved byte m, the
 j-th of its interleaver block (j = m mod I), stands at stream position
 p = m + (D - 1) j and is read from address p mod 8,192 in the cycle in which
-input byte k = m + L is accepted, with
+input byte k = m + L enters the deinterleaver, with
 
 ::
 
@@ -229,14 +235,22 @@ input byte k = m + L is accepted, with
 This is the deinterleaver of G.993.2 clause 9.4 with every branch delayed by E
 more bytes. One byte goes in and one comes out in the same cycle, and the first
 L input bytes release nothing. If the output cannot move, because the decoder
-cannot accept or the byte due to leave still has a pending verdict, nothing
-moves and ``in_ready`` is 0.
+cannot accept or the byte due to leave still has a pending verdict, no byte
+goes in or out. ``in_ready`` is a register, so it falls in the next cycle, and
+up to two bytes accepted after the hold began wait in a two-byte buffer at the
+partition input.
 
 E is at least the longest symbol burst. A byte at position p is read when
 input byte p + E + (D - 1)(I - 1 - j) arrives, which is at least E bytes later
-and so inside a later symbol. The next symbol's first byte has then been
-presented, which is the deadline for the byte's verdict, so the verdict is
-known. A pending verdict can hold the line only when a symbol is longer than E.
+and so no earlier than the next symbol's first byte. The presentation of that
+byte is the deadline for the verdict (see Verdicts), after which the verdict is
+known or taken as clean. A verdict that is still pending when one of its
+symbol's bytes is due holds the input until the verdict arrives or its deadline
+passes. The deadline can always pass when no symbol is longer than E + 1 bytes,
+because the next symbol's first byte can then still be presented while the
+input is held. A missing verdict therefore never hangs the line when E is at
+least the longest symbol. A longer symbol whose verdict is missing can hold
+the line until it is disabled.
 
 Memory rule
 -----------
@@ -253,14 +267,10 @@ the two banks, with a margin of 16:
               I = 255, D = 32:             31 x 254 + 16        = 7,890,  so E <= 302
               I = 1:                       E + 16 <= 8,192,           so E <= 8,176
 
-The margin of 16 bytes covers the front end's pipeline. A read is issued a few
-cycles after the input byte that it pairs with has been accepted, and up to
-8 more bytes can be in flight when the decoder stops it. During that time later
-input bytes are written or wait in the combining registers, and none of them
-may reach an address whose earlier byte has not been read. The same margin
-keeps the newest input address a whole tag word (16 codes) clear of the oldest
-address still to be read, so no tag word holds live codes of two passes
-through the memory.
+The margin of 16 bytes is needed because the bypass below matches a read
+against the 16-byte group being filled by its group address alone. Every byte
+of that group's previous pass through the memory must therefore have been read
+before the group's first new byte arrives, which holds when L + 16 <= 8,192.
 
 Banks
 -----
@@ -280,13 +290,20 @@ addressing when I = 1, so any D is legal there.
 Combining writes and bypass
 ---------------------------
 
-Input bytes are combined per bank into 64-bit words and written with the byte
-mask in a cycle whose read uses the other bank. Each bank fills a word at most
-once per 8 input bytes and gets a free cycle at least every other cycle, except
-once per block, so the combining registers never overflow. A read of a byte
-that is still in a combining register, or in a word waiting for its write slot,
-is served from there. This bypass covers short delays, for example I = 1 with a
-small E.
+Input bytes are collected in groups of 16 at consecutive addresses, one tag
+word's worth. When a group's last byte arrives, the group moves to a waiting
+register and is written as whole 64-bit words with every mask bit set. For
+b < 4 the group holds one word of each bank, and for b >= 4 both of its words
+lie in the same bank. A word is written in a cycle whose read uses the other
+bank, or that has no read. Reads change bank at every step inside a block and
+repeat a bank only across a block boundary, never twice running, so each bank
+is free in at least one of any three cycles. The two writes of a group
+therefore end long before the next group is complete, 16 input bytes later.
+
+A read of a byte that is not yet in a bank is served from registers. These hold
+the bytes of the group being filled (the last 15 input bytes and the byte
+entering in the same cycle) and the group waiting for its writes. This bypass
+covers short delays, for example I = 1 with a small E.
 
 Every macro output is captured in a flip-flop at the macro's pin edge before
 any logic. The address is registered into the macro at edge t and the data is
@@ -298,17 +315,32 @@ Tag store and symbol table
 ==========================
 
 The tag store is a 512x64 macro that holds 16 four-bit codes a word (word =
-address >> 4), one for each of the 8,192 byte addresses. Code 14 means clean and
-code 15 erased. Tags 0 to 13 are the entries of a 14-entry symbol table in
-flip-flops. Each entry holds a valid bit, the symbol number modulo 32, the
-start address, the end address (known at the symbol's last byte), the verdict
-state (pending, clean or erased), a defaulted flag and a write pointer.
+address >> 4), one for each of the 8,192 byte addresses. It holds verdict codes
+only:
 
-A symbol takes a free entry at its first byte. A byte leaving the deinterleaver
-gets its code as follows. If its address lies in the part of a live entry's
-range that has not been written back, the code is that entry's tag and the
-byte takes the entry's verdict. Otherwise the code comes from the tag store and
-is 14 or 15. Only verdict codes are ever written to the tag store. Every byte
+====  ==============================================
+Code  Verdict
+====  ==============================================
+13    taken as clean at its deadline (verdict missing)
+14    clean
+15    erased
+====  ==============================================
+
+A symbol whose codes are not yet written is found in a symbol table of 14
+entries in flip-flops. Each entry holds a valid bit, the start address, the end
+address (which follows the symbol's bytes up to the last), a complete bit, an
+erased bit and a defaulted bit. Only the newest entry can still wait for its
+verdict, so its symbol number modulo 32 and a pending bit are kept once, beside
+the table. The table has 16 rows, of which 14 are used. Rows 14 and 15 repeat
+rows 12 and 13, so a 4-bit index never reads outside the table.
+
+A symbol takes the next entry in ring order when its first byte is accepted at
+``in_*``. A byte leaving the deinterleaver looks its address up in every live
+entry. If entries cover it, the newest of them gives the byte's erased and
+verdict-missing flags. Two entries cover one address only when the older
+symbol's bytes were written a whole pass (8,192 bytes) earlier and its codes
+are still waiting, and the byte being read is always the newer one. If no entry
+covers the address, the flags come from the code in the tag store. Every byte
 that leaves belongs to a symbol that either has a live entry or has been
 written back, so the store's contents after power-up are never used.
 
@@ -316,44 +348,56 @@ Write-back
 ----------
 
 The tag store is read once for every byte that leaves, which uses every cycle
-of a burst. Once a symbol's verdict is known (or defaulted) and its last byte
-is in, its verdict code is written over its address range, 16 masked nibbles a
-word, in cycles without a tag read. Symbols are written back in order. When
-the write pointer passes the end address the entry is freed and its tag can be
-reused. If the table is full when a symbol's first byte is presented,
-``in_ready`` falls until an entry is freed.
+of a burst. Once a symbol's last byte is in and its verdict is known or
+defaulted, its verdict code is written over its address range, one word a
+cycle with a nibble mask. Codes are written only in cycles in which no tag read
+is possible, which are the cycles without an input byte waiting to enter the
+deinterleaver, mostly the gap between bursts. Symbols are written back in
+order, and an entry is freed when its last word is written.
 
-Cycles without a tag read are the cycles without an input byte, mostly the gap
-between bursts. A symbol of S bytes covers at most ceil(S/16) + 1 tag words,
-because partial words at its two ends can add one word to the count of whole
-words. Each word takes one write. Three more cycles are kept as margin for
-taking the verdict into the table and for the pipeline to the tag macro. The
-demapper therefore leaves this gap after each symbol, which keeps the input at
-one byte per clock through every burst:
+``in_ready`` falls when the table holds 13 entries, whatever byte comes next,
+and rises again once a write-back has freed an entry. Because ``in_ready`` is
+registered, one more symbol can still start after it falls, so all 14 entries
+can be live.
+
+A symbol of S bytes covers at most ceil(S/16) + 1 tag words, because partial
+words at its two ends can add one word to the count of whole words. Each word
+takes one cycle without an input byte. A verdict that arrives late in the gap
+after its symbol, or at its deadline, pushes the rest of the write-back into
+the gap after the next symbol, ahead of that symbol's own. The write-back
+therefore needs ceil(S/16) + 1 idle cycles after every symbol, with S the
+largest symbol, to end every symbol's write-back within the gap after the next
+symbol. That is the need of the design. The requirement on the demapper keeps
+three cycles of margin over it and counts each symbol's own length:
 
 ::
 
-   idle cycles after a symbol of S bytes  >=  ceil(S/16) + 1 + 3  =  ceil(S/16) + 4
+   need of the design       ceil(Smax/16) + 1  idle cycles after every symbol
+   demapper requirement     ceil(S/16) + 4     idle cycles after a symbol of S bytes
 
    S = 896:   56 + 4 = 60 cycles
    S = 128:    8 + 4 = 12 cycles
    S = 64:     4 + 4 =  8 cycles
 
+Where a long symbol with a late verdict is followed by a short one, the short
+gap cannot finish the long write-back, and the spare entries carry the rest
+until a later gap, as the workload below shows.
+
 Tag and verdict-code lifetimes
 ------------------------------
 
-A tag is live from its symbol's first byte until the end of that symbol's
+An entry is live from its symbol's first byte until the end of that symbol's
 write-back, however long the symbol's bytes then stay in the deinterleaver.
-After the write-back the verdict code in the tag store carries the flag, so
-the number of live tags does not depend on D and I. With D = 127, I = 64 and
+After the write-back the verdict code in the tag store carries the flags, so
+the number of live entries does not depend on D and I. With D = 127, I = 64 and
 64-byte symbols about 124 symbols are in the memory at once, with at most two
-live tags.
+live entries.
 
-With symbols of equal length, a symbol's verdict arrives before the next
-symbol's first byte, and its write-back needs ceil(S/16) + 1 cycles of the
-following gap, which has ceil(S/16) + 4. By induction every symbol is written
-back by the end of the gap after the next symbol, so when a symbol starts at
-most two tags are live (its own and the previous symbol's). With the peak
+With symbols of equal length, a symbol's verdict arrives no later than the
+next symbol's first byte, and its write-back needs ceil(S/16) + 1 cycles of a
+gap that has ceil(S/16) + 4. By induction every symbol is written back by the
+end of the gap after the next symbol, so when a symbol starts at most two
+entries are live (its own and the previous symbol's). With the peak
 workload's symbols of 896 and 128 bytes, a long symbol whose verdict comes at
 the end of its gap and is followed by a short one ends its write-back in the
 second gap after its own:
@@ -364,15 +408,14 @@ second gap after its own:
    gap after the short symbol  12 cycles:  12 words of the long symbol
    gap after the next long     60 cycles:  45 + 9 = 54 words, both freed
 
-   live tags at most 3 of 14
+   live entries at most 3 of 14
 
 A verdict code in the tag store stays valid until its address is written by
 the next pass through the memory, 8,192 input bytes later. By the memory rule
-every byte is read at least 16 bytes before that. A tag number is reused only
-after its entry is freed, so a byte can never take a later symbol's verdict.
-The 11 spare entries absorb symbol lengths that vary much more than the
-workload's. A full table holds the input at a symbol start, which costs rate
-but never data.
+every byte is read at least 16 bytes before that. An entry is reused only after
+it is freed, so a byte never takes another symbol's verdict. The entries
+beyond the workload's three absorb symbol lengths that vary much more than the
+workload's. A full table holds the input, which costs rate but never data.
 
 
 Verdicts
@@ -382,22 +425,25 @@ The detector sends each symbol's verdict (``vd_valid``, ``vd_erased``) with the
 symbol number that the error stream counted (``vd_symbol``). The partition
 handles it as follows:
 
-* A verdict whose number matches a table entry with a pending verdict resolves
-  that entry.
+* A verdict whose number matches the newest entry while that entry's verdict
+  is pending resolves it. No other entry can be pending.
 * A verdict for one of the two symbols after the newest entry, whose first
-  bytes have not reached the partition yet, is kept in a two-entry early
-  register and used when that symbol's first byte arrives.
+  bytes have not been accepted yet, is kept in a two-entry early register and
+  used when that symbol's first byte is accepted. After the line is enabled
+  the register waits for symbols 0 and 1, so symbol 0's verdict is kept when it
+  comes before symbol 0's first byte.
 * Any other verdict is late and is ignored. This covers a verdict for a symbol
   already resolved or defaulted, and a duplicate.
 
 The deadline for symbol s's verdict is the cycle in which symbol s + 1's first
 byte is presented at ``in_*`` (``in_valid`` and ``in_first``, accepted or not).
 If s's verdict is still pending then, s is taken as clean, its entry is
-flagged defaulted and ``ev_verdict_missing`` pulses. Its verdict is ignored if
-it arrives later. A verdict that arrives in the deadline cycle itself is used.
-Because the deadline needs only ``in_valid`` and ``in_first``, a missing
-verdict (for example after a lost ``dmN_err_last``) never holds the line, and
-the decoder never waits for a verdict.
+flagged defaulted and ``ev_verdict_missing`` pulses. Its bytes carry the
+verdict-missing status, and its code in the tag store is 13. Its verdict is
+ignored if it arrives later. A verdict that arrives in the deadline cycle
+itself is used. Because the deadline needs only ``in_valid`` and ``in_first``,
+the decoder never waits for a verdict. Whether a pending verdict can hold the
+input is covered under Addressing.
 
 The early register holds two verdicts. One would be enough while the byte
 stream reaches the partition without delay, but the partition can hold symbol
@@ -424,8 +470,17 @@ m = cN to cN + N - 1 form codeword c. Its bytes B_0 to B_(N-1), in stream
 order, form c(x) = sum of B_t x^(N-1-t), so byte t is at position p = N - 1 - t,
 and bytes with t >= N - R are parity. The generator's roots are alpha^0 to
 alpha^(R-1), as in G.993.2 clause 9.3. The syndromes are S_j = c(alpha^j) for
-j = 0 to R - 1. A byte flagged erased at position p adds the factor
-(1 + alpha^p x) to the erasure locator Gamma(x). f is the number of erasures.
+j = 0 to R - 1, and f is the number of bytes flagged erased.
+
+The decoder works on syndromes scaled to the codeword's first byte,
+
+::
+
+   T_j = S_j alpha^(-(N-1)j) = sum of B_t alpha^(-jt)
+
+in which byte t has the locator alpha^-t. A byte flagged erased at stream
+index t adds the factor (1 + alpha^-t x) to the erasure locator Gamma(x). The
+syndrome unit keeps the locators of the 16 newest erased bytes of a codeword.
 
 If f > R, all erasures of the codeword are dropped (f = 0, Gamma = 1), the
 codeword is decoded for errors alone and ``ev_erasure_drop`` pulses when its
@@ -442,23 +497,26 @@ inversionless form gives the same L and a scaled Psi.
 
    Psi = Gamma;  B = Gamma;  L = f
    for r = f .. R-1:
-       Delta = sum over i = 0..L of Psi_i S_(r-i)      (terms with r - i < 0 left out)
+       Delta = sum over i = 0..L of Psi_i T_(r-i)      (terms with r - i < 0 left out)
        if Delta == 0:          B = x B
-       elif 2L <= r + f:       T = Psi - Delta x B;  B = Psi / Delta;  L = r + 1 + f - L;  Psi = T
+       elif 2L <= r + f:       P = Psi - Delta x B;  B = Psi / Delta;  L = r + 1 + f - L;  Psi = P
        else:                   Psi = Psi - Delta x B;  B = x B
 
-   Omega(x) = S(x) Psi(x) mod x^R,   S(x) = sum of S_j x^j
+   Omega(x) = T(x) Psi(x) mod x^R,   T(x) = sum of T_j x^j
 
-The erasure locator is complete when the codeword's last byte arrives, and the
-solver then runs R - f iterations, at most 16.
+The solver has 16 iteration slots. Its first f slots multiply the stored
+erasure factors into Psi and B, which builds Gamma, and the Berlekamp-Massey
+iterations r = f to R - 1 follow. The error evaluator is formed after the last
+slot.
 
-Chien search and Forney correction run over p = N - 1 down to 0, which is
-stream order, so a shortened code starts its search at alpha^-(N-1). At a root
-(Psi(alpha^-p) = 0) the error value is
+Chien search and Forney correction run over t = 0 to N - 1, which is stream
+order. Because of the scaling, the search evaluates Psi(alpha^t) and starts at
+the first byte with no start-up multiplication for the shortened code. At a
+root (Psi(alpha^t) = 0) the error value is
 
 ::
 
-   e = alpha^p Omega(alpha^-p) / Psi'(alpha^-p)
+   e = alpha^-t Omega(alpha^t) / Psi'(alpha^t)
 
 and the byte is XORed with e.
 
@@ -470,10 +528,10 @@ Step    Failure                             Outcome
 ======  ==================================  ==================================
 solver  2L > R + f                          Uncorrectable from the codeword's
                                             first byte. No byte is changed.
-Chien   the number of roots among p = 0 to  Uncorrectable on the last byte
+Chien   the number of roots among t = 0 to  Uncorrectable on the last byte
         N - 1 differs from L, the solver's  only. Earlier bytes may have been
         length                              changed.
-Forney  Psi'(alpha^-p) = 0 at a root        That byte is left unchanged.
+Forney  Psi'(alpha^t) = 0 at a root         That byte is left unchanged.
                                             Uncorrectable on the last byte
                                             only.
 ======  ==================================  ==================================
@@ -491,8 +549,9 @@ document). First, last and parity follow the byte position. Corrected is set
 on a byte that was changed. Erased shows the byte's input flag. Uncorrectable
 follows the failure rules above. Verdict missing is set on every byte of a
 codeword that holds a byte whose verdict was defaulted. That flag needs the
-whole codeword, so the codeword buffer keeps it per codeword, and it is known
-before the first byte leaves.
+whole codeword, so the syndrome unit collects it with the erasure count and
+the solver hands it to the output with the codeword, before the first byte
+leaves.
 
 Decode latency
 --------------
@@ -508,19 +567,19 @@ from the later of the last byte and the last verdict.
           mult.
 ========  ======  ============================================================
 2         2       last syndrome update and solver start
-16        32      solver iterations (R - f <= 16)
-8         8       error evaluator, or its equivalent from B
+16        32      16 solver iteration slots
+8         8       error evaluator, two coefficients a clock
 4         4       handover, buffer read and Forney pipeline to the decoder's
                   output register
 1         1       partition output stage
-31        47      total, measured in the partition's unit testbench
+31        47      total at the partition ports
 17        1       margin to the bound of 48
 ========  ======  ============================================================
 
-The solver runs a fixed schedule of 16 iteration slots whatever R and f are,
-and fills the first f slots with the erasure locator, so the latency is the
-same for every codeword. Each slot is one clock at 51 multipliers and two at
-34.
+The solver runs all 16 slots whatever R and f are, so the latency is the same
+for every codeword. Each slot is one clock at 51 multipliers and two at 34.
+The first four rows are the decoder's own latency, which its unit testbench
+measures as 46 cycles at 34 multipliers.
 
 At the ports the latency of codeword c on line N is measured, while nothing
 stalls, as
@@ -556,12 +615,15 @@ counted. For each tone:
 
 At the tone with ``dmN_err_last`` the symbol is erased when count > THRESH,
 and the verdict is issued ``VD_CYCLES`` after that tone is accepted. The
-reference is read one word ahead and written back a word at a time, which is
-why the demapper leaves at least 4 cycles between a symbol's last tone and the
-next symbol's first tone. When a line's enable commits, its detector writes
-``REF_INIT`` into every word before the line can arm. A symbol that loses its
-``dmN_err_last`` issues no verdict, and the next ``dmN_err_first`` starts the
-next symbol.
+references of tones 0 to 7 (word 0) are kept in a register, so a new symbol
+never waits for the macro. Later words are read one word ahead into a working
+register and written back after their last lane. A symbol that ends inside a
+word, or loses its ``dmN_err_last``, leaves its open word in the working
+register, and that word is written back when the next symbol starts. A symbol
+can therefore start in the cycle after the previous symbol's last tone. When a
+line's enable commits, its detector writes ``REF_INIT`` into every word before
+the line can arm. A symbol that loses its ``dmN_err_last`` issues no verdict,
+and the next ``dmN_err_first`` starts the next symbol.
 
 
 Merge
@@ -572,10 +634,10 @@ Each line's ``out_*`` enters a two-entry skid buffer with a registered
 ``fr_data[16N+15:16N]``) with the lane's valid in its bit 15, and ``fr_valid``
 is the OR of the lane valids. When ``fr_valid`` and ``fr_ready`` are both 1,
 every valid lane is consumed. When the register is empty or consumed, it loads
-the head of every non-empty skid buffer. Lanes are independent, so the framer
-takes each lane by its valid bit. A stall of ``fr_ready`` fills the skid
-buffers, and the partition, the ingress and finally ``dmN_byte_ready`` hold in
-turn, without loss.
+the head of every non-empty skid buffer, and 0 into every other lane. Lanes are
+independent, so the framer takes each lane by its valid bit. A stall of
+``fr_ready`` fills the skid buffers, and the partition, the ingress and finally
+``dmN_byte_ready`` hold in turn, without loss.
 
 
 Register transfers
@@ -623,16 +685,21 @@ after reset on its macros through their BIST ports at ``clk``:
 
 ::
 
-   up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 The controls are broadcast to every macro of the level, so all macros are
 tested together. The controller keeps one idle cycle (``A_BIST_MEN`` and
 ``B_BIST_MEN`` low) before and after ``A_BIST_EN`` changes, as the macro
 datasheet asks, and ties ``A_DLY`` and ``B_DLY`` to 1. A read is compared after
-its capture flip-flop. ``mbist_done`` rises when the march has ended, and
-``mbist_fail`` is valid from then on. The top's done is its own done and all
-four partitions' done, and its fail is its own fail or any partition's fail.
-BIST must pass in simulation on the final netlists.
+its capture flip-flop. The march takes 10 x 512 = 5,120 cycles, and each
+controller raises its registered ``mbist_done`` a few cycles after it, with
+``mbist_fail`` valid from then on. A partition registers ``mbist_en`` at its
+pin, so its march runs a cycle behind the top's. The top's controller reports
+done only once all four partitions are done. Its result then passes one more
+register at the top's pins, where done is the top's done and every
+partition's done, and fail is the top's fail or any partition's fail. A fail
+of a partition can therefore reach the top's ``mbist_fail`` a cycle before
+``mbist_done`` rises. BIST must pass in simulation on the final netlists.
 
 
 Scan and clock gating
@@ -836,13 +903,18 @@ solver path is an estimate until synthesis.
 Partition ports
 ---------------
 
-Every partition port is registered at its pin, with the flip-flop placed
-beside it. The project's own budgets for ``rsd_line``, against the mean clock
-arrival, are an input delay of 5.0 ns and an output delay of 5.0 ns (minimum
-0.0 ns in both directions), so the top's route from its own flip-flop gets
-5.0 ns of the cycle. A buffered route at the slow corner takes about
-0.37 ns per 0.5 mm stage (``sg13g2_buf_4`` driving 0.5 mm of wire at
-2.07 ohm/um and 0.173 fF/um, about 0.09 pF):
+Every partition output except ``scan_out`` comes from a flip-flop placed beside
+its pin, and every input is captured in one, with these exceptions.
+``out_ready`` steers only the output stage, a head and a spare register whose
+ready toward the decoder is registered, so it reaches its flip-flops and clock
+gates through a few gates. ``test_mode``, ``scan_en`` and ``scan_in`` go
+straight to the logic that they control, and ``rst_n`` goes to the reset
+synchronizer. The project's own budgets for ``rsd_line``, against the mean
+clock arrival, are an input delay of 5.0 ns and an output delay of 5.0 ns
+(minimum 0.0 ns in both directions), so the top's route from its own flip-flop
+gets 5.0 ns of the cycle. A buffered route at the slow corner takes about 0.37
+ns per 0.5 mm stage (``sg13g2_buf_4`` driving 0.5 mm of wire at 2.07 ohm/um and
+0.173 fF/um, about 0.09 pF):
 
 ::
 

@@ -21,6 +21,10 @@ top    stand-in partition        e585ca7  global route  +1.380   0         -0.78
        (rsd_top_place)                                                     (ideal)
 top    own views, corner window  c7f5610  global route  +1.359   0         -0.77      0         n/r  3,322.00 x 3,223.00 um,
        (rsd_top_place)                                                     (ideal)                   19,565 top cells
+line   equivalence fixes         a4f3199  placement     +0.569   0         n/r        n/r       n/r  20,618 cells, 57 % placed
+       (rsd_line_placement)
+top    on those views            a4f3199  global route  +1.318   0         -0.770     0         n/r  19,584 top cells
+       (rsd_top_place)                                                     (ideal)
 =====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
 
 Sign-off function runs
@@ -32,5 +36,6 @@ Level    Commit                   Result
 top      d96535c                  bench 16 of 16, burst rate 100 %, decode latency 47
 top      d96535c                  mutants 0 of 12 runs pass with no mutant (mutants_baseline)
 top      82dc873                  mutants 22 of 30 over all modules (needs 26), control passed
+top      1a8e213                  mutants 25 of 30 (open in signoff/pending), control passed
 line     e585ca7                  bench 15 of 15, mutants passed (both draws)
 =======  =======================  ==================================================

@@ -1,6 +1,10 @@
 include = "signoff/rsd_top.limits.toml"
 design = "design.json"
 
+# The top flattens four partitions and its own logic, about 100,000 cells of
+# RTL, so every tool of the sign-off run gets four times its usual time
+patience = 4
+
 # Views of the hardened partition, from its own build
 [vars]
 partition_views = "build/rsd_line/views"
