@@ -23,7 +23,8 @@ The RTL, the reference model, the testbench and both levels through placement
 and global routing are in place (the trial-netlist milestone). Clock trees,
 detailed routing, GDS, hand-off views from a routed partition and the full
 sign-off run are not done yet, so **the design is not signed off**. The
-figures below come from commit a4f3199 unless a row names another.
+figures below come from the CI run (`make ci`) on commit 04ce370, which took
+14.5 minutes on this machine, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
