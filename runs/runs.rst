@@ -37,5 +37,5 @@ top      d96535c                  bench 16 of 16, burst rate 100 %, decode laten
 top      d96535c                  mutants 0 of 12 runs pass with no mutant (mutants_baseline)
 top      82dc873                  mutants 22 of 30 over all modules (needs 26), control passed
 top      1a8e213                  mutants 25 of 30 (open in signoff/pending), control passed
-line     e585ca7                  bench 15 of 15, mutants passed (both draws)
+line     04ce370                  bench 15 of 15, mutants passed (both draws)
 =======  =======================  ==================================================
