@@ -153,9 +153,81 @@ and an abstract with every pin on the west edge (``tests/cases/floorplan_top_mar
 PARTIAL with ``lock``, ``constrained``, ``exceptions`` and ``sdc`` passed and found no
 constraint fault.
 
+Scan chains of the top
+----------------------
+
+The top's own 6,495 flops are swapped for scan flops after the floorplan, by the
+partition's ``flow/rsd_line/scan_replace.tcl``, and stitched after the first global
+placement by ``flow/rsd_top/scan_stitch.tcl``. The stitch follows each flop's clock pin
+back through the clock gates to its port, orders the flops of each clock as a snake
+through 40 um bands, and cuts the clk snake into three chains. ``SCAN_CHAIN_CLOCKS`` in
+``flow/rsd_top/config.mk`` gives the clock of each chain. A synchronizer's first stage is
+kept directly before its second stage, so no chain ends on it. The outputs replace the
+tie cells of ``scan_out[19:16]``, which are removed.
+
+=====  =====  =========  ===================================================
+Chain  Clock  Flops      Ends
+=====  =====  =========  ===================================================
+16     clk    1,611      ``scan_in[16]`` to ``scan_out[16]``
+17     clk    1,611      ``scan_in[17]`` to ``scan_out[17]``
+18     clk    1,611      ``scan_in[18]`` to ``scan_out[18]``
+19     pclk   1,662      ``scan_in[19]`` to ``scan_out[19]``
+=====  =====  =========  ===================================================
+
+Placement builds the ``scan_en`` tree: 1,236 buffers and inverters in 17 levels, with at
+most 8 loads a net, reach all 6,495 scan enables and the four partitions' ``scan_en``.
+``constraints/rsd_top/ports.sdc`` already times ``scan_in[18:16]`` and ``scan_out[18:16]``
+against clk and chain 19 against pclk, and ``[[inserted]]`` in ``signoff/rsd_top.toml``
+already lists the scan ports, so neither changed.
+
+At the first density of 0.55 the scan cells crowded the corner where the line pins meet,
+and the global route overflowed in the channel south of ``u_line2``::
+
+    Total          1896847        304210           16.04%             9 /  2 / 293
+    [INFO GRT-9011] Tightest area (1699.2, 1065.6) (1728.0, 1094.4) um: 144% of what
+    detailed routing can fill; 0.2% of the die is above 100%.
+
+Trials at other densities gave the overflows below, judged at global route. The placer's
+result varies much from one density to the next (0.62 missed setup by 0.98 ns), so
+``PLACE_DENSITY`` is now 0.65, the best of the trials.
+
+=======  ==========  ==========
+Density  Overflow    WNS, ns
+=======  ==========  ==========
+0.50     4,155       not run
+0.55     293         +0.877
+0.60     12          not run
+0.62     13          -0.984
+0.65     1           +1.102
+0.67     5           +1.100
+0.70     2           +0.056
+=======  ==========  ==========
+
+Placed figures from ``make top-place top-grt``, slow corner, functional mode:
+
+================================  ==================  ==================
+Figure                            Before scan         With scan, 0.65
+================================  ==================  ==================
+WNS                               +1.359 ns           +1.102 ns
+TNS                               0.000 ns            0.000 ns
+hold (ideal clocks)               -0.769 ns           -0.679 ns
+global route overflow             0                   1 track
+global route wirelength           2,097,295 um        2,615,875 um
+placed cells of the top           19,565              20,923
+buffers among them                2,205               3,111
+================================  ==================  ==================
+
+The one track left is on Metal4 beside ``u_line2``'s south-west corner, among the
+``dm2`` byte pins. ``make top-floorplan-check`` now also traces every chain: the sixteen
+partition chains from their ports through ``u_lineN``, and the four own chains, each of
+one clock and never ending on a first stage. ``make top-check-tests`` adds a fifth bad
+input (``tests/cases/floorplan_top_scan.mk``, chain 18 given to pclk), which the check
+refuses. ``signoff run --early`` on the stitched ``3_place.def`` gave SIGNOFF PARTIAL
+with ``lock``, ``constrained``, ``exceptions`` and ``sdc`` passed.
+
 Not done
 --------
 
-The top's own scan chains (16 to 19) are not stitched, and no clock tree, hold repair,
+The chains have not been flushed in simulation, and no clock tree, hold repair,
 detailed route or power run was made. The route was judged at global route alone. The
 partition views carry no clock tree latency and no routed parasitics.

@@ -22,6 +22,14 @@ TAP_LAYER = "TopMetal2"
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_TOP = "Metal5"
 
+# Scan: the partitions carry four chains each, and the top's own flops four more, each on one clock
+PARTITION_CHAINS = 4
+OWN_CHAIN_CLOCKS = {16: "clk", 17: "clk", 18: "clk", 19: "pclk"}
+BUFFERS = {re.compile(r"^sg13g2_(buf|dlygate)"): ("X", 0), re.compile(r"^sg13g2_inv_"): ("Y", 1)}
+CLOCK_INPUTS = ("CLK", "A")
+DRIVER_PINS = ("X", "Y", "GCLK")
+FIRST_STAGE = re.compile(r"sync.*\.meta\b")
+
 # Expected orientation of the partitions, in name order, with their cell of the outline
 PARTITION_PLACES = [("north-west", "FS"), ("north-east", "FS"), ("middle east", "N"), ("south-west", "N")]
 MIRRORS = {"N", "FS", "FN"}
@@ -155,9 +163,142 @@ def read_def(path):
                                                      (px + x1) / scale, (py + y1) / scale)))
 
     nets = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.S | re.M)
+    design["nets"] = {}
     if nets:
         design["wires"] = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets.group(1))
+        for item in nets.group(1).split(";"):
+            head = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+            if head:
+                design["nets"][head.group(1).replace("\\", "")] = [
+                    (inst.replace("\\", ""), pin.replace("\\", ""))
+                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2).split("+")[0])]
     return design
+
+
+def chain_settings(config, fault):
+    """Clock of each own chain, as the flow stitches it."""
+    chains = {}
+    for entry in config.get("SCAN_CHAIN_CLOCKS", "").split():
+        chain, _, clock = entry.partition(":")
+        if not chain.isdigit() or not clock:
+            fault(f"SCAN_CHAIN_CLOCKS entry {entry} is not CHAIN:CLOCK")
+            continue
+        chains[int(chain)] = clock
+    if chains != OWN_CHAIN_CLOCKS:
+        wanted = " ".join(f"{chain}:{clock}" for chain, clock in OWN_CHAIN_CLOCKS.items())
+        fault(f"SCAN_CHAIN_CLOCKS is '{config.get('SCAN_CHAIN_CLOCKS', '')}', not '{wanted}'")
+    return chains
+
+
+def check_scan(design, config, fault, note):
+    components = {name: master for name, master, *_rest in design["components"]}
+    nets = design["nets"]
+    pin_net = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+    scan_flops = {name for name, master in components.items() if master.startswith("sg13g2_sdf")}
+    plain = sorted(name for name, master in components.items() if master.startswith("sg13g2_df"))
+
+    def sinks(net):
+        """Loads that the net reaches through buffers and inverter pairs, with their parity."""
+        queue, seen, found = [(net, 0)], set(), []
+        while queue:
+            net, parity = queue.pop(0)
+            for inst, pin in nets.get(net, []):
+                if inst != "PIN" and pin == "A" and inst not in seen:
+                    for pattern, (output, inverts) in BUFFERS.items():
+                        if pattern.match(components.get(inst, "")):
+                            seen.add(inst)
+                            queue.append((pin_net.get((inst, output)), parity ^ inverts))
+                            break
+                    else:
+                        found.append((inst, pin, parity))
+                else:
+                    found.append((inst, pin, parity))
+        return found
+
+    def clock_port(inst):
+        """Clock port behind a flop, through buffers, inverters and clock gates."""
+        pin = "CLK"
+        for _depth in range(64):
+            terms = nets.get(pin_net.get((inst, pin)), [])
+            ports = [name for owner, name in terms if owner == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [owner for owner, name in terms if owner != "PIN" and name in DRIVER_PINS]
+            if len(drivers) != 1:
+                return None
+            inst = drivers[0]
+            pin = next((name for name in CLOCK_INPUTS if (inst, name) in pin_net), None)
+            if pin is None:
+                return None
+        return None
+
+    # Chains through the partitions
+    partitions = sorted(name for name, master in components.items() if master == PARTITION)
+    through = 0
+    for index, partition in enumerate(partitions):
+        for bit in range(PARTITION_CHAINS):
+            chain = index * PARTITION_CHAINS + bit
+            entry = pin_net.get(("PIN", f"scan_in[{chain}]"))
+            leaving = pin_net.get((partition, f"scan_out[{bit}]"))
+            if (partition, f"scan_in[{bit}]", 0) not in sinks(entry):
+                fault(f"scan_in[{chain}] does not reach {partition}/scan_in[{bit}]")
+            elif ("PIN", f"scan_out[{chain}]", 0) not in sinks(leaving):
+                fault(f"{partition}/scan_out[{bit}] does not reach scan_out[{chain}]")
+            else:
+                through += 1
+    note(f"{through} scan chains run through the partitions")
+
+    # Own chains: each of one clock, never ending on a synchronizer's first stage
+    chain_clocks = chain_settings(config, fault)
+    chained = set()
+    lengths = {}
+    for chain, expected in sorted(chain_clocks.items()):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        members = []
+        while True:
+            stops = [(inst, pin) for inst, pin, parity in sinks(net) if parity == 0 and
+                     ((inst in scan_flops and pin == "SCD") or (inst, pin) == ("PIN", f"scan_out[{chain}]"))]
+            if len(stops) != 1:
+                fault(f"scan chain {chain} {'breaks' if not stops else 'forks'} after {len(members)} flops")
+                break
+            inst = stops[0][0]
+            if inst == "PIN":
+                break
+            if inst in chained:
+                fault(f"scan chain {chain} meets flop {inst} a second time")
+                break
+            chained.add(inst)
+            members.append(inst)
+            net = pin_net.get((inst, "Q"))
+        clocks = {}
+        for inst in members:
+            clocks.setdefault(clock_port(inst), []).append(inst)
+        lengths[chain] = len(members)
+        if len(clocks) > 1:
+            fault(f"scan chain {chain} mixes clocks: " +
+                  ", ".join(f"{len(flops)} flops on {clock}" for clock, flops in sorted(clocks.items(), key=str)))
+        elif members and expected not in clocks:
+            fault(f"scan chain {chain} shifts on {next(iter(clocks))}, and the settings give it {expected}")
+        if members and FIRST_STAGE.search(members[-1]):
+            fault(f"scan chain {chain} ends on the synchronizer stage {members[-1]}")
+        note(f"scan chain {chain}: {len(members)} flops on {'/'.join(str(c) for c in clocks) or 'no clock'}")
+
+    # Every own flop in a chain, and chains of one clock nearly equal
+    unchained = sorted(scan_flops - chained)
+    if unchained:
+        fault(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
+    if plain:
+        fault(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+    for clock in sorted(set(chain_clocks.values())):
+        counts = [lengths.get(chain, 0) for chain, owner in chain_clocks.items() if owner == clock]
+        if min(counts) == 0:
+            fault(f"a scan chain on {clock} holds no flops")
+        elif max(counts) - min(counts) > max(2, max(counts) // 20):
+            fault(f"scan chains on {clock} are unbalanced: {counts}")
+    note(f"{len(chained)} of {len(scan_flops)} own scan flops chained, {len(plain)} plain flops")
 
 
 def check(def_path, config_path, lef_paths, signoff_path):
@@ -346,6 +487,9 @@ def check(def_path, config_path, lef_paths, signoff_path):
             if name not in ("VDD", "VSS") and layer in ROUTING_LAYERS and ROUTING_LAYERS.index(layer) > limit:
                 fault(f"signal pin {name} on {layer}")
     note(f"signal routing up to {top}, {len(design['wires'])} routed segments read")
+
+    # Scan chains
+    check_scan(design, config, fault, note)
     return faults
 
 

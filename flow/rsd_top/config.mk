@@ -41,9 +41,19 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rsd_top/rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/rsd_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/rsd_top/headers.tcl
 
+# Scan, with the partition's flop swap
+# The swap must run before the power grid is built, and the chains are stitched by
+# location after the first global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/rsd_line/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/rsd_top/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = 16:clk 17:clk 18:clk 19:pclk
+
 # Placement
 export MACRO_PLACE_HALO = 2 2
-export PLACE_DENSITY = 0.55
+# At 0.55 the scan cells and the scan_en tree crowded the corner where the line pins meet,
+# and the global route overflowed there. Of the densities tried from 0.50 to 0.70, 0.65 left
+# the least overflow.
+export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 

@@ -10,7 +10,7 @@ TOP_ALL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 TOP_FILES = $(filter-out rtl/line/%,$(TOP_ALL_FILES))
 TOP_CONSTRAINTS := $(wildcard constraints/rsd_top/*.sdc)
 TOP_NETLIST := $(TOP_BUILD)/synth/rsd_top.v
-TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk
+TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk flow/rsd_line/scan_replace.tcl
 TOP_WORK := $(abspath $(TOP_BUILD))/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsd_top/base
 TOP_PLACED := $(TOP_BUILD)/place/3_place.def
@@ -133,4 +133,6 @@ top-check-tests: top-place
 	  $(TOP_FLOORPLAN_CHECK) --config flow/rsd_top/config.mk --lef tests/cases/floorplan_top_window.lef)
 	$(call expect_fault,$(TOP_BUILD)/check_tests/margin.log,the west margin is, \
 	  $(TOP_FLOORPLAN_CHECK) --config flow/rsd_top/config.mk --lef tests/cases/floorplan_top_margin.lef)
-	@echo "top: all four checks failed on their bad inputs, as they must"
+	$(call expect_fault,$(TOP_BUILD)/check_tests/scan.log,scan chain 18 shifts on clk, \
+	  $(TOP_FLOORPLAN_CHECK) --config tests/cases/floorplan_top_scan.mk)
+	@echo "top: all five checks failed on their bad inputs, as they must"
