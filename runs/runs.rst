@@ -25,6 +25,10 @@ line   equivalence fixes         a4f3199  placement     +0.569   0         n/r  
        (rsd_line_placement)
 top    on those views            a4f3199  global route  +1.318   0         -0.770     0         n/r  19,584 top cells
        (rsd_top_place)                                                     (ideal)
+top    top scan, density 0.55    scratch  global route  +0.877   0         n/r        293       n/r  21,153 top cells
+       (rsd_top_place)
+top    top scan, density 0.65    cddf90d  global route  +1.102   0         -0.679     1         n/r  20,923 top cells
+       (rsd_top_place)                                                     (ideal)
 =====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
 
 Sign-off function runs

@@ -2,7 +2,8 @@ Sign-off function and early runs
 ================================
 
 These are excerpts of the sign-off command's reports on the trial netlist,
-from the CI run on commit 04ce370 in a clean clone. No lock folder lay beside
+from the CI runs on commits 04ce370 and cddf90d in a clean clone (the same
+results in both). No lock folder lay beside
 that clone, so ``lock`` was not applicable there; it passes in the working
 tree.
 
@@ -20,7 +21,7 @@ Partition, ``--only lock,design,bench,mutants`` (tested through the top's
 testbench as ``dut.u_line0`` to ``dut.u_line3``)::
 
     PASS  bench        15 of 15 items passed, 51 s
-    PASS  mutants      2 of 2 items passed, 223 s
+    PASS  mutants      2 of 2 items passed, 223 s (206 s on cddf90d)
     figures: bench_burst_rate_pct=100 bench_decode_latency_cycles=47
 
 Early runs on the placed designs, and the partition's equivalence::

@@ -23,22 +23,22 @@ The RTL, the reference model, the testbench and both levels through placement
 and global routing are in place (the trial-netlist milestone). Clock trees,
 detailed routing, GDS, hand-off views from a routed partition and the full
 sign-off run are not done yet, so **the design is not signed off**. The
-figures below come from the CI run (`make ci`) on commit 04ce370, which took
-14.5 minutes on this machine, unless a row names another run.
+figures below come from the CI run (`make ci`) on commit cddf90d, which took
+13.9 minutes on this machine, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition placed WNS +0.57 ns, top placed WNS +1.32 ns, TNS 0 at both (placement parasitics, ideal clocks) | `make line-place`, `make top-place` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | not run (no clock tree); top at -0.77 ns with ideal clocks before repair | `runs/rsd_top_place.rst` |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition placed WNS +0.57 ns, top placed WNS +1.10 ns, TNS 0 at both (placement parasitics, ideal clocks, scan flops at both levels) | `make line-place`, `make top-place` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | not run (no clock tree); top at -0.68 ns with ideal clocks before repair | `runs/rsd_top_place.rst` |
 | APB clock | 50 MHz, asynchronous | worst pclk path +4.53 ns placed | `runs/rsd_top_place.rst` (c7f5610) |
 | Scan shift | 25 MHz | SDC in place, timing not run | |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | in the SDCs; early sign-off `sdc` and `constrained` pass at both levels | `make line-early top-early` |
 | Burst rate | 100% of one byte per clock | 100% | testbench `workload` |
 | Decode latency | at most 48 cycles | 47 (34 solver multipliers) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,618 synthesized | `make line-synth` |
-| Top cells | planned 11,000 own logic, limit 22,000 | 16,433 synthesized, 19,584 placed | `make top-synth top-place` |
+| Top cells | planned 11,000 own logic, limit 22,000 | 16,433 synthesized, 20,923 placed with scan and its enable tree | `make top-synth top-place` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Top global routing | no overflow | 0 tracks (1,123 with the first pin window) | `make top-grt` |
+| Top global routing | no overflow | 1 track on Metal4 by `u_line2` (0 before the top's scan flops, 1,123 with the first pin window) | `make top-grt` |
 | Static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at workload power) | estimates only: partition 0.24%, top about 0.6% | `runs/rsd_line_placement.rst`, `runs/rsd_top_grid.rst` |
 | Current density | under 70% of the DC limit | not measured | |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation in the placed grid | `make top-tm2-check` |
@@ -66,6 +66,8 @@ tool, and are not fixed:
   rate then rests on the symbol table's spare entries (3 of 14 used in the
   peak workload).
 * ``out_ready`` is not registered at the partition's pin.
+* The top's global route keeps 1 track of overflow since its scan flops were
+  added, and its scan chains have not been shifted through in simulation.
 * Five mutants of the top survive (`signoff/pending`): two change no port, two
   show only with resets shorter than the minimum, and one needs a failing
   macro.
