@@ -51,9 +51,9 @@ ORFS_LINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LINE_RESULTS)/1_2_yosys.v -o $(LINE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: line line-synth line-floorplan line-place line-views line-early line-equiv line-floorplan-check \
-	line-picture line-ci line-check-tests
+	line-picture line-ci line-check-tests line-route
 
-line: line-synth line-floorplan line-place line-views line-early line-floorplan-check line-picture line-equiv
+line: line-synth line-floorplan line-place line-route line-views line-early line-floorplan-check line-picture line-equiv
 
 # Synthesis
 line-synth:
@@ -91,8 +91,23 @@ line-flow:
 	  $(PNR) -exit flow/rsd_line/place_report.tcl > $(LINE_BUILD)/place/report.txt 2>&1
 	grep -E '^(wns|tns) |^Design area' $(LINE_BUILD)/place/report.txt
 
-# Partition views for the top, from the placed database: the abstract and one timing view a
-# corner, each corner in a session of its own. The constraints are the placed ones without
+# Clock tree, routing, fill and GDS, going on from the placed database
+LINE_FINAL := $(LINE_BUILD)/final
+LINE_ROUTED := $(LINE_FINAL)/6_final.def
+line-route: line-place
+	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS), \
+	  $(MAKE) --no-print-directory line-route-flow)
+
+.PHONY: line-route-flow
+line-route-flow:
+	rm -rf $(LINE_FINAL)
+	mkdir -p $(LINE_FINAL)
+	$(ORFS_LINE) finish > $(LINE_FINAL)/flow.log 2>&1 || (tail -30 $(LINE_FINAL)/flow.log; exit 1)
+	cp $(LINE_RESULTS)/6_final.def $(LINE_RESULTS)/6_final.v $(LINE_RESULTS)/6_final.gds $(LINE_RESULTS)/6_final.sdc $(LINE_FINAL)/
+	grep -E 'overflow|violations|WNS|TNS' $(LINE_LOGS)/5_*.log | tail -12
+
+# Partition views for the top, from the routed database: the abstract and one timing view a
+# corner, each corner in a session of its own. The constraints are the final ones without
 # set_driving_cell, which names the slow library and would count a driver into every arc.
 LINE_VIEWS := $(LINE_BUILD)/views
 LINE_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -104,22 +119,23 @@ LINE_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 LINE_VIEW_SCRIPTS := flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl
 
 define line_timing_view
-	PLACED_ODB=$(LINE_RESULTS)/3_place.odb VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
 	VIEW_LIB=$(LINE_VIEWS)/rsd_line_$(1).lib \
 	  $(PNR) -exit flow/rsd_line/timing_view.tcl > $(LINE_VIEWS)/$(1).log 2>&1 || (tail -20 $(LINE_VIEWS)/$(1).log; exit 1)
 endef
 
-line-views: line-place
-	$(call when_changed,$(LINE_BUILD)/views.stamp,$(LINE_PLACED) $(LINE_VIEW_SCRIPTS), \
+line-views: line-route
+	$(call when_changed,$(LINE_BUILD)/views.stamp,$(LINE_ROUTED) $(LINE_VIEW_SCRIPTS), \
 	  $(MAKE) --no-print-directory line-views-flow)
 
 .PHONY: line-views-flow
 line-views-flow:
 	rm -rf $(LINE_VIEWS)
 	mkdir -p $(LINE_VIEWS)
-	grep -v '^set_driving_cell' $(LINE_RESULTS)/3_place.sdc > $(LINE_VIEWS)/rsd_line.sdc
-	PLACED_ODB=$(LINE_RESULTS)/3_place.odb VIEW_LEF=$(LINE_VIEWS)/rsd_line.lef \
+	grep -v '^set_driving_cell' $(LINE_RESULTS)/6_final.sdc > $(LINE_VIEWS)/rsd_line.sdc
+	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_LEF=$(LINE_VIEWS)/rsd_line.lef \
 	  $(PNR) -exit flow/rsd_line/abstract.tcl > $(LINE_VIEWS)/abstract.log 2>&1 || (tail -20 $(LINE_VIEWS)/abstract.log; exit 1)
+	cp $(LINE_FINAL)/6_final.gds $(LINE_VIEWS)/rsd_line.gds
 	$(call line_timing_view,slow,$(LINE_SLOW_LIBS))
 	$(call line_timing_view,typ,$(LINE_TYP_LIBS))
 	$(call line_timing_view,fast,$(LINE_FAST_LIBS))
@@ -166,4 +182,8 @@ line-check-tests:
 	$(PYTHON) flow/rsd_line/test_checks.py
 
 -include flow/rsd_top/top.mk
+-include tests/gate/gate.mk
+-include flow/flat/flat.mk
+-include flow/grid/grid.mk
+-include signoff.mk
 -include ci.mk

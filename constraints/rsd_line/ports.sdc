@@ -49,7 +49,8 @@ set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the two-flop synchronizer next to the
 # pin. Bound its wire to that synchronizer, and in test mode through the bypass to every reset
-# pin, to one core period less the setup uncertainty.
-set_max_delay -ignore_clock_latency 8.4 -from [get_ports rst_n]
+# pin, to one period of the mode's clock less the setup uncertainty. In shift mode the tester
+# drives rst_n at the shift period.
+set_max_delay -ignore_clock_latency [expr {$clock_period - 0.26}] -from [get_ports rst_n]
 # The synchronizer accepts a release in any cycle, so the port has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -48,12 +48,13 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[19]}]
 # Resets
 # rst_n is asserted asynchronously and released through two-flop synchronizers, the top's own
 # and one in each partition. Bound its wire to them, and in test mode through the bypass to every
-# reset pin, to one core period less the setup uncertainty.
-set_max_delay -ignore_clock_latency 8.4 -from [get_ports rst_n]
+# reset pin, to one period of the mode's core clock less the setup uncertainty. In shift mode the
+# tester drives rst_n at the shift period.
+set_max_delay -ignore_clock_latency [expr {$core_period - 0.26}] -from [get_ports rst_n]
 # A synchronizer accepts the release in any cycle, so rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 # presetn is released through the APB domain's own synchronizer. It gets the same bound as rst_n,
 # so that one figure covers both resets in every mode.
-set_max_delay -ignore_clock_latency 8.4 -from [get_ports presetn]
+set_max_delay -ignore_clock_latency [expr {$core_period - 0.26}] -from [get_ports presetn]
 # The synchronizer accepts the release in any cycle, so presetn has no hold relation to pclk.
 set_false_path -hold -from [get_ports presetn]

@@ -1,6 +1,6 @@
 # Partition abstract
 
-read_db $::env(PLACED_ODB)
+read_db $::env(FINAL_ODB)
 
 # Block every layer that the partition uses over its whole outline, so that the top routes round it
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -57,3 +57,18 @@ export POST_PDN_TCL = $(LINE_SOURCE)/pdn_check.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LINE_SOURCE)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LINE_SOURCE)/place_check.tcl
+
+# Clock tree
+# The tree and the flops take the Liberty fanout limit of 8. The skew bound keeps the tree
+# builder from spending skew on timing, so that the port registers stay near the mean arrival.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LINE_SOURCE)/post_cts.tcl
+export LINE_SDC = $(SDC_FILE)
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells, without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

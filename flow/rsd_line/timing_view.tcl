@@ -4,10 +4,14 @@
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(PLACED_ODB)
+read_db $::env(FINAL_ODB)
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name rsd_line_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"
