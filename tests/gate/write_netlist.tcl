@@ -1,0 +1,4 @@
+# Layout database to a simulation netlist
+
+read_db $::env(GATE_ODB)
+write_verilog $::env(GATE_NETLIST)
