@@ -1,5 +1,7 @@
 # Scan chain stitching by location
 
+source [file join [file dirname [info script]] scan_end.tcl]
+
 set block [ord::get_db_block]
 set chain_count 4
 set band_height 40.0
@@ -79,6 +81,7 @@ lappend cuts $flop_count
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+  set members [end_on_reset_flop $members]
 
   # Stitch scan_in through the flops
   set previous [port_net $block "scan_in\[$chain\]"]

@@ -1,5 +1,7 @@
 # Top scan chain stitching by location
 
+source [file join [file dirname [info script]] .. rsd_line scan_end.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height 40.0
@@ -163,6 +165,7 @@ dict for {clock chains} $chain_clocks {
   for {set part 0} {$part < $chain_count} {incr part} {
     set chain [lindex $chains $part]
     set stitched [lrange $order [lindex $cuts $part] [expr {[lindex $cuts [expr {$part + 1}]] - 1}]]
+    set stitched [end_on_reset_flop $stitched]
 
     # Stitch scan_in through the flops
     set previous [port_net $block "scan_in\[$chain\]"]
