@@ -35,9 +35,13 @@ LINE_PIN_START = 10.0
 WEST_PIN_STEP = 8
 
 # Reference macros in the top core
-MACRO_EAST_STRIP = 250.0
-MACRO_EDGE_GAP = 15.0
-MACRO_BACK_GAP = 20.0
+# The pin nets of a facing pair leave their channel at its east end, where the detector logic
+# meets it. With 250 um to the east and gaps of 15 um at the core's edges and 20 um between the
+# pairs, the global route overflowed by up to 127 tracks at those mouths. Moving the column 50 um
+# west and giving the edge gaps to the channels left none.
+MACRO_EAST_STRIP = 300.0
+MACRO_EDGE_GAP = 5.0
+MACRO_BACK_GAP = 10.0
 MACRO_PIN_HALO = 15.0
 MACRO_HALO = 10.0
 

@@ -66,3 +66,19 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/fastroute.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
+
+# Clock trees
+# The trees and the flops take the Liberty fanout limit of 8. The skew bound keeps the tree
+# builder from spending skew on timing, so that the port registers stay near the mean arrival.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/rsd_top/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# Routing, with diodes at the partition edges ahead of the global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/antenna_guard.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells, without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

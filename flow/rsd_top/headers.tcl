@@ -19,7 +19,6 @@ set core_x1 [microns [$core xMax]]
 set header_width 20.0
 set tap_width 30.0
 set tap_depth 30.0
-set finger_overlap 20.0
 
 foreach obstruction $band_obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -112,13 +111,21 @@ dict for {span top} [trunk_tops $vdd $top_metal2] {
   lassign $span x0 x1
   add_box $vdd $top_metal2 $x0 [expr {$top - 1.0}] $x1 [expr {$vdd_header_y0 + 1.0}]
 }
+# Extend each VSS trunk north of the partition below it, up to the VDD header, and join it there
+# to a TopMetal1 finger. The finger's vias stay clear of the TopVia2 arrays that join the trunk to
+# the partition's straps, since two arrays of different pitch that overlap short their cuts.
 set vss_trunks [trunk_tops $vss $top_metal2]
+set trunk_end [expr {$vdd_header_y0 - 3.0}]
 dict for {span top} $vss_trunks {
   lassign $span x0 x1
+  if {$trunk_end - $top < 4.0} {
+    error "pdn: no room for the VSS finger joint above the trunk at x = $x0 um"
+  }
   set finger_x0 [expr {max($x0, ($x0 + $x1) / 2.0 - $under_strap_width / 2.0)}]
   set finger_x1 [expr {min($x1, ($x0 + $x1) / 2.0 + $under_strap_width / 2.0)}]
-  add_box $vss $top_metal1 $finger_x0 [expr {$top - $finger_overlap}] $finger_x1 [expr {$vss_header_y0 + 1.0}]
-  add_topvia2 $vss $finger_x0 [expr {$top - $finger_overlap}] $finger_x1 $top
+  add_box $vss $top_metal2 $x0 [expr {$top - 1.0}] $x1 $trunk_end
+  add_box $vss $top_metal1 $finger_x0 [expr {$top - 1.0}] $finger_x1 [expr {$vss_header_y0 + 1.0}]
+  add_topvia2 $vss $finger_x0 [expr {$top + 1.5}] $finger_x1 [expr {$trunk_end - 0.5}]
 }
 
 # Taps: five of each net, evenly spaced along the north edge, as block pins on TopMetal2

@@ -10,7 +10,8 @@ TOP_ALL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 TOP_FILES = $(filter-out rtl/line/%,$(TOP_ALL_FILES))
 TOP_CONSTRAINTS := $(wildcard constraints/rsd_top/*.sdc)
 TOP_NETLIST := $(TOP_BUILD)/synth/rsd_top.v
-TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk flow/rsd_line/scan_replace.tcl
+TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk flow/rsd_line/scan_replace.tcl \
+	flow/rsd_line/scan_end.tcl
 TOP_WORK := $(abspath $(TOP_BUILD))/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsd_top/base
 TOP_PLACED := $(TOP_BUILD)/place/3_place.def
@@ -31,10 +32,10 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
 	$(ORFS_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top top-synth top-floorplan top-place top-grt top-early top-floorplan-check top-tm2-check \
+.PHONY: top top-synth top-floorplan top-place top-route top-route-flow top-grt top-early top-floorplan-check top-tm2-check \
 	top-picture top-check-tests top-flow
 
-top: top-synth top-floorplan top-place top-floorplan-check top-tm2-check top-early top-picture
+top: top-synth top-floorplan top-place top-route top-floorplan-check top-tm2-check top-early top-picture
 
 # Write the partition's views first, unless PARTITION_VIEWS names a folder of its own
 ifeq ($(PARTITION_VIEWS),$(LINE_VIEWS))
@@ -77,6 +78,22 @@ top-flow:
 	PLACED_ODB=$(TOP_RESULTS)/3_place.odb SLOW_LIBS="$(TOP_SLOW_LIBS)" \
 	  $(TOP_LAYOUT) flow/rsd_top/place_report.tcl > $(TOP_BUILD)/place/report.txt 2>&1
 	grep -E '^(wns|tns|hold|cells|buffers) |^Design area' $(TOP_BUILD)/place/report.txt
+
+# Clock trees, routing, fill and GDS, going on from the placed database
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_ROUTED := $(TOP_FINAL)/6_final.def
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsd_top/base
+top-route: top-place
+	$(call when_changed,$(TOP_BUILD)/route.stamp,$(TOP_PLACED) $(TOP_FLOW_SCRIPTS) $(TOP_CONSTRAINTS) \
+	    $(PARTITION_VIEWS)/rsd_line.gds, \
+	  $(MAKE) --no-print-directory top-route-flow)
+
+top-route-flow:
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
+	$(ORFS_TOP) finish > $(TOP_FINAL)/flow.log 2>&1 || (tail -30 $(TOP_FINAL)/flow.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/
+	grep -hE 'Overflow:|Number of violations|antenna violations|antenna guard' $(TOP_LOGS)/5_*.log | tail -8
 
 # Trial global route of the placed design
 top-grt: top-place
