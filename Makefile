@@ -51,9 +51,10 @@ ORFS_LINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LINE_RESULTS)/1_2_yosys.v -o $(LINE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: line line-synth line-floorplan line-place line-views line-early line-equiv line-floorplan-check \
-	line-picture line-ci line-check-tests line-route
+	line-picture line-ci line-check-tests line-route line-picture-routed
 
-line: line-synth line-floorplan line-place line-route line-views line-early line-floorplan-check line-picture line-equiv
+line: line-synth line-floorplan line-place line-route line-views line-early line-floorplan-check line-picture \
+	line-picture-routed line-equiv
 
 # Synthesis
 line-synth:
@@ -176,6 +177,15 @@ line-picture: line-place
 	    PICTURE_RESOLUTION=$(LINE_PICTURE_RESOLUTION) PICTURE_PNG=runs/rsd_line_placed.png \
 	    $(OPENROAD) -exit flow/rsd_line/picture.tcl > $(LINE_BUILD)/picture.log 2>&1 && \
 	  ls -l runs/rsd_line_placed.png, $(LINE_PICTURE_RESOLUTION))
+
+# Picture of the routed partition, supply layers hidden
+line-picture-routed: line-route
+	$(call when_changed,$(LINE_BUILD)/picture_routed.stamp,$(LINE_ROUTED) flow/rsd_top/picture.tcl, \
+	  mkdir -p runs && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LINE_LEFS)" PICTURE_DEF=$(LINE_ROUTED) \
+	    PICTURE_RESOLUTION=$(LINE_PICTURE_RESOLUTION) PICTURE_HIDE="TopVia1 TopMetal1 TopVia2 TopMetal2" \
+	    PICTURE_PNG=runs/rsd_line_routed.png $(OPENROAD) -exit flow/rsd_top/picture.tcl > $(LINE_BUILD)/picture_routed.log 2>&1 && \
+	  ls -l runs/rsd_line_routed.png)
 
 # Each own check fails on its bad inputs
 line-check-tests:

@@ -22,3 +22,54 @@ set file [open $::env(VIEW_LEF) w]
 puts -nonewline $file $text
 close $file
 puts "views: wrote $::env(VIEW_LEF), $removed TopMetal1 obstruction taken out"
+
+# Add each signal pin's gate and diffusion areas, which the abstract leaves out. Without them the
+# top's antenna repair takes a wire that ends on a partition input for one with no gate, and leaves
+# it unprotected.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gate 0.0
+  set diffusion 0.0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set model [$mterm getDefaultAntennaModel]
+      if {$model ne "NULL"} {
+        foreach entry [$model getGateArea] {
+          set gate [expr {$gate + [lindex $entry 0]}]
+        }
+      }
+    } else {
+      foreach entry [$mterm getDiffArea] {
+        set diffusion [expr {$diffusion + [lindex $entry 0]}]
+      }
+    }
+  }
+  set lines {}
+  if {$gate > 0} {
+    lappend lines [format "    ANTENNAGATEAREA %.6f ;" $gate]
+  }
+  if {$diffusion > 0} {
+    lappend lines [format "    ANTENNADIFFAREA %.6f ;" $diffusion]
+  }
+  if {$lines eq {}} {
+    continue
+  }
+  set header "\n  PIN [$bterm getName]\n"
+  set at [string first $header $text]
+  if {$at < 0} {
+    error "views: no pin [$bterm getName] in $::env(VIEW_LEF)"
+  }
+  set direction [string first "\n" $text [string first "DIRECTION" $text $at]]
+  set text [string replace $text $direction $direction "\n[join $lines \n]\n"]
+  incr added
+}
+set file [open $::env(VIEW_LEF) w]
+puts -nonewline $file $text
+close $file
+puts "views: antenna areas added to $added pins"

@@ -32,10 +32,11 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
 	$(ORFS_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top top-synth top-floorplan top-place top-route top-route-flow top-grt top-early top-floorplan-check top-tm2-check \
+.PHONY: top top-synth top-floorplan top-place top-route top-route-flow top-picture-routed top-grt top-early top-floorplan-check top-tm2-check \
 	top-picture top-check-tests top-flow
 
-top: top-synth top-floorplan top-place top-route top-floorplan-check top-tm2-check top-early top-picture
+top: top-synth top-floorplan top-place top-route top-floorplan-check top-tm2-check top-early top-picture \
+	top-picture-routed
 
 # Write the partition's views first, unless PARTITION_VIEWS names a folder of its own
 ifeq ($(PARTITION_VIEWS),$(LINE_VIEWS))
@@ -129,6 +130,15 @@ top-picture: top-place
 	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_GRID) PICTURE_RESOLUTION=4.0 PICTURE_HIDE="Metal1 Metal5" \
 	    PICTURE_PNG=runs/rsd_top_grid.png $(TOP_PICTURE) flow/rsd_top/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1 && \
 	  ls -l runs/rsd_top_placed.png runs/rsd_top_grid.png)
+
+# Picture of the routed top, the grid's top layers hidden
+top-picture-routed: top-route
+	$(call when_changed,$(TOP_BUILD)/picture_routed.stamp,$(TOP_ROUTED) flow/rsd_top/picture.tcl, \
+	  mkdir -p runs && \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_ROUTED) PICTURE_RESOLUTION=4.0 \
+	    PICTURE_HIDE="TopVia1 TopMetal1 TopVia2 TopMetal2" \
+	    PICTURE_PNG=runs/rsd_top_routed.png $(TOP_PICTURE) flow/rsd_top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1 && \
+	  ls -l runs/rsd_top_routed.png)
 
 # Each own check fails on its bad input, with its own fault
 # $(call expect_fault,LOG,FAULT,COMMAND) runs COMMAND, which must fail and print FAULT
