@@ -23,7 +23,7 @@ define when_changed
 	  echo "$(notdir $(1)): inputs unchanged"; \
 	else \
 	  rm -f $(1); \
-	  $(3); \
+	  { $(3) ; } || exit 1; \
 	  echo $$sum > $(1); \
 	fi
 endef
@@ -38,7 +38,9 @@ LINE_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 LINE_CONSTRAINTS := $(wildcard constraints/rsd_line/*.sdc)
 LINE_NETLIST := $(LINE_BUILD)/synth/rsd_line.v
 LINE_FLOORPLAN := $(LINE_BUILD)/floorplan/floorplan.tcl
-LINE_FLOW_SCRIPTS := $(wildcard flow/rsd_line/*.tcl) flow/rsd_line/config.mk
+# Scripts of the stock flow's stages; the views, pictures and reports have their own
+LINE_FLOW_SCRIPTS := $(filter-out flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl flow/rsd_line/picture.tcl, \
+	$(wildcard flow/rsd_line/*.tcl)) flow/rsd_line/config.mk
 LINE_WORK := $(abspath $(LINE_BUILD))/flow
 LINE_RESULTS := $(LINE_WORK)/results/ihp-sg13g2/rsd_line/base
 LINE_PLACED := $(LINE_BUILD)/place/3_place.def
