@@ -36,12 +36,12 @@ ci-units:
 	@echo "ci: top unit tests"
 	UNIT_SIM="$(UNIT_SIM) -F" BUILD_DIR=$(abspath $(CI_BUILD))/units/top sh tests/unit/top/run.sh 1
 
-# Testbench and mutants at both levels
+# Testbench, coverage and mutants at both levels
 ci-function:
 	@echo "ci: sign-off function checks, top"
-	signoff run signoff/rsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/signoff_top
+	signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/signoff_top
 	@echo "ci: sign-off function checks, partition"
-	signoff run signoff/rsd_line.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/signoff_line
+	signoff run signoff/rsd_line.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/signoff_line
 
 # Partition through placement, flow checks, equivalence and early sign-off
 ci-line: line-ci line-early line-floorplan-check
