@@ -3,7 +3,8 @@ design = "designs/rsd_line.json"
 
 [files]
 synth = "build/rsd_line/synth/rsd_line.v"
-def = "build/rsd_line/place/3_place.def"
+def = "build/rsd_line/final/6_final.def"
+gds = "build/rsd_line/final/6_final.gds"
 
 # Modes
 [[mode]]
@@ -55,3 +56,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives every reset pin from rst_n and holds it while shifting"
+
+# Coverage
+[[coverage.exclude]]
+module = "rsd_mbist"
+text = ["else if (read_2 && mismatch)"]
+reason = "A BIST read differs from the written value only in a faulty macro. The macro models never fail and no port can plant a fault, so the unit BIST testbench covers this branch instead."

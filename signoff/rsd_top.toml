@@ -11,7 +11,8 @@ partition_views = "build/rsd_line/views"
 
 [files]
 synth = "build/rsd_top/synth/rsd_top.v"
-def = "build/rsd_top/place/3_place.def"
+def = "build/rsd_top/final/6_final.def"
+gds = "build/rsd_top/final/6_final.gds"
 
 # Modes
 [[mode]]
@@ -119,3 +120,9 @@ reason = "written only by pclk while no apply or snapshot runs, and taken into c
 scheme = "qualified"
 from = ["u_regs.*snap_q"]
 reason = "written only by clk in the copy cycle and held until the next request, and taken into pclk only under the synchronized acknowledge (snap_capture)"
+
+# Coverage
+[[coverage.exclude]]
+module = "rsd_mbist"
+text = ["else if (read_2 && mismatch)"]
+reason = "A BIST read differs from the written value only in a faulty macro. The macro models never fail and no port can plant a fault, so the unit BIST testbench covers this branch instead."
