@@ -6,6 +6,11 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair capacitance with a margin, now that the tree builder has moved the clock gates away from
+# their enable logic. Sign-off's maximum RC is 12% over the flow's extraction, and one enable net
+# came out at 316 fF against the limit of 300 without it.
+repair_design -cap_margin 20
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
