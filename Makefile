@@ -10,7 +10,7 @@ PYTHON ?= python3
 BUILD := build
 
 .PHONY: all
-all: line
+all: line top
 
 # Content stamps
 # $(call when_changed,STAMP,INPUTS,COMMANDS[,SETTINGS]) runs COMMANDS unless
