@@ -1,35 +1,48 @@
 Runs
 ====
 
-Each row is a run that decided something. Every layout figure so far comes
-from placement or global routing with ideal clocks, so hold, detailed-route
-DRC and final area are not measured yet (n/r: not run). The records beside
-this file give the paths, diagnosis and fix of each.
+Each row is a run that decided something. Rows up to cddf90d come from
+placement or global routing with ideal clocks; later rows from routed layouts
+with clock trees, timed by the flow or, where the stage says so, by the
+sign-off command (n/r: not run). The records beside this file give the paths,
+diagnosis and fix of each.
 
-=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
-Level  Run (record)              Commit   Stage         WNS ns   TNS ns    Hold ns    Overflow  DRC  Area
-=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
-line   solver size               768ccf8  synthesis     -0.298   n/r       n/r        n/r       n/r  22,937 cells at 51 mults
+=====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
+Level  Run (record)              Commit   Stage         WNS ns   TNS ns    Hold ns    Overflow  DRC    Area
+=====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
+line   solver size               768ccf8  synthesis     -0.298   n/r       n/r        n/r       n/r    22,937 cells at 51 mults
        (solver_mults)
-line   solver size               768ccf8  synthesis     -0.013   n/r       n/r        n/r       n/r  20,559 cells at 34 mults
+line   solver size               768ccf8  synthesis     -0.013   n/r       n/r        n/r       n/r    20,559 cells at 34 mults
        (solver_mults)
-line   first placement           e585ca7  placement     +0.70    0         n/r        n/r       n/r  1,618.56 x 1,020.60 um,
-       (rsd_line_placement)                                                                          56.6 % placed
-line   corner pin window         c7f5610  placement     +0.53    0         n/r        n/r       n/r  56.7 % placed
+line   first placement           e585ca7  placement     +0.70    0         n/r        n/r       n/r    1,618.56 x 1,020.60 um,
+       (rsd_line_placement)                                                                            56.6 % placed
+line   corner pin window         c7f5610  placement     +0.53    0         n/r        n/r       n/r    56.7 % placed
        (rsd_line_placement)
-top    stand-in partition        e585ca7  global route  +1.380   0         -0.785     1,123     n/r  3,297.04 x 3,257.02 um
+top    stand-in partition        e585ca7  global route  +1.380   0         -0.785     1,123     n/r    3,297.04 x 3,257.02 um
        (rsd_top_place)                                                     (ideal)
-top    own views, corner window  c7f5610  global route  +1.359   0         -0.77      0         n/r  3,322.00 x 3,223.00 um,
-       (rsd_top_place)                                                     (ideal)                   19,565 top cells
-line   equivalence fixes         a4f3199  placement     +0.569   0         n/r        n/r       n/r  20,618 cells, 57 % placed
+top    own views, corner window  c7f5610  global route  +1.359   0         -0.77      0         n/r    3,322.00 x 3,223.00 um,
+       (rsd_top_place)                                                     (ideal)                     19,565 top cells
+line   equivalence fixes         a4f3199  placement     +0.569   0         n/r        n/r       n/r    20,618 cells, 57 % placed
        (rsd_line_placement)
-top    on those views            a4f3199  global route  +1.318   0         -0.770     0         n/r  19,584 top cells
+top    on those views            a4f3199  global route  +1.318   0         -0.770     0         n/r    19,584 top cells
        (rsd_top_place)                                                     (ideal)
-top    top scan, density 0.55    scratch  global route  +0.877   0         n/r        293       n/r  21,153 top cells
+top    top scan, density 0.55    scratch  global route  +0.877   0         n/r        293       n/r    21,153 top cells
        (rsd_top_place)
-top    top scan, density 0.65    cddf90d  global route  +1.102   0         -0.679     1         n/r  20,923 top cells
+top    top scan, density 0.65    cddf90d  global route  +1.102   0         -0.679     1         n/r    20,923 top cells
        (rsd_top_place)                                                     (ideal)
-=====  ========================  =======  ============  =======  ========  =========  ========  ===  =============================
+line   first routing             682fb03  routed        +1.04    0         n/r        0         n/r    sign-off: recovery in shift
+       (first_pass)                                                                                    -2.20 ns (reset bound)
+top    first routing             682fb03  routed        +0.67    0         n/r        108       2,532  TopVia2 cut faults at the
+       (first_pass)                                                                                    VSS finger joints
+top    channels at 30% density   scratch  global route  n/r      n/r       n/r        5,452     n/r    placer empties the channels
+       (first_pass)
+top    macro column 50 um west   94cb021  routed        +0.53    0         n/r        0         0      sign-off: 1 antenna, 1 cap
+       (first_pass)                                                                                    fault
+line   final, sign-off           d07dfb0  sign-off      +1.097   0         +0.047     0         0      SIGNOFF PASS, 20,614 cells
+       (first_pass)
+top    final, sign-off           d07dfb0  sign-off      +0.386   0         +0.088     0         0      DRC open (kit SRAM cells),
+       (first_pass)                                                                                    16,428 cells
+=====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
 Sign-off function runs
 ----------------------
@@ -42,4 +55,6 @@ top      d96535c                  mutants 0 of 12 runs pass with no mutant (muta
 top      82dc873                  mutants 22 of 30 over all modules (needs 26), control passed
 top      1a8e213                  mutants 25 of 30 (open in signoff/pending), control passed
 line     04ce370                  bench 15 of 15, mutants passed (both draws)
+top      0be89eb                  coverage 100 % of lines and branches, mutants 25 of 30
+line     0be89eb                  coverage 100 % of lines and branches, mutants 29 of 30
 =======  =======================  ==================================================

@@ -11,7 +11,7 @@ detector's symbol verdict as it leaves, and decodes up to 16 parity bytes of
 errors and erasures with a modified Berlekamp-Massey solver, Chien search and
 Forney correction.
 
-![Top level, placed](runs/rsd_top_placed.png)
+![Top level, routed](runs/rsd_top_routed.png)
 
 The design is specified in `doc/specification.rst` (plan, floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
@@ -19,40 +19,47 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-The RTL, the reference model, the testbench and both levels through placement
-and global routing are in place (the trial-netlist milestone). Clock trees,
-detailed routing, GDS, hand-off views from a routed partition and the full
-sign-off run are not done yet, so **the design is not signed off**. The
-figures below come from the CI run (`make ci`) on commit cddf90d, which took
-13.9 minutes on this machine, unless a row names another run.
+Both levels are routed to GDS and have been through the whole sign-off run, and
+the RTL is frozen (`runs/rtl_freeze.rst`). The partition is signed off
+(SIGNOFF PASS). The top is not: its DRC fails on the kit's SRAM layouts nested in
+the partitions (a `tool:` row in `signoff/pending`) and five of its mutants
+survive, so **the design is not signed off**. The top's whole run also reported
+LVS as an error, because it started before the partition's run had passed;
+run again with `--only lvs,levels` after it, both passed. The figures below come
+from the layouts built from commit d07dfb0 and the sign-off runs on them
+(`runs/first_pass.rst`), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition placed WNS +0.57 ns, top placed WNS +1.10 ns, TNS 0 at both (placement parasitics, ideal clocks, scan flops at both levels) | `make line-place`, `make top-place` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | not run (no clock tree); top at -0.68 ns with ideal clocks before repair | `runs/rsd_top_place.rst` |
-| APB clock | 50 MHz, asynchronous | worst pclk path +4.53 ns placed | `runs/rsd_top_place.rst` (c7f5610) |
-| Scan shift | 25 MHz | SDC in place, timing not run | |
-| Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | in the SDCs; early sign-off `sdc` and `constrained` pass at both levels | `make line-early top-early` |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | sign-off: partition WNS +1.097 ns, top +0.386 ns (top timed on the partition's views), TNS 0 at both, every mode; flat +0.750 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | sign-off: partition +0.047 ns, top +0.088 ns at the fast corner; flat +0.061 ns | sign-off `slack`, `make flat-timing` |
+| APB clock | 50 MHz, asynchronous | met in every mode and corner (sign-off `slack` at the top) | sign-off `slack` |
+| Scan shift | 25 MHz | met at both levels and flat (flat WNS +2.72 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
 | Burst rate | 100% of one byte per clock | 100% | testbench `workload` |
-| Decode latency | at most 48 cycles | 47 (34 solver multipliers) | testbench, every run |
-| Partition cells | planned 18,000, limit 36,000 | 20,618 synthesized | `make line-synth` |
-| Top cells | planned 11,000 own logic, limit 22,000 | 16,433 synthesized, 20,923 placed with scan and its enable tree | `make top-synth top-place` |
+| Decode latency | at most 48 cycles | 47 | testbench, every run |
+| Partition cells | planned 18,000, limit 36,000 | 20,614 synthesized | sign-off `size` |
+| Top cells | planned 11,000 own logic, limit 22,000 | 16,428 synthesized (6,495 registers) | `make top-synth` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Top global routing | no overflow | 1 track on Metal4 by `u_line2` (0 before the top's scan flops, 1,123 with the first pin window) | `make top-grt` |
-| Static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at workload power) | estimates only: partition 0.24%, top about 0.6% | `runs/rsd_line_placement.rst`, `runs/rsd_top_grid.rst` |
-| Current density | under 70% of the DC limit | not measured | |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation in the placed grid | `make top-tm2-check` |
-| Equivalence, placed partition against RTL | proved | proved in 4 s | `make line-equiv` |
-| Testbench | every run passes | every run passes at both levels | sign-off `bench` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition passes both; top 25 of 30 (pending) and control passed | sign-off `mutants` |
+| Routing | no overflow, no violation | 0 overflow and 0 violations at both levels | flow logs |
+| DRC and LVS | clean, no waiver | partition: 0 DRC items, LVS clean; top: LVS clean, DRC 12,288 off-grid Metal1 pin edges, all inside the kit's SRAM cells in the partitions (`tool:` row); the kit's deck on the top with the partitions as black boxes: 0 items | sign-off `drc`, `lvs`, `make top-blackbox-drc` |
+| Static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at workload power) | worst total 0.74% (VSS, taps to `u_line3`'s cells); partition 0.095%, top 0.67% | `make grid` |
+| Current density | under 70% of the DC limit | at most 23.2% of the 70% limit (Metal1 rail) | `make grid` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
+| Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
+| Control outputs after reset | never unknown | 33 known in all 400 cycles | `make gate-xstate` |
+| Memory BIST | all 20 macros | all 20 pass on the routed netlists | `make gate-mbist` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 29 of 30 and 18 of 20; top 25 of 30 (pending) and 17 of 20 | sign-off `mutants` |
+| Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
 
 Open items stand in `signoff/pending` with their figures. The run table and
 the records of the runs that decided something are in `runs/`.
 
 ## Known weaknesses
 
-These were found by reasoning, by probes in simulation or by the sign-off
-tool, and are not fixed:
+These were found by reasoning, by probes in simulation, by the own scripts or
+by the sign-off tool, and are not fixed:
 
 * A verdict that arrives in its deadline cycle, for a symbol exactly E bytes
   long, holds the input for about two cycles per symbol (seen with I = D = 1
@@ -66,8 +73,6 @@ tool, and are not fixed:
   rate then rests on the symbol table's spare entries (3 of 14 used in the
   peak workload).
 * ``out_ready`` is not registered at the partition's pin.
-* The top's global route keeps 1 track of overflow since its scan flops were
-  added, and its scan chains have not been shifted through in simulation.
 * Five mutants of the top survive (`signoff/pending`): two change no port, two
   show only with resets shorter than the minimum, and one needs a failing
   macro.
@@ -75,8 +80,20 @@ tool, and are not fixed:
   and resets are not checked by that step.
 * The partition is 15% and the top's own logic 49% over their planned cell
   counts, within the limits.
-* The partition's abstract and timing views come from a placed, not a routed,
-  partition, so every top figure that crosses a partition is an estimate.
+* The top's global route closes with little room: the tightest gcell is at
+  108%, and small changes of the partition's views moved the overflow between
+  0 and 127 tracks before the reference macros were moved
+  (`runs/first_pass.rst`).
+* The flow's global-route check cannot see the partition's gates, so the
+  partition abstract carries the pins' antenna areas, added by the abstract
+  script, and the top places a diode at every partition edge net. The kit's
+  stricter antenna deck has not been run on the top's GDS.
+* The gate-level checks run without cell delays and cover scan shift, not
+  capture. Flat timing and the grid report use the flow's one extraction,
+  not a minimum and maximum RC.
+* The SDC sets no clock-path slew limit, so the project has no clock-slew
+  script. Sign-off's `clocks` check holds clock-pin slew to 150 ps at the
+  typical corner.
 * The mutant check's netlist once failed in simulation because Verilator reads
   a part-select with a negative start unshifted; the detector's RTL was
   rewritten to an equal form (`runs/mutants_baseline.rst`).
@@ -93,11 +110,17 @@ Make `build/` a link to a folder outside the checkout, then run:
 
 | Command | What it does |
 |---|---|
-| `make` | every result from the committed files: both levels through placement, views, checks and pictures |
-| `make ci` | the test command: model tests, unit testbenches, sign-off `lock,design,bench,mutants` at both levels, the partition through placement with flow checks, equivalence and early sign-off, the top through placement with its checks and early sign-off, and each own check on its bad inputs |
-| `make line-equiv` | equivalence of the placed partition with the RTL |
-| `make top-grt` | global routing of the top |
+| `make` | every result from the committed files: both levels to GDS, the partition's views, checks and pictures |
+| `make ci` | the test command: model tests, unit testbenches, sign-off `lock,design,bench,coverage,mutants` at both levels, the partition to GDS with flow checks, equivalence and early sign-off, the top through placement on the routed partition's views with its checks and early sign-off, and each own check on its bad inputs |
+| `make line-route`, `make top-route` | either level to GDS (`build/rsd_line/final`, `build/rsd_top/final`) |
+| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the own scripts and their bad inputs; fails if any of them fails |
+| `make gate` | scan shift through every chain, the four-state reset check and memory BIST on the routed netlists |
+| `make flat-timing` | the top with its four partitions and their parasitics, every mode at the slow and fast corners |
+| `make grid` | IR drop and current density per tap, strap and via at the peak workload |
+| `make clock-gating` | share of the flops behind a clock gate at each level |
 
+Every layout step runs on four threads (`THREADS`), and the results above
+come from that setting.
 Stages are redone when the content of their inputs changes.
 
 ## Layout of the repository
@@ -106,10 +129,11 @@ Stages are redone when the content of their inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (`common`, `line`, `top`) |
 | `tb/` | top-level testbench (twelve runs) |
+| `tests/gate/` | gate-level scan, four-state and BIST checks |
 | `tests/` | unit testbenches and test inputs (`tests/cases`) |
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
-| `floorplan/`, `flow/` | floorplan generators, grid, placement and check scripts |
+| `floorplan/`, `flow/` | floorplan generators, layout hooks, views, flat timing, grid report and check scripts |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | tool commands, synthesis and equivalence scripts |
