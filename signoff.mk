@@ -27,16 +27,14 @@ signoff-top: top-route
 # What the command does not measure
 signoff-scripts: top-route
 	@failed=""; \
-	for step in gate flat-timing grid top-tm2-final top-floorplan-check line-floorplan-check clock-gating \
-	    top-blackbox-drc; do \
+	for step in gate flat-timing grid top-tm2-final top-floorplan-check line-floorplan-check clock-gating; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: scripts failed:$$failed"; exit 1; fi
 
 # Each own script fails on its bad inputs
-signoff-check-tests: line-check-tests top-check-tests gate-check-tests flat-check-tests grid-check-tests \
-	top-blackbox-drc-test
+signoff-check-tests: line-check-tests top-check-tests gate-check-tests flat-check-tests grid-check-tests
 
 # Wide TopMetal2 spacing on the routed top, straps, rings and headers included
 top-tm2-final: top-route

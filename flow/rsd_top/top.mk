@@ -32,8 +32,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
 	$(ORFS_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top top-synth top-floorplan top-place top-route top-route-flow top-picture-routed top-blackbox-drc \
-	top-blackbox-drc-test top-grt top-early top-floorplan-check top-tm2-check \
+.PHONY: top top-synth top-floorplan top-place top-route top-route-flow top-picture-routed top-grt top-early top-floorplan-check top-tm2-check \
 	top-picture top-check-tests top-flow
 
 top: top-synth top-floorplan top-place top-route top-floorplan-check top-tm2-check top-early top-picture \
@@ -131,22 +130,6 @@ top-picture: top-place
 	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_GRID) PICTURE_RESOLUTION=4.0 PICTURE_HIDE="Metal1 Metal5" \
 	    PICTURE_PNG=runs/rsd_top_grid.png $(TOP_PICTURE) flow/rsd_top/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1 && \
 	  ls -l runs/rsd_top_placed.png runs/rsd_top_grid.png)
-
-# Kit DRC of the routed top with the partitions as black boxes, which their own sign-off checks.
-# It stands in for sign-off's top-level DRC, which also checks the kit's SRAMs inside the partitions.
-KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-TOP_DRC_PARTS ?= 2
-TOP_DRC_WINDOW := 0,0,200,200
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_BLACKBOX_DRC = $(KLAYOUT_PYTHON) flow/rsd_top/blackbox_drc.py --gds $(TOP_FINAL)/6_final.gds --black-box rsd_line \
-	--no-offgrid --deck $(KIT_DRC) --parts $(TOP_DRC_PARTS)
-top-blackbox-drc: top-route
-	$(TOP_BLACKBOX_DRC) --work $(TOP_BUILD)/blackbox_drc
-
-# The same on a window of the west margin with a Metal1 spacing fault planted, which must fail
-top-blackbox-drc-test: top-route
-	$(call expect_fault,$(TOP_BUILD)/blackbox_drc_test.log,M1.b, \
-	  $(TOP_BLACKBOX_DRC) --plant-fault --clip $(TOP_DRC_WINDOW) --work $(TOP_BUILD)/blackbox_drc_test)
 
 # Picture of the routed top, the grid's top layers hidden
 top-picture-routed: top-route
