@@ -83,16 +83,16 @@ extraction. The top's post-tree hook now repairs capacitance with a 20% margin.
 Sign-off
 --------
 
-The partition's whole run passes (``signoff_rsd_line.txt``). The top's whole run
-was started before the partition's had finished, so its LVS found no proof that
-the partition is clean. Run again with ``--only lvs,levels`` once the partition
-had passed, both checks passed. The top's remaining failures are its DRC and
-its mutants (``signoff_rsd_top.txt``).
+The partition's whole run passes (``signoff_rsd_line.txt``). The top's first
+whole run started before the partition's pass was on record, so its LVS found
+no proof that the partition is clean and its DRC read the partition's GDS
+inside the top. Its second whole run, after the partition's, is the one below
+(``signoff_rsd_top.txt``).
 
 ==========================  ======================  ======================
 Figure                      ``rsd_line``            ``rsd_top``
 ==========================  ======================  ======================
-verdict                     SIGNOFF PASS            not signed off (below)
+verdict                     SIGNOFF PASS            SIGNOFF OPEN (mutants)
 setup, func/bist, slow      +1.097 ns               +0.386 ns
 setup, shift, slow          +29.203 ns              +2.526 ns
 setup, func, fast           +2.656 ns               +2.792 ns
@@ -103,10 +103,10 @@ TNS, every mode and corner  0                       0
 clock skew, port skew       0.170, 0.043 ns         0.280, 0.187 ns
 clock-pin slew (typical)    54.7 ps                 56.3 ps
 router violations           0                       0
-DRC                         0                       12,288 (see below)
-LVS                         clean                   clean (on the rerun)
-static drop (sign-off)      0.022%                  0.12% VDD, 0.16% VSS
-power (sign-off)            12.6 mW                 13.4 mW in its IR run
+DRC                         0                       0
+LVS                         clean                   clean
+static drop (sign-off)      0.022%                  0.254%
+power (sign-off)            12.6 mW                 63.7 mW, partitions in
 coverage, lines/branches    100% / 100%             100% / 100%
 mutants, all / control      29 of 30, 18 of 20      25 of 30, 17 of 20
 ==========================  ======================  ======================
@@ -114,18 +114,13 @@ mutants, all / control      29 of 30, 18 of 20      25 of 30, 17 of 20
 The top is timed on the partition's timing views, so its slack leaves out the
 paths inside the partitions; flat timing covers those below.
 
-Every one of the top's 12,288 DRC items is an off-grid Metal1 pin edge inside
-``RM_IHPSG13_1P_BLDRV``, a cell of the kit's 512x64 SRAM layout, 3,072 in each
-partition. The kit's own GDS holds 795 Metal1 pin shapes off the 5 nm grid in
-that macro. Sign-off takes the kit's SRAMs as black boxes where they are
-placed, so the partition's run passed, but at the top it checks them inside
-the partitions' GDS. This stands in ``signoff/pending`` as a ``tool:`` row.
-In its place ``flow/rsd_top/blackbox_drc.py`` runs the kit's deck (main table,
-no density, no off-grid rule) on the top's GDS with the partitions as black
-boxes, which their own run has checked. It found 0 items in 26 minutes on two
-parts. A first version that also emptied the kit's SRAM cells found 15 Metal2
-spacing items along the pin edge of ``u_detect3``'s macro, where the top's wires
-end 0.04 um short of the macro's removed pin metal, so the SRAMs stay in.
+The first whole run of the top, which read the partition's GDS inside the top
+because the partition's pass was not yet on record, found 12,288 Metal1 pin
+edges off the 5 nm grid, 3,072 in each partition, all inside
+``RM_IHPSG13_1P_BLDRV`` of the kit's 512x64 SRAM layout, whose own GDS holds 795
+such shapes. Sign-off takes the kit's SRAMs as black boxes where a level places
+them, and the signed-off partition as one at the top, so the second run found
+none.
 
 The sign-off tool's power figure for a partition (12.6 mW from the same
 workload) is a third of the grid report's 38.9 mW, mostly in the SRAMs (2.6
@@ -201,3 +196,4 @@ What was not checked
 * Flat timing and the grid report use the flow's single extraction.
   Sign-off extracts each corner itself.
 * The kit's stricter antenna deck was not run on the top's GDS.
+* No metal fill is inserted, and sign-off's DRC did not check density.

@@ -40,7 +40,7 @@ top    macro column 50 um west   94cb021  routed        +0.53    0         n/r  
        (first_pass)                                                                                    fault
 line   final, sign-off           d07dfb0  sign-off      +1.097   0         +0.047     0         0      SIGNOFF PASS, 20,614 cells
        (first_pass)
-top    final, sign-off           d07dfb0  sign-off      +0.386   0         +0.088     0         0      DRC open (kit SRAM cells),
+top    final, sign-off           d07dfb0  sign-off      +0.386   0         +0.088     0         0      SIGNOFF OPEN (mutants),
        (first_pass)                                                                                    16,428 cells
 =====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
