@@ -171,17 +171,19 @@ Rule                                  Requirement
 ====================================  ===============================================================
 marker order                          a symbol's ``err_first`` no later than its ``byte_first``, which comes before the next ``err_first``
 align                                 ``dmN_byte_align`` with ``byte_first`` on every symbol whose first byte starts a codeword
-gap between bursts                    at least ceil(S/16) + 4 cycles without a byte taken after a symbol of S bytes
-symbol length                         at most E bytes
+gap between bursts                    the gaps after symbols s + 1 and s + 2 together at least ceil(S_s/16) + ceil(S_(s+1)/16) + 8 cycles without a byte taken, for every symbol s of S_s bytes
+symbol length                         at least 2 and at most E bytes
 verdict deadline                      symbol s + 1's first byte taken no earlier than ``VD_CYCLES`` - ``INGRESS_CYCLES`` cycles after symbol s's last tone
 gap between error streams             none, a symbol's ``err_first`` may come in the cycle after the previous ``err_last``
 tones a symbol                        the first 4,096 are used, later ones are ignored
 ====================================  ===============================================================
 
 The constants are in the specification (Fixed delays), and the gap between
-bursts is derived there (Write-back), beside the need of the design. A line
-that misses the gap between bursts may hold its input when the symbol table
-fills, and one that misses the verdict deadline gets that symbol taken as clean
+bursts and the symbol length are derived there (Write-back, Verdicts). Within
+these rules every line takes one byte a cycle through each burst. A line that
+misses the gap between bursts may hold its input when the symbol table fills,
+a one-byte symbol can cost the next symbol's verdict while the input is held,
+and a line that misses the verdict deadline gets that symbol taken as clean
 and counted.
 
 
@@ -383,7 +385,11 @@ Where requests meet
        accepted. This includes symbol 0's verdict, which the ingress sends as
        soon as the line arms.
    * - A verdict in the cycle of its deadline
-     - Used.
+     - Used, and the input is not held for it.
+   * - A verdict for a symbol three ahead of the newest accepted one (only
+       with one-byte symbols while the input is held)
+     - Ignored. That symbol is taken as clean at its deadline and counted as a
+       missing verdict.
    * - A verdict after its deadline, a duplicate or one for no known symbol
      - Ignored.
    * - No verdict by the deadline

@@ -244,13 +244,22 @@ E is at least the longest symbol burst. A byte at position p is read when
 input byte p + E + (D - 1)(I - 1 - j) arrives, which is at least E bytes later
 and so no earlier than the next symbol's first byte. The presentation of that
 byte is the deadline for the verdict (see Verdicts), after which the verdict is
-known or taken as clean. A verdict that is still pending when one of its
-symbol's bytes is due holds the input until the verdict arrives or its deadline
-passes. The deadline can always pass when no symbol is longer than E + 1 bytes,
-because the next symbol's first byte can then still be presented while the
-input is held. A missing verdict therefore never hangs the line when E is at
-least the longest symbol. A longer symbol whose verdict is missing can hold
-the line until it is disabled.
+known or taken as clean. A read in the cycle in which the verdict arrives, or
+in the deadline cycle itself, goes ahead, because the byte's flags are looked
+up one cycle after the read is issued, when the entry already holds the
+verdict or the default. A symbol's first byte, at position p0, is read when
+input byte p0 + E or a later one arrives, and with S <= E that is the next
+symbol's first byte (S = E) or a later byte (S < E). So no byte of a symbol is
+read while its verdict can still be pending, and a verdict never holds the
+input of a line whose symbols are at most E bytes long, whether it comes early,
+in its deadline cycle or not at all.
+
+A longer symbol, which breaks the demapper requirements, is read while its
+verdict is pending. Its reads then hold the input until the verdict arrives or
+the deadline passes. The deadline can still pass when the symbol is at most
+E + 1 bytes long, because the next symbol's first byte can then be presented
+while the input is held. A longer symbol whose verdict is missing can hold the
+line until it is disabled.
 
 Memory rule
 -----------
@@ -360,28 +369,41 @@ and rises again once a write-back has freed an entry. Because ``in_ready`` is
 registered, one more symbol can still start after it falls, so all 14 entries
 can be live.
 
-A symbol of S bytes covers at most ceil(S/16) + 1 tag words, because partial
-words at its two ends can add one word to the count of whole words. Each word
-takes one cycle without an input byte. A verdict that arrives late in the gap
-after its symbol, or at its deadline, pushes the rest of the write-back into
-the gap after the next symbol, ahead of that symbol's own. The write-back
-therefore needs ceil(S/16) + 1 idle cycles after every symbol, with S the
-largest symbol, to end every symbol's write-back within the gap after the next
-symbol. That is the need of the design. The requirement on the demapper keeps
-three cycles of margin over it and counts each symbol's own length:
+A symbol of S bytes covers at most W(S) = ceil(S/16) + 1 tag words, because
+partial words at its two ends can add one word to the count of whole words.
+Each word takes one cycle without an input byte. The verdict of symbol s can
+come as late as its deadline, the first byte of symbol s + 1, so in the worst
+case its write-back starts in the gap after s + 1, behind whatever is left of
+older symbols. With g(s) the number of cycles without a byte taken in the gap
+after symbol s, the demapper requirement is a rule on every two consecutive
+gaps:
 
 ::
 
-   need of the design       ceil(Smax/16) + 1  idle cycles after every symbol
-   demapper requirement     ceil(S/16) + 4     idle cycles after a symbol of S bytes
+   g(s + 1) + g(s + 2) >= W(S_s) + W(S_(s+1)) + 6        for every symbol s
+                        = ceil(S_s/16) + ceil(S_(s+1)/16) + 8 cycles
 
-   S = 896:   56 + 4 = 60 cycles
-   S = 128:    8 + 4 = 12 cycles
-   S = 64:     4 + 4 =  8 cycles
+   peak workload, 896 and 128 bytes:    60 + 12 = 72  >=  56 + 8 + 8 = 72
+   equal symbols of 64 bytes:            8 +  8 = 16  >=   4 + 4 + 8 = 16
 
-Where a long symbol with a late verdict is followed by a short one, the short
-gap cannot finish the long write-back, and the spare entries carry the rest
-until a later gap, as the workload below shows.
+The six cycles are margin; the proof below needs none of them. The rule lets
+one gap of a pair be as short as zero, as long as the other makes up for it.
+
+With every verdict at its deadline, the write-back is a queue served in order,
+one word in each cycle without an input byte, and the W(S_s) words of symbol s
+join it when symbol s + 1 starts, before gap g(s + 1). The words still waiting
+at the end of gap g(n) are at most the largest sum of W(S_(i-1)) - g(i) over
+gaps i = m to n, taken over every m, or none. Taken in pairs from m, each pair
+of terms is W(S_(i-1)) + W(S_i) - g(i) - g(i + 1) <= -6 by the rule, so an even
+number of terms sums to at most zero and an odd number to at most
+W(S_(n-1)) - g(n). At the end of every gap at most W(S_(n-1)) words wait, and
+none of them belongs to symbol n - 2 or an older one, because the queue is
+served in order and every word of symbol n - 1 would then wait as well. When
+symbol n + 1 starts, at most three entries are live: its own, symbol n's,
+whose verdict is due, and symbol n - 1's if its write-back is not yet done.
+The table never comes near the 13 entries at which ``in_ready`` falls, so the
+write-back never costs rate. A verdict that comes earlier only moves the
+write-back forward.
 
 Tag and verdict-code lifetimes
 ------------------------------
@@ -390,17 +412,12 @@ An entry is live from its symbol's first byte until the end of that symbol's
 write-back, however long the symbol's bytes then stay in the deinterleaver.
 After the write-back the verdict code in the tag store carries the flags, so
 the number of live entries does not depend on D and I. With D = 127, I = 64 and
-64-byte symbols about 124 symbols are in the memory at once, with at most two
+64-byte symbols about 124 symbols are in the memory at once, with at most three
 live entries.
 
-With symbols of equal length, a symbol's verdict arrives no later than the
-next symbol's first byte, and its write-back needs ceil(S/16) + 1 cycles of a
-gap that has ceil(S/16) + 4. By induction every symbol is written back by the
-end of the gap after the next symbol, so when a symbol starts at most two
-entries are live (its own and the previous symbol's). With the peak
-workload's symbols of 896 and 128 bytes, a long symbol whose verdict comes at
-the end of its gap and is followed by a short one ends its write-back in the
-second gap after its own:
+With the peak workload's symbols of 896 and 128 bytes, a long symbol whose
+verdict comes at its deadline and is followed by a short one ends its
+write-back in the second gap after its own:
 
 ::
 
@@ -414,8 +431,8 @@ A verdict code in the tag store stays valid until its address is written by
 the next pass through the memory, 8,192 input bytes later. By the memory rule
 every byte is read at least 16 bytes before that. An entry is reused only after
 it is freed, so a byte never takes another symbol's verdict. The entries
-beyond the workload's three absorb symbol lengths that vary much more than the
-workload's. A full table holds the input, which costs rate but never data.
+beyond three absorb a demapper that breaks the gap rule. A full table holds
+the input, which costs rate but never data.
 
 
 Verdicts
@@ -451,6 +468,19 @@ s's first byte at its input (``in_ready`` low at a symbol start, after a long
 framer stall or with a full symbol table) while the demapper completes symbol
 s + 1's error stream. The verdicts of s and s + 1 then both arrive before s
 is in the table, and both are kept.
+
+Two entries are enough when every symbol has at least two bytes. A verdict
+for symbol s + 2 needs its error stream, whose first tone the demapper sends
+only after symbol s + 1's first byte has been taken at ``dmN_byte`` (marker
+order). While the partition holds symbol s's first byte, the top holds at most
+two bytes that the partition has not taken: that byte in the head of the
+ingress skid buffer, which drives ``in_*``, and one more in its second entry,
+after which ``dmN_byte_ready`` is 0. Symbol s + 1's first byte can be among them only when
+symbol s is a single byte. With symbols of two bytes or more, no verdict
+arrives for a symbol more than two ahead of the newest entry. With one-byte
+symbols, a third early verdict can arrive; it is ignored, and its symbol is
+taken as clean at its deadline and counted as a missing verdict. The demapper
+requirements therefore ask for symbols of at least two bytes.
 
 The verdict of symbol s must reach the partition no later than its deadline.
 At the demapper ports this means that symbol s + 1's first byte is accepted no

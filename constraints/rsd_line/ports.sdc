@@ -4,8 +4,10 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Every port is registered next to its pin. The partition takes 5.0 ns of each
-# cycle on both sides and leaves the rest to the route in the top.
+# Ports are registered next to their pins, except out_ready, which reaches the
+# output stage's flip-flops and clock gates through a few gates, the test
+# inputs and rst_n. The top's flip-flop and route take 5.0 ns of each cycle on
+# both sides, and the partition gets the rest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget 5.0

@@ -239,7 +239,9 @@ module rsd_tag (
     end
   end
 
-  assign read_hold = pending & read_in_newest;
+  // A verdict or a default in this cycle settles the entry before the read's
+  // flags are looked up in the next cycle, so such a read need not wait.
+  assign read_hold = pending & read_in_newest & ~resolve & ~deadline;
 
   // Write verdict codes back in cycles that cannot read. The choice leaves
   // out the hold, so the macro's address does not wait for it.
