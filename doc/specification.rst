@@ -58,6 +58,61 @@ clocks per iteration and still meets the decode bound. The first synthesis gave
 22,937 cells a partition at 51 and 20,559 at 34, so the value is 34, the one
 nearer the planned 18,000.
 
+Size per module
+---------------
+
+``make module-sizes`` synthesizes each level again with its units kept as
+modules, with the libraries, constraints and register policy of the flow's own
+synthesis, and prints these tables into ``build/module_sizes``. Cells are
+standard cells summed over every instance of a module, without the macros and,
+at the top, without the partitions. The plan gives only the level totals.
+
+=========================  =========  ======  =========  =======
+``rsd_line``               Instances  Cells   Registers  Planned
+=========================  =========  ======  =========  =======
+``rsd_dil``                1          2,414   550
+``rsd_tag``                1          4,378   618
+``rsd_synd``               1          2,098   534
+``rsd_kes``                1          8,318   450
+``rsd_chien``              1          2,646   415
+``rsd_cwb``                1          215     35
+``rsd_decoder`` glue       1          30      14
+``rsd_mbist``              1          442     37
+input, output stage, glue  1          442     157
+sum, modules kept                     20,983  2,810
+flat synthesis                        20,552  2,810      18,000
+=========================  =========  ======  =========  =======
+
+=========================  =========  ======  =========  =======
+``rsd_top``                Instances  Cells   Registers  Planned
+=========================  =========  ======  =========  =======
+``rsd_ingress``            4          536     172
+``rsd_skid``               8          620     264
+``rsd_detect``             4          5,506   1,620
+``rsd_merge``              1          140     65
+``rsd_regs``               1          9,241   4,331
+``rsd_mbist``              1          493     37
+reset synchronizers, glue  1          94      6
+sum, modules kept                     16,630  6,495
+flat synthesis                        16,433  6,495      11,000
+=========================  =========  ======  =========  =======
+
+The flow synthesizes each level flat (``make line-synth``, ``make top-synth``)
+and optimizes across the module boundaries, which saves 431 cells in the
+partition and 197 at the top. The registers are the same, because synthesis
+keeps every register of the RTL. Flat, the partition is 14% over the plan and
+the top 49%. In the partition the solver and the tag store take 60% of the
+cells. At the top the register file alone takes 9,241 cells, of which 4,331
+are flip-flops: three copies of the 32 statistics counters (counters, snapshot
+transfer register and readable registers, 3,072 flip-flops) and four of the 292
+configuration bits (registers, apply transfer register, capture and shadows,
+1,168 flip-flops). The register file and the four detectors together exceed
+the top's plan. The routed layouts of the first full pass
+(``runs/first_pass.rst``) were built from 20,614 cells a partition, before the
+last change to the tag store's read, and 16,420 at the top (16,428 in
+``make top-synth``'s count, which includes the four macros and the four
+partitions).
+
 
 Clocks, resets and modes
 ========================
@@ -858,7 +913,9 @@ the partition windows:
    4 x 150,102 + 11,000 x 21.6 = 838,010 um2 in 1,749,000 um2 = 48 %
 
 The line pins sit on the notch edges within 300 um of X. Each line has 28 pins
-(13 on the byte stream, 15 on the error stream), so each edge carries 56.
+(13 on the byte stream, 15 on the error stream), so each edge carries 56. On
+the built die they span x 1,703.52 to 1,918.56 um along the notch's north edge
+and y 833.28 to 1,021.44 um along its west edge.
 
 Channel loads
 -------------
@@ -893,7 +950,8 @@ Power grid
 ==========
 
 Supply enters only at ten taps on TopMetal2 along the north edge, five VDD and
-five VSS, alternating at a pitch of 3,400 / 10 = 340 um from x = 170 um. The
+five VSS, alternating at a pitch of one tenth of the die's width, 332 um from
+x = 168 um on the built die (340 um from x = 170 um on the planned 3,400 um). The
 taps join two headers in the north margin, VDD on TopMetal2 and VSS on
 TopMetal1, so that the VDD trunks can cross the VSS header. TopMetal2 trunks
 of either net run south from the headers over the whole L. Each trunk stands

@@ -1,0 +1,378 @@
+=============================
+Bowhead-RSD integration notes
+=============================
+
+Bowhead-RSD is delivered as one hard block, ``rsd_top``, with the four line
+partitions (``u_line0`` to ``u_line3``) placed inside it. You place it beside
+the demodulator's FFT engine, feed it from the chip grid at ten taps on its
+north edge, and connect its four demapper lines, the framer stream, APB, clocks,
+resets and test pins. Ports, registers and their behaviour are in the
+Bowhead-RSD interface document, and the design behind them is in the
+Bowhead-RSD specification.
+
+The figures come from the layouts and runs of the first full pass
+(``runs/first_pass.rst``) unless a table names another make target. The
+partition is signed off. The top's sign-off run ends SIGNOFF OPEN, because five
+of its mutants survive against four allowed, so the block as a whole is not
+signed off (``signoff/pending``).
+
+
+Outline and placement
+=====================
+
+The block is an L. Its bounding box is 3,322.00 x 3,223.00 um with the origin
+at the southwest corner, and the FFT engine owns the notch at the southeast
+corner. The figures below are read from the routed top
+(``build/rsd_top/final/6_final.def``, ``make top-route``).
+
+===========================  ==============================================
+Item                         Value
+===========================  ==============================================
+bounding box                 (0, 0) to (3,322.00, 3,223.00) um
+notch, owned by the FFT      (1,693.44, 0) to (3,322.00, 1,031.52) um,
+                             1,628.56 x 1,031.52 um
+block area                   9.027 mm2
+inner corner of the notch    (1,693.44, 1,031.52) um
+partition size               1,618.56 x 1,020.60 um
+===========================  ==============================================
+
+The notch is kept free of cells and wires by a placement blockage and an
+obstruction on every routing and cut layer, and the block's GDS holds no shape
+there apart from the boundary. Note that the GDS boundary (layer 189/4) and the
+DEF's die area are the whole bounding rectangle, so your floorplan must take
+the notch from this document or from the abstract, not from the GDS boundary.
+
+==========  ======================  ===========  ========================================
+Instance    Origin (um)             Orientation  Position
+==========  ======================  ===========  ========================================
+u_line0     (35.04, 2,132.34)       MX           northwest
+u_line1     (1,693.44, 2,132.34)    MX           northeast
+u_line2     (1,693.44, 1,071.84)    R0           east of the middle row, above the notch
+u_line3     (35.04, 11.34)          R0           southwest, the foot of the L
+top core    (35.04, 1,071.84)       none         west of the middle row, up to (1,653.60, 2,092.44)
+==========  ======================  ===========  ========================================
+
+``u_line2`` stands 40.32 um above the notch's north edge and ``u_line3`` 39.84
+um west of its west edge. The line pins sit in these margins close to the
+notch's inner corner, so the demapper's wires stay short if you drive them
+from near that corner.
+
+
+Pins
+====
+
+Every signal pin lies on the west edge of the block or on the two edges of the
+notch. Spans are the pin centres, read from the routed top's ``PINS`` section
+(``make top-route``).
+
+==========================  =================  ========================  =======  =====  ========
+Interface                   Edge               Span (um)                 Layer    Pins   Pitch
+==========================  =================  ========================  =======  =====  ========
+line 0, ``dm0_byte_*``      notch north edge   x 1,703.52 to 1,749.60    Metal4   13     3.84 um
+line 0, ``dm0_err_*``       notch north edge   x 1,753.44 to 1,807.20    Metal4   15     3.84 um
+line 1, ``dm1_byte_*``      notch north edge   x 1,814.88 to 1,860.96    Metal4   13     3.84 um
+line 1, ``dm1_err_*``       notch north edge   x 1,864.80 to 1,918.56    Metal4   15     3.84 um
+line 2, ``dm2_byte_*``      notch west edge    y 981.12 to 1,021.44      Metal3   13     3.36 um
+line 2, ``dm2_err_*``       notch west edge    y 930.72 to 977.76        Metal3   15     3.36 um
+line 3, ``dm3_byte_*``      notch west edge    y 883.68 to 924.00        Metal3   13     3.36 um
+line 3, ``dm3_err_*``       notch west edge    y 833.28 to 880.32        Metal3   15     3.36 um
+clocks and resets           west edge          y 2,062.20 to 2,072.28    Metal3   4      3.36 um
+framer, ``fr_*``            west edge          y 1,840.44 to 2,058.84    Metal3   66     3.36 um
+APB, ``apb_*``              west edge          y 1,568.28 to 1,837.08    Metal3   81     3.36 um
+mode and BIST pins          west edge          y 1,551.48 to 1,564.92    Metal3   5      3.36 um
+``scan_in[19:0]``           west edge          y 1,484.28 to 1,548.12    Metal3   20     3.36 um
+``scan_out[19:0]``          west edge          y 1,417.08 to 1,480.92    Metal3   20     3.36 um
+==========================  =================  ========================  =======  =====  ========
+
+The west-edge pins are 1.0 x 0.2 um and touch the block edge (x = 0). From
+north to south the clocks and resets are ``clk``, ``rst_n``, ``pclk`` and
+``presetn``, and the mode and BIST pins are ``test_mode``, ``scan_en``,
+``mbist_en``, ``mbist_done`` and ``mbist_fail``. The line pins run from the
+notch's inner corner outwards in the alphabetical order of their names, from
+``dmN_byte_align`` to ``dmN_err_valid``. They are 0.2 x 1.0 um on the north
+edge and 1.0 x 0.2 um on the west edge, and their shapes stop 0.5 um short of
+the notch edge, so your wire must reach 0.5 um into the block's outline to
+meet them.
+
+
+Supply taps
+===========
+
+Supply enters only at ten taps on TopMetal2 along the north edge, five VDD and
+five VSS, alternating at a pitch of 332 um. Each tap is a 30 x 30 um square
+from y = 3,193 um to the north edge at y = 3,223 um, centred at the x given
+below. The positions are those of the routed top and of the sign-off
+configuration ``signoff/rsd_top.toml``.
+
+The currents are those of the grid report (``make grid``) at the peak
+workload's power, scaled by 1.25 to the power at which the drop and density
+limits apply. The workload draws 170.6 mW at the typical corner, 1.20 V, and
+213.2 mW at 1.25 times that.
+
+====  ========  =========  ===========  ==============================
+Net   x (um)    Layer      Size (um)    Current at 1.25 x peak (mA)
+====  ========  =========  ===========  ==============================
+VDD   168       TopMetal2  30 x 30      21.8
+VSS   500       TopMetal2  30 x 30      40.1
+VDD   832       TopMetal2  30 x 30      40.0
+VSS   1,164     TopMetal2  30 x 30      43.5
+VDD   1,496     TopMetal2  30 x 30      37.9
+VSS   1,828     TopMetal2  30 x 30      30.6
+VDD   2,160     TopMetal2  30 x 30      31.1
+VSS   2,492     TopMetal2  30 x 30      35.4
+VDD   2,824     TopMetal2  30 x 30      46.9
+VSS   3,156     TopMetal2  30 x 30      28.1
+VDD   sum                               177.7
+VSS   sum                               177.7
+====  ========  =========  ===========  ==============================
+
+The block's drop limit of 2% per rail at 1.25 times the peak power counts from
+the taps, so your grid's drop to the taps is not part of it and must be
+budgeted at chip level. At 1.25 times the peak, the worst drop inside the block
+is 0.92% (VSS, from the taps to ``u_line3``'s cells), and the highest current
+density is 29% of the 70% limit (a Metal1 rail of the top's VSS), both from
+``make grid``. The grid report's power for a partition (38.9 mW) is three
+times the sign-off tool's figure from the same workload, mostly in the SRAMs,
+so its drops are on the safe side.
+
+
+Metal layers
+============
+
+The kit's stack ends at TopMetal2, and the block uses every layer, so no layer
+above it is free for your wiring. The layers used were read from the routed
+DEFs of both levels (``make line-route``, ``make top-route``).
+
+==========  ===============================  ===============================================
+Layer       Partitions                       Top level
+==========  ===============================  ===============================================
+Metal1      cell rails and pin access        cell rails and pin access
+Metal2      signal routing, grid vias        signal routing, grid vias
+Metal3      signal routing, grid vias        signal routing, grid vias, pins
+Metal4      signal routing, macro supply     signal routing, macro supply pins, notch pins
+            pins
+Metal5      signal routing, grid straps      signal routing, grid straps
+TopMetal1   grid straps, 2.2 um, which are   straps of 10 um under the trunks in the top
+            the partitions' supply pins      core and channels, VSS header of 24 um
+TopMetal2   not used                         trunks of 24 um at a pitch of 90.72 um over the
+                                             whole L, VDD header of 20 um, the ten taps
+==========  ===============================  ===============================================
+
+Signal routing is held to Metal2 to Metal5 at both levels (the flow's
+``MAX_ROUTING_LAYER``), and no signal wire runs on TopMetal1 or TopMetal2. The
+TopMetal2 trunks leave gaps of 66.72 um. Your wiring in those gaps has not been
+checked against the kit's rule for lines beside wide TopMetal2 (TM2.bR, 5 um
+beside a line over 5 um wide for more than 50 um), so treat the whole L as
+blocked on TopMetal2 unless your own DRC covers it.
+
+
+Clocks and resets
+=================
+
+==========  ======================  ======================  =================================
+Clock       ``func`` and ``bist``   ``shift``               Domain
+==========  ======================  ======================  =================================
+``clk``     8.695 ns (115 MHz)      40 ns (25 MHz)          partitions, ingress, detectors,
+                                                            merge, statistics counters
+``pclk``    20 ns (50 MHz)          40 ns (25 MHz)          APB slave and register file
+==========  ======================  ======================  =================================
+
+The clocks are asynchronous to each other in ``func`` and ``bist``. In
+``shift`` you drive them together. Inside the block the ``clk`` tree has a
+latency of 0.90 to 1.93 ns at the slow corner, the late end being the
+partitions' clock pins. The top's Liberty views carry the insertion delays
+that you balance your clock tree against.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer, and
+both clocks must run during a reset.
+
+==============================  ==========================  ===========================
+Item                            ``rst_n``                   ``presetn``
+==============================  ==========================  ===========================
+minimum length                  16 ``clk`` cycles           8 ``pclk`` cycles
+                                (139.1 ns)                  (160 ns)
+released inside                 second ``clk`` edge after   second ``pclk`` edge after
+                                it rises                    it rises
+first transfer                  fourth ``clk`` edge         fourth ``pclk`` edge
+                                (``dmN_byte_ready``)        (``apb_pready``)
+timing bound from the pin       one period of the mode's    the same, against the core
+                                core clock less 0.26 ns     clock's period
+==============================  ==========================  ===========================
+
+The two resets may be asserted and released together or in any order. The
+interface document (Resets) lists what each one clears and what it leaves
+running.
+
+
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's registers. Every
+input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
+10 fF. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with 5% OCV.
+The ``func`` and ``bist`` figures are the specification's, locked in
+``signoff/rsd_top.limits.toml``, and ``signoff/rsd_top.toml`` holds the same
+figures in ``shift`` and those of the test pins. Sign-off met them in every
+mode at the slow and fast corners (``make signoff``, top setup slack
++0.386 ns, hold slack +0.088 ns).
+
+=================================================  ======  ========  ========  =========
+Ports                                              Clock   ``func``  ``bist``  ``shift``
+=================================================  ======  ========  ========  =========
+``dmN_*``, in and out                              clk     3.1 ns    3.1 ns    3.1 ns
+``fr_*``, in and out                               clk     4.7 ns    4.7 ns    4.7 ns
+``apb_*``, in and out                              pclk    9.0 ns    9.0 ns    9.0 ns
+mode pins, ``mbist_done``, ``mbist_fail``          clk     3.1 ns    3.1 ns    3.1 ns
+``scan_in[18:0]``, ``scan_out[18:0]``              clk     3.1 ns    3.1 ns    3.1 ns
+``scan_in[19]``, ``scan_out[19]``                  pclk    3.1 ns    3.1 ns    3.1 ns
+``rst_n``, ``presetn``, bound to the reset pins    none    8.435 ns  8.435 ns  39.74 ns
+=================================================  ======  ========  ========  =========
+
+Each figure is the maximum input or output delay, and the minimum is 0.0 ns in
+every case. The reset bound runs from the pin to the synchronizers, and in test
+mode to every reset pin, and has no hold check. The mode pins (``test_mode``,
+``scan_en``, ``mbist_en``) are held constant by case analysis in each mode, so
+their budget matters only while they change.
+
+
+Test
+====
+
+Modes
+-----
+
+=========  =============  ===========  ============  ==============================
+Mode       ``test_mode``  ``scan_en``  ``mbist_en``  Use
+=========  =============  ===========  ============  ==============================
+``func``   0              0            0             normal operation
+``shift``  1              1            0             scan shift at 25 MHz
+``bist``   0              0            1             memory BIST at 115 MHz
+=========  =============  ===========  ============  ==============================
+
+``test_mode`` and ``mbist_en`` are static, and you change ``mbist_en`` only
+while ``rst_n`` is low. ``scan_en`` is driven only in test mode.
+
+Scan
+----
+
+Every flip-flop is on a chain, and no chain mixes ``clk`` and ``pclk``. The
+chains of the top run straight through the partitions, and the lengths below
+are those that ``make gate-scan-chip`` shifted through the routed netlists.
+
+==============  =======  ===============================  ===================
+Chains          Clock    Path                             Flip-flops a chain
+==============  =======  ===============================  ===================
+4N, 4N + 2      clk      ``u_lineN`` chains 0 and 2       702
+4N + 1, 4N + 3  clk      ``u_lineN`` chains 1 and 3       703
+16, 17, 18      clk      top's own ``clk`` registers      1,611
+19              pclk     top's own ``pclk`` registers     1,662
+==============  =======  ===============================  ===================
+
+The chains hold 17,735 flip-flops in all, and a full load takes 1,662 shift
+cycles, 66.5 us at 25 MHz. To shift:
+
+1. Set ``mbist_en`` = 0 and ``test_mode`` = 1. This opens every clock gate and
+   bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` reach every
+   reset pin directly.
+2. Hold ``rst_n`` and ``presetn`` high.
+3. Set ``scan_en`` = 1 and clock ``clk`` and ``pclk`` together at 40 ns.
+
+The netlists with scan from ``make views`` are stitched, and the chains can be
+traced from each ``scan_in`` through the scan inputs of the flip-flops, as the
+gate-level check does.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 20 macros at once, through their BIST ports, at
+115 MHz.
+
+1. Hold ``rst_n`` low, with both clocks running, and set ``mbist_en`` = 1.
+2. Release ``rst_n`` (and ``presetn``) after at least the minimum reset length.
+   Keep every valid input at 0 and do not write ``APPLY``.
+3. ``mbist_done`` rises at the 5,132nd ``clk`` edge after ``rst_n`` rises
+   (44.6 us at 115 MHz). ``mbist_fail`` is valid from then on. If a partition
+   fails, ``mbist_fail`` can rise one cycle before ``mbist_done``. Both hold
+   until the next reset.
+4. To return to functional operation, lower ``mbist_en`` while ``rst_n`` is
+   low.
+
+``make gate-mbist`` ran this on the routed netlists, with both resets released
+at their minimum lengths. ``mbist_done`` rose at edge 5,132 with
+``mbist_fail`` at 0, and every word of all 20 macros was written and read.
+
+
+Views and corners
+=================
+
+``make views`` writes the hand-off views of both levels into ``build/views``.
+The partition views are for timing or checking the top with its partitions as
+blocks. For the chip you need only those of ``rsd_top``.
+
+===========  =================================  ===========================================
+View         ``rsd_line``                       ``rsd_top``
+===========  =================================  ===========================================
+GDS          routed partition                   routed top, complete with the four
+                                                partitions inside
+LEF          abstract                           abstract
+Liberty      slow, typical, fast                slow, typical, fast, each in ``func`` and
+                                                ``shift``
+netlist      with scan chains                   with scan chains
+SPEF         one for each extraction corner     one for each extraction corner
+SDC          boundary constraints per mode      boundary constraints per mode (``func``,
+                                                ``shift``, ``bist``)
+===========  =================================  ===========================================
+
+============  ================================================================
+Corner        Libraries
+============  ================================================================
+slow          cells at 1.08 V, 125 C, SRAMs at 1.08 V, 125 C
+typical       cells and SRAMs at 1.20 V, 25 C
+fast          cells at 1.32 V, -40 C, SRAMs at 1.32 V, -55 C
+============  ================================================================
+
+Setup is closed at the slow corner and hold at the slow, typical and fast
+corners.
+
+
+What the chip must add
+======================
+
+* Metal fill. None is inserted, and sign-off did not check density. Fill the
+  block's area with the rest of the chip and check density there.
+* Antenna. The top places a diode on every net at a partition edge, and the
+  flow's antenna check and sign-off's ``antenna`` check pass at both levels.
+  The kit's stricter antenna deck has not been run on the top's GDS, so run it
+  with your chip-level nets attached to the block's pins.
+* SRAM layout. The kit's 512x64 SRAM layout holds 795 Metal1 pin shapes off
+  the 5 nm grid, inside ``RM_IHPSG13_1P_BLDRV``. Sign-off takes the kit's SRAMs
+  as black boxes, so a DRC of the complete GDS will show these shapes for all
+  16 of the block's 512x64 macros (3,072 edges in each partition,
+  ``runs/first_pass.rst``). They come from the kit, not from the block.
+* A DRC and LVS of the complete GDS. Sign-off checked the top with each
+  partition as a signed-off block, and the partition alone.
+
+
+Known weaknesses and what was not checked
+=========================================
+
+These are not fixed. The list that the project keeps is in the README.
+
+* The top is not signed off. Five of its mutants survive against four allowed
+  (``signoff/pending``).
+* No sign-off mode times scan capture (``test_mode`` = 1, ``scan_en`` = 0), and
+  the gate-level checks run without cell delays and cover shift, not capture.
+* The top's global route closes with little room. Its tightest gcell is at
+  108%, so an ECO that adds wiring in the top core may overflow.
+* Flat timing (``make flat-timing``) and the grid report use the flow's single
+  extraction, not a minimum and a maximum RC. Sign-off extracts each corner
+  itself.
+* The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
+  clock-pin slew to 150 ps at the typical corner.
+* The equivalence job turns the tool's control rule off, so pulses on clocks
+  and resets are not checked by that step.
+* ``out_ready`` is not registered at the partition's pin.
+* The demapper must keep the rules of the interface document (Demapper
+  requirements). A line that misses them can hold its input or take a symbol
+  as clean.
