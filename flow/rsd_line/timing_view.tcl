@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # Extract the routed wires
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name rsd_line_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"
