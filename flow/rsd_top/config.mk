@@ -78,6 +78,9 @@ export TOP_SDC = $(SDC_FILE)
 # Routing, with diodes at the partition edges ahead of the global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/antenna_guard.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Hold repair again on the extracted routed wires, with incremental routing
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/eco_hold.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill cells, without decap cells, which break Metal1 spacing
