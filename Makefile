@@ -10,7 +10,7 @@ PYTHON ?= python3
 BUILD := build
 
 .PHONY: all
-all: line top
+all: line top views
 
 # Content stamps
 # $(call when_changed,STAMP,INPUTS,COMMANDS[,SETTINGS]) runs COMMANDS unless
@@ -194,6 +194,7 @@ line-check-tests:
 	$(PYTHON) flow/rsd_line/test_checks.py
 
 -include flow/rsd_top/top.mk
+-include flow/views/views.mk
 -include tests/gate/gate.mk
 -include flow/flat/flat.mk
 -include flow/grid/grid.mk
