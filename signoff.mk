@@ -27,14 +27,16 @@ signoff-top: top-route
 # What the command does not measure
 signoff-scripts: top-route
 	@failed=""; \
-	for step in gate flat-timing grid top-tm2-final top-floorplan-check line-floorplan-check clock-gating; do \
+	for step in gate flat-timing grid top-tm2-final top-floorplan-check line-floorplan-check clock-gating views \
+	    views-readback worst-paths; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: scripts failed:$$failed"; exit 1; fi
 
 # Each own script fails on its bad inputs
-signoff-check-tests: line-check-tests top-check-tests gate-check-tests flat-check-tests grid-check-tests
+signoff-check-tests: line-check-tests top-check-tests gate-check-tests flat-check-tests grid-check-tests \
+	views-check-tests
 
 # Wide TopMetal2 spacing on the routed top, straps, rings and headers included
 top-tm2-final: top-route
@@ -50,3 +52,10 @@ clock-gating: line-route top-route
 	  $(PNR) -exit flow/reports/clock_gating.tcl > $(REPORTS)/clock_gating_rsd_top.log 2>&1 \
 	  || (tail -5 $(REPORTS)/clock_gating_rsd_top.log; exit 1)
 	grep -h 'clock gating:' $(REPORTS)/clock_gating_rsd_line.log $(REPORTS)/clock_gating_rsd_top.log
+
+# Worst setup and hold endpoints of both levels' sign-off runs, for runs/worst_paths.rst
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) flow/reports/worst_paths.py --level rsd_line=$(SIGNOFF_OUT)/rsd_line --level rsd_top=$(SIGNOFF_OUT)/rsd_top \
+	  --out $(REPORTS)/worst_paths.rst
