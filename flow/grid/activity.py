@@ -4,11 +4,14 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 FIGURE = re.compile(r"^FIGURE (workload_from_ns|workload_to_ns) (\d+)\s*$", re.M)
 TIMESCALE = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 VECTOR_TYPES = {"wire", "reg", "logic", "bit", "tri", "supply0", "supply1", "wand", "wor", "integer"}
+PORT_PIN = re.compile(r"(.+)_(CLK|MEN|WEN|REN)")
+CONTROLS = ("MEN", "WEN", "REN")
 
 
 class ActivityError(Exception):
@@ -135,10 +138,66 @@ def change(signal, value, time, start, end):
     signal.value = value
 
 
-def read_dump(path, start_ns, end_ns):
+class MemoryPorts:
+    """Rising clock edges of every memory port, by the state of its enables just before the edge."""
+
+    def __init__(self, names, start, end):
+        pins = defaultdict(dict)
+        for code, entries in names.items():
+            for path, bits in entries:
+                found = PORT_PIN.fullmatch(bits[0]) if len(bits) == 1 else None
+                if found:
+                    pins[(path, found.group(1))][found.group(2)] = code
+        self.ports = {key: found for key, found in pins.items() if len(found) == 4}
+        self.clocks = defaultdict(list)
+        self.controls = set()
+        for key, found in self.ports.items():
+            self.clocks[found["CLK"]].append(key)
+            self.controls.update(found[pin] for pin in CONTROLS)
+        self.counts = {key: {"window": [0] * 8, "run": [0] * 8} for key in self.ports}
+        self.start, self.end = start, end
+        self.value = {}
+        self.before = {}
+        self.rising = []
+
+    def change(self, code, old, new):
+        if code in self.controls:
+            self.before.setdefault(code, old)
+            self.value[code] = new
+        if code in self.clocks and old == "0" and new == "1":
+            self.rising.extend(self.clocks[code])
+
+    def step(self, time):
+        """Closes one time step: each edge in it counts the enables as they were before it."""
+        for key in self.rising:
+            found = self.ports[key]
+            state = 0
+            for pin in CONTROLS:
+                level = self.before.get(found[pin], self.value.get(found[pin], "x"))
+                state = state * 2 + (1 if level == "1" else 0)
+            self.counts[key]["run"][state] += 1
+            if self.start <= time <= self.end:
+                self.counts[key]["window"][state] += 1
+        self.rising = []
+        self.before = {}
+
+    def write(self, out, label, window_ns, run_ns):
+        if not self.ports:
+            raise ActivityError("the dump has no memory port with CLK, MEN, WEN and REN")
+        with open(out, "w") as stream:
+            stream.write(f"# rising clock edges of each memory port by MEN WEN REN, {label}\n")
+            stream.write(f"# span ns: window {window_ns:g}, run {run_ns:g}\n")
+            for (path, port), counts in sorted(self.counts.items()):
+                for span in ("window", "run"):
+                    stream.write(f"{path} {port} {span} " + " ".join(str(count) for count in counts[span]) + "\n")
+        print(f"activity: {len(self.ports)} memory ports to {out}")
+
+
+def read_dump(path, start_ns, end_ns, ports=False):
     with open(path, errors="replace") as stream:
         unit, codes, names = read_header(stream)
         start, end = start_ns / unit, end_ns / unit
+        watch = MemoryPorts(names, start, end) if ports else None
         time = 0
         opened = False
         for line in stream:
@@ -147,13 +206,17 @@ def read_dump(path, start_ns, end_ns):
                 continue
             head = line[0]
             if head == "#":
+                if watch:
+                    watch.step(time)
                 time = int(line[1:])
                 if not opened and time >= start:
                     for signal in codes.values():
                         for bit in range(signal.width):
                             signal.since[bit] = start if signal.value[bit] == "1" else None
                     opened = True
-                if time > end:
+
+                # Read on past the window only to count memory accesses over the whole run
+                if time > end and not watch:
                     break
                 continue
             if head in "01xzXZ":
@@ -168,15 +231,23 @@ def read_dump(path, start_ns, end_ns):
             signal = codes.get(code)
             if signal is None:
                 continue
+            if watch and signal.width == 1:
+                watch.change(code, signal.value, value[-1])
             if not opened:
                 signal.value = value.rjust(signal.width, value[0] if value[0] in "xz" else "0")[-signal.width:]
                 continue
             change(signal, value, time, start, end)
+        if watch:
+            watch.step(time)
         if not opened:
             raise ActivityError(f"{path} ends before the workload window opens")
+        if time < end:
+            raise ActivityError(f"{path} ends at {time * unit:g} ns, inside the workload window")
         for signal in codes.values():
             settle(signal, end)
-    return codes, names, end - start, unit
+        if watch:
+            watch.run_ns = time * unit
+    return codes, names, end - start, unit, watch
 
 
 def write_scope(codes, names, window, unit, scope, skip, out, label):
@@ -214,18 +285,21 @@ def main():
                         help="SCOPE=FILE, a dotted scope and the activity file written for it")
     parser.add_argument("--skip", action="append", default=[],
                         help="a scope below the first --scope left out of its file")
+    parser.add_argument("--accesses", help="file of the memory ports' clock edges by enable state")
     args = parser.parse_args()
 
     try:
         start_ns, end_ns = parse_window(args.log)
         print(f"activity: workload window {start_ns} to {end_ns} ns")
-        codes, names, window, unit = read_dump(args.vcd, start_ns, end_ns)
+        codes, names, window, unit, ports = read_dump(args.vcd, start_ns, end_ns, bool(args.accesses))
+        label = f"workload window {start_ns} to {end_ns} ns of {Path(args.vcd).name}"
         for index, item in enumerate(args.scope):
             scope, _, out = item.partition("=")
             if not out:
                 raise ActivityError(f"--scope {item} names no file")
-            label = f"workload window {start_ns} to {end_ns} ns of {Path(args.vcd).name}"
             write_scope(codes, names, window, unit, scope, args.skip if index == 0 else [], out, label)
+        if ports:
+            ports.write(args.accesses, label, end_ns - start_ns, ports.run_ns)
     except (ActivityError, OSError, ValueError) as error:
         print(f"activity: FAIL, {error}")
         return 1

@@ -10,6 +10,18 @@ GRID_TAP_SIZE := 30
 GRID_LINES := u_line0 u_line1 u_line2 u_line3
 GRID_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
+# Requirement: drops and densities at 1.25 times the workload's power, with these drop limits in
+# percent. The levels' shares of 0.6 and 1.0 hold at the workload's power, where the whole
+# allowance is 2 / 1.25 = 1.6, so at 1.25 times that power they are 0.75 and 1.25.
+GRID_LOAD := 1.25
+GRID_LINE_LIMIT := 0.75
+GRID_TOP_LIMIT := 1.25
+GRID_TOTAL_LIMIT := 2.0
+
+# Layers that carry the grid's current at each level
+GRID_LINE_LAYERS := Metal1,Metal5,TopMetal1,Via1,Via2,Via3,Via4,TopVia1
+GRID_TOP_LAYERS := Metal1,Metal5,TopMetal1,TopMetal2,Via1,Via2,Via3,Via4,TopVia1,TopVia2
+
 # Layouts: the routed databases where they exist, else the placed ones
 GRID_LINE_STAGE ?= $(if $(wildcard $(LINE_RESULTS)/6_final.odb),6_final,3_place)
 GRID_LINE_ODB ?= $(LINE_RESULTS)/$(GRID_LINE_STAGE).odb
@@ -20,21 +32,27 @@ GRID_TOP_ODB ?= $(TOP_RESULTS)/$(GRID_TOP_STAGE).odb
 GRID_TOP_SDC ?= $(TOP_RESULTS)/$(GRID_TOP_STAGE).sdc
 GRID_TOP_SPEF ?= $(wildcard $(TOP_RESULTS)/$(GRID_TOP_STAGE).spef)
 
-# Typical corner, at which the workload's power is taken
-GRID_LINE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-	$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
-GRID_TOP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+# Typical and fast corners; the report takes the one at which the workload draws more
+GRID_TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PARTITION_VIEWS)/rsd_line_typ.lib
+GRID_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PARTITION_VIEWS)/rsd_line_fast.lib
+GRID_MEMORY_LIBS = typ=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	fast=$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	typ=$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
+	fast=$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
 
 GRID_REPORT = $(PYTHON) flow/grid/ir.py report --lef $(GRID_TECH_LEF) --supply $(GRID_SUPPLY) \
-	--spice "$(GRID_SPICE)" --threads $(GRID_THREADS) --signoff signoff/rsd_top.toml \
+	--load $(GRID_LOAD) --line-limit $(GRID_LINE_LIMIT) --top-limit $(GRID_TOP_LIMIT) --total-limit $(GRID_TOTAL_LIMIT) \
+	--tap-size $(GRID_TAP_SIZE) --line-layers $(GRID_LINE_LAYERS) --top-layers $(GRID_TOP_LAYERS) \
+	--spice "$(GRID_SPICE)" --threads $(GRID_THREADS) \
 	$(foreach line,$(GRID_LINES),--line $(line)=$(GRID_BUILD)/$(line)) --top $(GRID_BUILD)/top
 
-.PHONY: grid grid-workload grid-line grid-top grid-check-tests
+.PHONY: grid grid-workload grid-line grid-top grid-record grid-check-tests
 
-# Peak workload and its activity
+# Peak workload, its activity and the memories' accesses
 GRID_BENCH_FILES = $(TOP_ALL_FILES) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["bench"]["files"]))')
 grid-workload:
 	$(call when_changed,$(GRID_BUILD)/workload.stamp,$(GRID_BENCH_FILES) tb/bench.f flow/grid/activity.py tools/grid.mk, \
@@ -44,23 +62,34 @@ grid-workload:
 	    || { tail -20 $(GRID_BUILD)/workload/workload.log; exit 1; }; \
 	  grep -E '^FIGURE|^BENCH' $(GRID_BUILD)/workload/workload.log; \
 	  $(PYTHON) flow/grid/activity.py --vcd $(GRID_BUILD)/workload/workload.vcd --log $(GRID_BUILD)/workload/workload.log \
+	    --accesses $(GRID_BUILD)/workload/accesses.txt \
 	    --scope rsd_tb.dut=$(GRID_BUILD)/workload/top.txt $(foreach line,$(GRID_LINES),--skip $(line)) \
 	    $(foreach line,$(GRID_LINES),--scope rsd_tb.dut.$(line)=$(GRID_BUILD)/workload/$(line).txt))
 
-# Power and supply network of the partition, once with each instance's own activity
-grid-line: grid-workload
-	@test -f $(GRID_LINE_ODB) || (echo "grid: no partition database $(GRID_LINE_ODB)"; exit 1)
+# Access energies of the memories at both corners
+$(GRID_BUILD)/energies.txt: flow/grid/ir.py
 	mkdir -p $(GRID_BUILD)
+	$(PYTHON) flow/grid/ir.py energies $(foreach lib,$(GRID_MEMORY_LIBS),--liberty $(lib)) --out $@
+
+# Layout session of one level, as
+# $(call grid_session,FOLDER,TYP_LIBS,FAST_LIBS,ODB,SDC,SPEF,ACTIVITY,SCOPE[,SOURCE_FOLDER,BLOCKS,ACCESSES])
+define grid_session
+	GRID_OUT=$(1) GRID_THREADS=$(GRID_THREADS) GRID_LIBS_TYP="$(2)" GRID_LIBS_FAST="$(3)" \
+	GRID_ODB=$(4) GRID_SDC=$(5) GRID_SPEF="$(6)" GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_ACTIVITY=$(7) GRID_SCOPE=$(8) \
+	GRID_ACCESSES=$(or $(11),$(GRID_BUILD)/workload/accesses.txt) GRID_ENERGIES=$(GRID_BUILD)/energies.txt \
+	GRID_SUPPLY=$(GRID_SUPPLY) GRID_SOURCES_VDD=$(if $(9),$(9)VDD.vsrc,FULL) GRID_SOURCES_VSS=$(if $(9),$(9)VSS.vsrc,FULL) \
+	GRID_BLOCK_POWER=$(10) \
+	  $(GRID_LAYOUT) flow/grid/grid.tcl > $(1)/grid.log 2>&1 || { tail -20 $(1)/grid.log; exit 1; }
+endef
+
+# Power and supply network of the partition, once with each instance's own activity
+grid-line: grid-workload $(GRID_BUILD)/energies.txt
+	@test -f $(GRID_LINE_ODB) || (echo "grid: no partition database $(GRID_LINE_ODB)"; exit 1)
 	grep -v '^set_driving_cell' $(GRID_LINE_SDC) > $(GRID_BUILD)/line.sdc
 	for line in $(GRID_LINES); do \
 	  echo "grid: partition $$line from $(GRID_LINE_ODB)"; \
 	  rm -rf $(GRID_BUILD)/$$line && mkdir -p $(GRID_BUILD)/$$line; \
-	  GRID_OUT=$(GRID_BUILD)/$$line GRID_THREADS=$(GRID_THREADS) GRID_LIBS="$(GRID_LINE_LIBS)" \
-	  GRID_ODB=$(GRID_LINE_ODB) GRID_SDC=$(GRID_BUILD)/line.sdc GRID_SPEF="$(GRID_LINE_SPEF)" \
-	  GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_ACTIVITY=$(GRID_BUILD)/workload/$$line.txt GRID_SUPPLY=$(GRID_SUPPLY) \
-	  GRID_SOURCES_VDD=FULL GRID_SOURCES_VSS=FULL \
-	    $(GRID_LAYOUT) flow/grid/grid.tcl > $(GRID_BUILD)/$$line/grid.log 2>&1 \
-	    || { tail -20 $(GRID_BUILD)/$$line/grid.log; exit 1; }; \
+	  $(call grid_session,$(GRID_BUILD)/$$line,$(LINE_TYP_LIBS),$(LINE_FAST_LIBS),$(GRID_LINE_ODB),$(GRID_BUILD)/line.sdc,$(GRID_LINE_SPEF),$(GRID_BUILD)/workload/$$line.txt,rsd_tb.dut.$$line,,); \
 	  grep -E '^grid: .*(activities|registers)' $(GRID_BUILD)/$$line/grid.log; \
 	done
 
@@ -74,28 +103,54 @@ grid-top: grid-line
 	$(PYTHON) flow/grid/ir.py blocks $(foreach line,$(GRID_LINES),--line $(line)=$(GRID_BUILD)/$(line)) \
 	  --out $(GRID_BUILD)/top/blocks.txt
 	@echo "grid: top from $(GRID_TOP_ODB)"
-	GRID_OUT=$(GRID_BUILD)/top GRID_THREADS=$(GRID_THREADS) GRID_LIBS="$(GRID_TOP_LIBS)" \
-	GRID_ODB=$(GRID_TOP_ODB) GRID_SDC=$(GRID_BUILD)/top/top.sdc GRID_SPEF="$(GRID_TOP_SPEF)" \
-	GRID_TECH_LEF=$(GRID_TECH_LEF) GRID_ACTIVITY=$(GRID_BUILD)/workload/top.txt GRID_SUPPLY=$(GRID_SUPPLY) \
-	GRID_SOURCES_VDD=$(GRID_BUILD)/top/VDD.vsrc GRID_SOURCES_VSS=$(GRID_BUILD)/top/VSS.vsrc \
-	GRID_BLOCK_POWER=$(GRID_BUILD)/top/blocks.txt \
-	  $(GRID_LAYOUT) flow/grid/grid.tcl > $(GRID_BUILD)/top/grid.log 2>&1 || { tail -20 $(GRID_BUILD)/top/grid.log; exit 1; }
+	$(call grid_session,$(GRID_BUILD)/top,$(GRID_TOP_TYP_LIBS),$(GRID_TOP_FAST_LIBS),$(GRID_TOP_ODB),$(GRID_BUILD)/top/top.sdc,$(GRID_TOP_SPEF),$(GRID_BUILD)/workload/top.txt,rsd_tb.dut,$(GRID_BUILD)/top/,$(GRID_BUILD)/top/blocks.txt)
 	grep -E '^grid: .*(activities|registers)' $(GRID_BUILD)/top/grid.log
 
 # Drop, current density and tap currents against their limits
 grid: grid-top
-	$(GRID_REPORT) --out $(GRID_BUILD)/report > $(GRID_BUILD)/report.log 2>&1 || { cat $(GRID_BUILD)/report.log; exit 1; }
+	$(GRID_REPORT) --signoff signoff/rsd_top.toml --out $(GRID_BUILD)/report > $(GRID_BUILD)/report.log 2>&1 \
+	  || { cat $(GRID_BUILD)/report.log; exit 1; }
 	cat $(GRID_BUILD)/report/grid.rpt
 
-# The check fails on three times the workload's current and on a strap too narrow for its current
+# Record of the last report of make grid, with sign-off's power beside the report's own
+grid-record:
+	@test -f $(GRID_BUILD)/report/grid.json || (echo "grid: no report in $(GRID_BUILD), run make grid first"; exit 1)
+	$(PYTHON) flow/grid/record.py --report $(GRID_BUILD)/report/grid.json \
+	  --accesses $(GRID_BUILD)/workload/accesses.txt --energies $(GRID_BUILD)/energies.txt \
+	  --signoff rsd_line=$(BUILD)/signoff/rsd_line --signoff rsd_top=$(BUILD)/signoff/rsd_top \
+	  --command "make grid-record" --out runs/grid_report.rst
+
+# Each check fails on its bad input: three times the workload's current, a strap too narrow for its
+# current, a layer of the grid that carries none, four taps of a net, and a memory without accesses
 grid-check-tests: grid-top
 	mkdir -p $(GRID_BUILD)/check_tests
-	if $(GRID_REPORT) --scale 3 --out $(GRID_BUILD)/check_tests/scaled > $(GRID_BUILD)/check_tests/scaled.log 2>&1; then \
+	if $(GRID_REPORT) --signoff signoff/rsd_top.toml --load 3 --out $(GRID_BUILD)/check_tests/scaled \
+	    > $(GRID_BUILD)/check_tests/scaled.log 2>&1; then \
 	  echo "grid: the check passed three times the workload's current"; exit 1; fi
 	grep -m1 -E 'FAULT top, own cells and macros V(DD|SS) drop' $(GRID_BUILD)/check_tests/scaled.log
-	if $(PYTHON) flow/grid/ir.py report --lef $(GRID_TECH_LEF) --spice "$(GRID_SPICE)" \
+	if $(PYTHON) flow/grid/ir.py report --lef $(GRID_TECH_LEF) --spice "$(GRID_SPICE)" --line-layers Metal1 \
 	    --line narrow=tests/cases/grid_narrow_strap --out $(GRID_BUILD)/check_tests/narrow \
 	    > $(GRID_BUILD)/check_tests/narrow.log 2>&1; then \
 	  echo "grid: the check passed a strap too narrow for its current"; exit 1; fi
 	grep -m1 -E 'FAULT partition VDD strap Metal1' $(GRID_BUILD)/check_tests/narrow.log
-	@echo "grid: both bad inputs failed, as they must"
+	if $(PYTHON) flow/grid/ir.py report --lef $(GRID_TECH_LEF) --spice "$(GRID_SPICE)" --line-layers $(GRID_LINE_LAYERS) \
+	    --line missing=tests/cases/grid_missing_layer --out $(GRID_BUILD)/check_tests/missing \
+	    > $(GRID_BUILD)/check_tests/missing.log 2>&1; then \
+	  echo "grid: the check passed a partition without TopMetal1 and TopVia1"; exit 1; fi
+	grep -m1 -E 'FAULT partition VDD layer TopVia1' $(GRID_BUILD)/check_tests/missing.log
+	if $(GRID_REPORT) --signoff tests/cases/grid_four_taps.toml --out $(GRID_BUILD)/check_tests/taps \
+	    > $(GRID_BUILD)/check_tests/taps.log 2>&1; then \
+	  echo "grid: the check passed four VDD taps"; exit 1; fi
+	grep -m1 -E 'FAULT top VDD taps: 4 in the sign-off configuration, 5 required' $(GRID_BUILD)/check_tests/taps.log
+	rm -rf $(GRID_BUILD)/check_tests/accesses && mkdir -p $(GRID_BUILD)/check_tests/accesses
+	if GRID_BUILD=$(GRID_BUILD) $(MAKE) --no-print-directory grid-check-accesses \
+	    > $(GRID_BUILD)/check_tests/accesses.log 2>&1; then \
+	  echo "grid: the layout session passed a memory without counted accesses"; exit 1; fi
+	grep -m1 -E 'grid: the workload run counted no accesses of u_tag.u_store.u_macro port A' \
+	  $(GRID_BUILD)/check_tests/accesses/grid.log
+	@echo "grid: all five bad inputs failed, as they must"
+
+# Partition session on an access count without the tag store
+.PHONY: grid-check-accesses
+grid-check-accesses:
+	$(call grid_session,$(GRID_BUILD)/check_tests/accesses,$(LINE_TYP_LIBS),$(LINE_FAST_LIBS),$(GRID_LINE_ODB),$(GRID_BUILD)/line.sdc,$(GRID_LINE_SPEF),$(GRID_BUILD)/workload/u_line0.txt,rsd_tb.dut.u_line0,,,tests/cases/grid_accesses_no_tag.txt)

@@ -3,9 +3,13 @@
 set out $::env(GRID_OUT)
 set_thread_count $::env(GRID_THREADS)
 
-# Read the design at the typical corner
-foreach lib $::env(GRID_LIBS) {
-  read_liberty $lib
+# Read the design at the typical and fast corners
+set corners {typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(GRID_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(GRID_ODB)
 read_sdc $::env(GRID_SDC)
@@ -70,7 +74,7 @@ set absent 0
 set annotated_registers [dict create]
 set activity [open $::env(GRID_ACTIVITY)]
 set method [open $out/method.txt w]
-puts $method "design [file tail $::env(GRID_ODB)], [expr {[info exists ::env(GRID_SPEF)] && $::env(GRID_SPEF) ne {} ? "parasitics [file tail $::env(GRID_SPEF)]" : "placement parasitics"}]"
+puts $method "design [file tail $::env(GRID_ODB)] of [clock format [file mtime $::env(GRID_ODB)] -format {%Y-%m-%d %H:%M} -gmt 1] UTC, [expr {[info exists ::env(GRID_SPEF)] && $::env(GRID_SPEF) ne {} ? "parasitics [file tail $::env(GRID_SPEF)]" : "placement parasitics"}]"
 while {[gets $activity line] >= 0} {
   if {[string index $line 0] eq "#"} {
     puts $method "activity [string range $line 2 end]"
@@ -137,39 +141,118 @@ foreach register $registers {
 puts "grid: $annotated activities set, $absent names of the dump not in the netlist"
 puts "grid: registers annotated $covered of [llength $registers]"
 puts $method "$annotated activities set, registers $covered of [llength $registers]"
+
+# Report the power of each corner
+foreach corner $corners {
+  report_power -corner $corner > $out/power_$corner.rpt
+  report_power -corner $corner -format json -digits 5 > $out/power_$corner.json
+  report_power -corner $corner -highest_power_instances 20 >> $out/power_$corner.rpt
+}
+report_activity_annotation >> $out/power_typ.rpt
+
+# Read the memories' access energies and the workload's accesses
+set energy [dict create]
+set stream [open $::env(GRID_ENERGIES)]
+while {[gets $stream line] >= 0} {
+  if {[string index $line 0] ne "#"} {
+    lassign $line cell port corner state joules
+    dict set energy $cell $port $corner $state $joules
+  }
+}
+close $stream
+set accesses [dict create]
+set span_ns [dict create]
+set stream [open $::env(GRID_ACCESSES)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^# span ns: window (\S+), run (\S+)} $line -> window run]} {
+    dict set span_ns window $window
+    dict set span_ns run $run
+  } elseif {[string index $line 0] ne "#"} {
+    set counts [lassign $line path port span]
+    dict set accesses $path $port $span $counts
+  }
+}
+close $stream
+if {[dict size $span_ns] != 2} {
+  error "grid: $::env(GRID_ACCESSES) gives no spans"
+}
+
+# Give each memory the higher of the timing engine's power and that of its counted accesses. The timing
+# engine weights each access energy of the clock pin by the product of the enables' duties, as if they were
+# independent, which undercounts a memory whose enables are high together in only part of the run.
+set taken 0
+set memories 0
+foreach corner $corners {
+  set table [open $out/macros_$corner.txt w]
+  puts $table "# instance cell engine_w window_access_w run_access_w taken_w"
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set cell [get_cells $name]
+    set master [[$inst getMaster] getName]
+    set engine [lindex [sta::instance_power $cell [sta::find_corner $corner]] 3]
+    if {![dict exists $energy $master]} {
+      puts $table "$name $master $engine - - $engine"
+      continue
+    }
+    foreach span {window run} {
+      set joules 0.0
+      dict for {port by_corner} [dict get $energy $master] {
+        set key [list $::env(GRID_SCOPE).$name $port $span]
+        if {![dict exists $accesses {*}$key]} {
+          error "grid: the workload run counted no accesses of $name port $port"
+        }
+        foreach count [dict get $accesses {*}$key] state {0 1 2 3 4 5 6 7} {
+          set joules [expr {$joules + $count * [dict get $by_corner $corner $state]}]
+        }
+      }
+      set access($span) [expr {$joules / ([dict get $span_ns $span] * 1e-9)}]
+    }
+    set used [expr {max($engine, $access(window))}]
+    if {$used > $engine} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $used -corner $corner
+      incr taken
+    }
+    incr memories
+    puts $table "$name $master $engine $access(window) $access(run) $used"
+    puts "grid: $name at $corner: engine [format %.3f [expr {$engine * 1e3}]] mW,\
+      accesses [format %.3f [expr {$access(window) * 1e3}]] mW"
+  }
+  close $table
+}
+puts $method "memories: $taken of $memories at the two corners take the power of their counted accesses"
 close $method
 
-# Report the power
-report_power > $out/power.rpt
-report_power -format json -digits 5 > $out/power.json
-report_power -highest_power_instances 20 >> $out/power.rpt
-report_activity_annotation >> $out/power.rpt
-
-# Give each block the power of its own workload run
+# Give each block the power of its own workload run, corner by corner
 if {[info exists ::env(GRID_BLOCK_POWER)] && $::env(GRID_BLOCK_POWER) ne ""} {
   set powers [open $::env(GRID_BLOCK_POWER)]
   while {[gets $powers line] >= 0} {
-    lassign $line inst watts
+    lassign $line inst corner watts
     if {[$block findInst $inst] eq "NULL"} {
       error "grid: no block instance $inst"
     }
-    set_pdnsim_inst_power -inst $inst -power $watts
-    puts "grid: $inst draws [format %.3f [expr {$watts * 1e3}]] mW"
+    set_pdnsim_inst_power -inst $inst -power $watts -corner $corner
+    puts "grid: $inst draws [format %.3f [expr {$watts * 1e3}]] mW at the $corner corner"
   }
   close $powers
 }
 
-# Solve each rail and write its network
-set_pdnsim_net_voltage -net VDD -voltage $::env(GRID_SUPPLY)
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} {
-  set sources $::env(GRID_SOURCES_$net)
-  if {$sources eq "FULL"} {
-    analyze_power_grid -net $net -source_type FULL -error_file $out/$net.errors
-    write_pg_spice -net $net -source_type FULL $out/$net.sp
-  } else {
-    analyze_power_grid -net $net -vsrc $sources -error_file $out/$net.errors
-    write_pg_spice -net $net -vsrc $sources $out/$net.sp
+# Solve each rail at each corner and write its network. Both corners draw from the nominal supply, so
+# the fast corner's current is its power over 1.2 V, a tenth above that at its own 1.32 V.
+foreach corner $corners {
+  set_pdnsim_net_voltage -net VDD -voltage $::env(GRID_SUPPLY) -corner $corner
+  set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner $corner
+  foreach net {VDD VSS} {
+    set sources $::env(GRID_SOURCES_$net)
+    if {$sources eq "FULL"} {
+      analyze_power_grid -net $net -corner $corner -source_type FULL -error_file $out/${net}_$corner.errors
+      write_pg_spice -net $net -corner $corner -source_type FULL $out/${net}_$corner.sp
+    } else {
+      analyze_power_grid -net $net -corner $corner -vsrc $sources -error_file $out/${net}_$corner.errors
+      write_pg_spice -net $net -corner $corner -vsrc $sources $out/${net}_$corner.sp
+    }
   }
 }
 
@@ -228,4 +311,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $shapes
-puts "grid: wrote $out/power.rpt, VDD.sp, VSS.sp and shapes.txt"
+puts "grid: wrote the power, the networks of both corners and shapes.txt to $out"

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import functools
+import heapq
 import json
 import math
 import os
@@ -18,6 +19,7 @@ from pathlib import Path
 import numpy
 
 NETS = ("VDD", "VSS")
+CORNERS = ("typ", "fast")
 CUT_OF = {
     ("Metal1", "Metal2"): "Via1",
     ("Metal2", "Metal3"): "Via2",
@@ -279,8 +281,8 @@ class Result:
         value = self.voltage[node.lower()]
         return self.supply - value if self.net == "VDD" else value
 
-    def measure(self, resistors):
-        """Current in each resistor, gathered by the strap or via that it belongs to."""
+    def measure(self, resistors, region=None):
+        """Current in each resistor, gathered by the strap or via that it belongs to, and by tap region."""
         unmatched = []
         for a, b, ohms in resistors:
             if a.startswith("ITermNode") or b.startswith("ITermNode"):
@@ -314,7 +316,7 @@ class Result:
                     choices.append(max(aligned, key=lambda item: (item.y1 - item.y0) if along_x else (item.x1 - item.x0)))
                 box = min(choices, key=lambda item: (item.y1 - item.y0) if along_x else (item.x1 - item.x0))
                 width = (box.y1 - box.y0) if along_x else (box.x1 - box.x0)
-                entry = self.strap.setdefault(id(box), {"box": box, "width": width, "amps": 0.0})
+                entry = self.strap.setdefault(id(box), {"box": box, "width": width, "amps": 0.0, "regions": {}})
                 entry["amps"] = max(entry["amps"], amps)
             else:
                 cut = CUT_OF.get((layer_a, layer_b)) or CUT_OF.get((layer_b, layer_a))
@@ -327,20 +329,46 @@ class Result:
                     unmatched.append(f"{cut} at ({xa:.2f}, {ya:.2f})")
                     continue
                 box = min(boxes, key=lambda item: (item.distance(xa, ya) + item.distance(xb, yb), -item.cuts))
-                entry = self.via.setdefault(id(box), {"box": box, "pieces": 0, "amps": 0.0, "total": 0.0})
+                entry = self.via.setdefault(id(box), {"box": box, "pieces": 0, "amps": 0.0, "total": 0.0,
+                                                      "regions": {}})
                 entry["pieces"] += 1
                 entry["amps"] = max(entry["amps"], amps)
                 entry["total"] += amps
+            if region is not None:
+                tap = region.get(a.lower(), region.get(b.lower()))
+                entry["regions"][tap] = max(entry["regions"].get(tap, 0.0), amps)
         if unmatched:
             raise GridError(f"{self.level} {self.net}: {len(unmatched)} resistors match no strap or via of the "
                             f"grid, first {unmatched[0]}")
         for entry in self.strap.values():
             entry["density"] = entry["amps"] * 1e3 / entry["width"]
             entry["limit"] = 0.7 * self.limits[entry["box"].layer]
+            entry["ratio"] = entry["density"] / entry["limit"]
         for entry in self.via.values():
             # A via array is solved in pieces, each of which takes an even share of its cuts.
             entry["per_cut"] = entry["amps"] * 1e3 * entry["pieces"] / max(entry["box"].cuts, 1)
             entry["limit"] = 0.7 * self.limits[entry["box"].layer]
+            entry["ratio"] = entry["per_cut"] / entry["limit"]
+
+    def layers(self):
+        return {entry["box"].layer for entry in list(self.strap.values()) + list(self.via.values())}
+
+    def worst_in_region(self, tap):
+        """The strap and the via of highest density against its limit among the pieces of one tap region."""
+        worst = {}
+        for kind, entries in (("strap", self.strap.values()), ("via", self.via.values())):
+            for entry in entries:
+                amps = entry["regions"].get(tap)
+                if amps is None:
+                    continue
+                if kind == "strap":
+                    value = amps * 1e3 / entry["width"]
+                else:
+                    value = amps * 1e3 * entry["pieces"] / max(entry["box"].cuts, 1)
+                if kind not in worst or value / entry["limit"] > worst[kind]["value"] / worst[kind]["limit"]:
+                    worst[kind] = {"value": value, "limit": entry["limit"], "layer": entry["box"].layer,
+                                   "box": entry["box"]}
+        return worst
 
     def worst_straps(self):
         best = {}
@@ -357,6 +385,96 @@ class Result:
             if layer not in best or entry["per_cut"] > best[layer]["per_cut"]:
                 best[layer] = entry
         return best
+
+
+# Memory access energy
+
+LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;"{}\n]*)\s*;?|'
+                           r'(\w+)\s*\(([^)]*)\)\s*;|(\})', re.S)
+ENABLES = ("MEN", "WEN", "REN")
+
+
+def liberty_energies(path):
+    """Energy of one edge of each memory clock pin, by the state of its port's enables, in joules.
+
+    The state counts MEN, WEN and REN as bits 2, 1 and 0, as the activity script writes them."""
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.eE+-]+)\s*,\s*(\w+)\s*\)", text)
+    volts = re.search(r'voltage_unit\s*:\s*"?([0-9.]+)\s*(m?V)', text)
+    if not unit or not volts:
+        raise GridError(f"{path} gives no capacitance or voltage unit")
+    farads = float(unit.group(1)) * {"ff": 1e-15, "pf": 1e-12}[unit.group(2).lower()]
+    joules = farads * (float(volts.group(1)) * (1e-3 if volts.group(2) == "mV" else 1.0)) ** 2
+
+    energies = {}
+    stack = []
+    group = {}
+    for found in LIBERTY_TOKEN.finditer(text):
+        if found.group(1):
+            stack.append((found.group(1), found.group(2).strip().strip('"')))
+            if found.group(1) == "internal_power":
+                group = {"when": None, "rise": 0.0, "fall": 0.0}
+            continue
+        if found.group(7):
+            if not stack:
+                raise GridError(f"{path}: unbalanced braces")
+            kind, name = stack.pop()
+            pin = stack[-1] if stack else None
+            if kind == "internal_power" and pin and pin[0] == "pin" and pin[1].endswith("_CLK"):
+                cell = next(item[1] for item in stack if item[0] == "cell")
+                energies.setdefault((cell, pin[1][:-4]), []).append(group)
+            continue
+        if found.group(3) == "when" and stack and stack[-1][0] == "internal_power":
+            group["when"] = found.group(4).strip('"')
+        elif found.group(5) == "values" and len(stack) >= 2 and stack[-2][0] == "internal_power":
+            if stack[-1][1] != "scalar":
+                raise GridError(f"{path}: a memory clock pin has a power table, not a scalar")
+            group[stack[-1][0].split("_")[0]] = float(found.group(6).strip().strip('"'))
+    if stack:
+        raise GridError(f"{path}: unbalanced braces")
+
+    table = {}
+    for (cell, port), groups in energies.items():
+        states = []
+        for state in range(8):
+            levels = {f"{port}_{pin}": bool(state >> (2 - bit) & 1) for bit, pin in enumerate(ENABLES)}
+            matched = [item for item in groups if item["when"] and when(item["when"], levels, path)]
+            if len(matched) > 1:
+                raise GridError(f"{path}: {cell} {port}_CLK has {len(matched)} internal powers for one state")
+            if not matched:
+                matched = [item for item in groups if not item["when"]]
+            states.append(sum(item["rise"] + item["fall"] for item in matched[:1]) * joules)
+        table[(cell, port)] = states
+    if not table:
+        raise GridError(f"{path} has no memory clock pin with internal power")
+    return table
+
+
+def when(expression, levels, path):
+    words = re.findall(r"\w+|[!&|()]", expression)
+    python = []
+    for word in words:
+        if word in levels:
+            python.append(str(levels[word]))
+        elif word in "!&|()":
+            python.append({"!": "not", "&": "and", "|": "or"}.get(word, word))
+        else:
+            raise GridError(f"{path}: the condition {expression} names {word}, which is no enable of its port")
+    return eval(" ".join(python), {"__builtins__": {}})
+
+
+def write_energies(items, out):
+    with open(out, "w") as stream:
+        stream.write("# cell port corner state joules, state = MEN WEN REN as bits 2 to 0\n")
+        for item in items:
+            corner, _, path = item.partition("=")
+            if corner not in CORNERS or not path:
+                raise GridError(f"--liberty {item} is not CORNER=FILE with a corner of {', '.join(CORNERS)}")
+            for (cell, port), states in sorted(liberty_energies(path).items()):
+                for state, joules in enumerate(states):
+                    stream.write(f"{cell} {port} {corner} {state} {joules:.6g}\n")
+                print(f"ir: {cell} {port}_CLK at {corner}: read {states[5] * 1e12:.2f} pJ, "
+                      f"write {states[6] * 1e12:.2f} pJ")
 
 
 # Levels
@@ -388,14 +506,41 @@ def read_power(path, group="Total"):
         raise GridError(f"{path} gives no {group.lower()} power")
 
 
+def read_memories(folder, corner):
+    """Macros and blocks of one level: the timing engine's power, the power of the counted accesses and the power
+    that the grid takes."""
+    path = Path(folder) / f"macros_{corner}.txt"
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            name, cell, engine, window, run, used = words
+            rows.append({"name": name, "cell": cell, "engine": float(engine),
+                         "window": None if window == "-" else float(window),
+                         "run": None if run == "-" else float(run), "used": float(used)})
+        except ValueError:
+            raise GridError(f"{path}:{number}: unparsed line {line[:80]}")
+    return rows
+
+
+def level_power(folder, corner, group="Total"):
+    """Power of one level at the workload: the timing engine's, with each memory at the power the grid takes."""
+    watts = read_power(Path(folder) / f"power_{corner}.json", group)
+    if group in ("Total", "Macro"):
+        watts += sum(row["used"] - row["engine"] for row in read_memories(folder, corner))
+    return watts
+
+
 class Line:
     """One placed partition: its own run, solved at every pin and at the top's landing points."""
 
     def __init__(self, name, folder, options):
         self.name, self.folder, self.options = name, Path(folder), options
         self.shapes = Shapes(self.folder / "shapes.txt")
-        self.decks = {net: Deck(self.folder / f"{net}.sp", options.scale) for net in NETS}
-        self.power = read_power(self.folder / "power.json") * options.scale
+        self.decks = {net: Deck(self.folder / f"{net}_{options.corner}.sp", options.load) for net in NETS}
+        self.power = level_power(self.folder, options.corner) * options.load
         self.pins = {}
         self.fed = {}
         self.landing = {}
@@ -469,17 +614,38 @@ def check_balance(result, loads, currents):
                         f"{drawn * 1e3:.4f} mA of load")
 
 
+def regions(resistors, seeds):
+    """Each node's tap: the one it reaches through the least resistance along the grid."""
+    graph = defaultdict(list)
+    for a, b, ohms in resistors:
+        a, b = a.lower(), b.lower()
+        graph[a].append((b, ohms))
+        graph[b].append((a, ohms))
+    queue = [(0.0, node, tap) for tap, nodes in seeds.items() for node in nodes]
+    heapq.heapify(queue)
+    label = {}
+    while queue:
+        ohms, node, tap = heapq.heappop(queue)
+        if node in label:
+            continue
+        label[node] = tap
+        for other, step in graph[node]:
+            if other not in label:
+                heapq.heappush(queue, (ohms + step, other, tap))
+    return label
+
+
 class Top:
     """The top's grid from the taps, each partition drawing its current at the landing points."""
 
     def __init__(self, folder, options, taps):
         self.folder, self.options, self.taps = Path(folder), options, taps
         self.shapes = Shapes(self.folder / "shapes.txt")
-        self.power = read_power(self.folder / "power.json") * options.scale
+        self.power = level_power(self.folder, options.corner) * options.load
         self.decks = {}
         self.feed = defaultdict(dict)
         for net in NETS:
-            deck = Deck(self.folder / f"{net}.sp", options.scale)
+            deck = Deck(self.folder / f"{net}_{options.corner}.sp", options.load)
 
             # Take the blocks' pin metal out of the network, with the loads that the tool spread on it
             owner = {}
@@ -520,39 +686,65 @@ class Top:
             result.voltage, currents = solve(self.options.spice, f"top_{net}", kept, loads, deck.sources,
                                              self.options.work)
             check_balance(result, loads, currents)
-            result.measure(kept)
             own = load_nodes(own_loads)
             result.worst, result.worst_node = worst(result, own)
             result.blocks = {name: worst(result, line.landing[net]) for name, line in lines.items()}
-
-            # Gather the source nodes by tap, and every load by the tap nearest along the edge
-            result.taps = [{"x": x, "y": y, "amps": 0.0, "worst": 0.0, "nodes": 0,
-                            "width": tap_width(self.shapes, net, x, y)} for _, x, y in self.taps[net]]
-            for (node, _), amps in zip(deck.sources, currents):
-                _, x, y = node_place(node)
-                tap = min(result.taps, key=lambda item: math.hypot(item["x"] - x, item["y"] - y))
-                tap["amps"] += abs(amps)
-                tap["nodes"] += 1
-            for tap in result.taps:
-                if not tap["nodes"]:
-                    raise GridError(f"top {net}: the tap at ({tap['x']:.1f}, {tap['y']:.1f}) meets no wire of the grid")
-            for node in own | {node for line in lines.values() for node in line.landing[net]}:
-                _, x, _ = node_place(node)
-                tap = min(result.taps, key=lambda item: abs(item["x"] - x))
-                tap["worst"] = max(tap["worst"], result.drop(node))
-            for tap in result.taps:
-                tap["density"] = tap["amps"] * 1e3 / tap["width"]
-                tap["limit"] = 0.7 * self.options.limits["TopMetal2"]
+            result.problems = []
+            result.taps = self.gather_taps(net, deck.sources, currents, result)
+            seeds = {index: tap["nodes"] for index, tap in enumerate(result.taps) if tap["nodes"]}
+            label = regions(kept, seeds)
+            result.measure(kept, label)
+            self.tap_regions(result, label, own, lines)
             self.results[net] = result
             print(f"ir: top {net}, worst drop {result.worst * 1e3:.3f} mV at the top's cells, "
                   f"{max(value for value, _ in result.blocks.values()) * 1e3:.3f} mV at the partition pins")
 
+    def gather_taps(self, net, sources, currents, result):
+        """Source currents by tap, each source node on the tap square that holds it."""
+        half = self.options.tap_size / 2
+        taps = [{"net": net, "x": x, "y": y, "amps": 0.0, "nodes": [], "width": None}
+                for _, x, y in self.taps[net]]
+        if len(taps) != self.options.tap_count:
+            result.problems.append(("taps", f"{len(taps)} in the sign-off configuration, "
+                                            f"{self.options.tap_count} required"))
+        for (node, _), amps in zip(sources, currents):
+            _, x, y = node_place(node)
+            holding = [tap for tap in taps
+                       if abs(tap["x"] - x) <= half + TOLERANCE and abs(tap["y"] - y) <= half + TOLERANCE]
+            if not holding:
+                result.problems.append(("taps", f"the network's source at ({x:.2f}, {y:.2f}) lies on no tap "
+                                                f"of the configuration"))
+                continue
+            holding[0]["amps"] += abs(amps)
+            holding[0]["nodes"].append(node.lower())
+        for tap in taps:
+            place = f"({tap['x']:.1f}, {tap['y']:.1f})"
+            boxes = self.shapes.wires.find(net, "TopMetal2", tap["x"], tap["y"])
+            if not boxes:
+                result.problems.append(("tap", f"{place} is on no TopMetal2 of the net"))
+            else:
+                tap["width"] = min(box.x1 - box.x0 for box in boxes)
+            if not tap["nodes"]:
+                result.problems.append(("tap", f"{place} meets no wire of the grid"))
+            elif tap["amps"] <= 0.0:
+                result.problems.append(("tap", f"{place} carries no current"))
+        return taps
 
-def tap_width(shapes, net, x, y):
-    boxes = shapes.wires.find(net, "TopMetal2", x, y)
-    if not boxes:
-        raise GridError(f"top {net}: no TopMetal2 shape at the tap ({x:.1f}, {y:.1f})")
-    return min(box.x1 - box.x0 for box in boxes)
+    def tap_regions(self, result, label, own, lines):
+        """Worst drop and current density of the part of the grid nearest to each tap by resistance."""
+        landing = {node.lower(): name for name, line in lines.items() for node in line.landing[result.net]}
+        for index, tap in enumerate(result.taps):
+            nodes = [node for node in own if label.get(node.lower()) == index]
+            nodes += [node for node in landing if label.get(node) == index]
+            tap["top_drop"], tap["top_node"] = worst(result, nodes) if nodes else (0.0, None)
+            totals = [(result.drop(node) + lines[landing[node]].fed[result.net].worst, landing[node])
+                      for node in landing if label.get(node) == index]
+            tap["total_drop"], tap["total_block"] = max(totals + [(tap["top_drop"], None)],
+                                                        key=lambda item: item[0])
+            tap["blocks"] = sorted({landing[node] for node in landing if label.get(node) == index})
+            tap["worst"] = result.worst_in_region(index)
+            tap["limit"] = 0.7 * self.options.limits["TopMetal2"]
+            tap["density"] = tap["amps"] * 1e3 / tap["width"] if tap["width"] else 0.0
 
 
 def read_taps(path):
@@ -581,16 +773,25 @@ class Options:
 
 
 METHOD = [
-    "Power is taken at the typical corner from the testbench's workload run. Its activity is set on the",
-    "register outputs, macro pins and clock gate pins whose names the netlist keeps, and the timing engine",
-    "carries it through the logic. Wire and via resistances are the technology LEF's.",
+    "Power is taken from the testbench's workload run at the typical and the fast corner, and the grid is",
+    "solved at the corner of the higher total, with every load current at the stated multiple of its",
+    "workload figure. Both corners draw their current from the nominal supply, so the fast corner's",
+    "current is its power over 1.2 V, a tenth above what its own 1.32 V would give. The workload's",
+    "activity is set on the register outputs, macro pins and clock gate pins whose names the netlist",
+    "keeps, and the timing engine carries it through the logic. Each memory takes the higher of the",
+    "timing engine's power and the Liberty energy of the accesses that the run made, counted at each",
+    "clock edge by the enables' state. Wire and via resistances are the technology LEF's.",
     "Each partition is solved twice: fed at every TopMetal1 supply pin, and fed only at the points where",
     "the top's TopVia2 land on its straps. The top is fed at the taps of the sign-off configuration and",
     "draws each partition's current at those landing points, split as the partition's own solution",
     "splits it. A partition's total is the worst drop at its landing points plus the worst drop inside it.",
     "A wire's density is its current over the width of the narrower shape that it runs in. A via array is",
-    "solved in pieces, each of which takes an even share of its cuts. A tap's drop is the worst drop of",
-    "the top's cells and partition pins nearest to it along the north edge.",
+    "solved in pieces, each of which takes an even share of its cuts.",
+    "A tap's region is every node of the top's network that reaches this tap through less resistance",
+    "than any other tap. Its drop is the worst of the top's cells and partition landing points in the",
+    "region. Its total is the larger of that and, for each partition landed on in the region, the drop",
+    "at its worst landing point there plus the worst drop inside the partition. Its",
+    "current density is the worst of the strap and via pieces of the region at the top level.",
 ]
 
 
@@ -611,16 +812,29 @@ def report(args):
     options.limits = read_limits(args.lef)
     options.spice = args.spice.split()
     options.work = Path(args.out) / "solve"
-    options.scale = args.scale
+    options.load = args.load
+    options.tap_size = args.tap_size
+    options.tap_count = args.taps
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    lines = {}
+    folders = {}
     for item in args.line:
         name, _, folder = item.partition("=")
         if not folder:
             raise GridError(f"--line {item} names no folder")
-        lines[name] = Line(name, folder, options)
+        folders[name] = Path(folder)
+    if args.top:
+        folders["top own"] = Path(args.top)
+
+    # Choose the corner at which the workload draws most
+    workload = {corner: {name: level_power(folder, corner) for name, folder in folders.items()} for corner in CORNERS}
+    totals = {corner: sum(parts.values()) for corner, parts in workload.items()}
+    options.corner = max(CORNERS, key=lambda corner: totals[corner])
+    print(f"ir: workload power {', '.join(f'{corner} {totals[corner] * 1e3:.3f} mW' for corner in CORNERS)}; "
+          f"the grid takes the {options.corner} corner at {options.load:g} times")
+
+    lines = {name: Line(name, folder, options) for name, folder in folders.items() if name != "top own"}
 
     # Solve the partitions side by side, each run waiting mostly on the circuit simulator
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
@@ -647,95 +861,203 @@ def report(args):
         if status == "FAIL":
             faults.append(f"{level} {net} {kind} {place}: {value:.4g} {unit} over {limit:.4g}")
 
+    def absent(level, net, kind, note):
+        rows.append({"level": level, "net": net, "item": kind, "place": "", "value": "", "limit": "", "unit": "",
+                     "ratio": "", "status": "FAIL", "note": note})
+        faults.append(f"{level} {net} {kind}: {note}")
+
     supply = options.supply
+    corner = options.corner
+    load = options.load
+    data = {"load": load, "corner": corner, "supply": supply, "totals_mw": {c: totals[c] * 1e3 for c in CORNERS},
+            "limits": {"partition": args.line_limit, "top": args.top_limit, "total": args.total_limit,
+                       "density": 0.7}}
     text = []
-    text.append("Power grid at the peak workload")
+    text.append(f"Power grid at {load:g} times the peak workload")
     text.append("")
-    text.append(f"Supply {supply:.2f} V, typical corner. Limits: drop {args.line_limit}% in a partition, "
-                f"{args.top_limit}% at the top, {args.total_limit}% in total; current density 70% of the "
-                f"technology LEF's DCCURRENTDENSITY.")
+    text.append(f"Supply {supply:.2f} V. Loads: {load:g} x the workload's power at the {corner} corner, "
+                f"{load:g} x {totals[corner] * 1e3:.3f} mW = {load * totals[corner] * 1e3:.3f} mW.")
+    text.append(f"Limits at that load: drop {args.line_limit:.1f}% in a partition, {args.top_limit:.1f}% at the top, "
+                f"{args.total_limit:.1f}% in total per rail; current density 70% of the technology LEF's "
+                f"DCCURRENTDENSITY.")
     text.append("")
     text.append("Method")
-    method = [f"  {name}: {'; '.join(read_method(line.folder))}" for name, line in lines.items()]
+    data["method"] = {name: read_method(line.folder) for name, line in lines.items()}
     if top:
-        method.append(f"  top: {'; '.join(read_method(top.folder))}")
+        data["method"]["top"] = read_method(top.folder)
+    method = [f"  {name}: {'; '.join(items)}" for name, items in data["method"].items()]
     text.extend(method)
     text.extend("  " + item for item in METHOD)
-    if options.scale != 1.0:
-        text.append(f"  Every load current is multiplied by {options.scale:g}.")
     text.append("")
-    text.append("Power, mW")
-    text.append(f"  {'part':<12} {'total':>9}" + "".join(f" {group.lower():>13}" for group in POWER_GROUPS))
-    parts = [(name, line.folder, line.power) for name, line in lines.items()]
-    if top:
-        parts.append(("top own", top.folder, top.power))
-    for name, folder, watts in parts:
-        groups = [read_power(folder / "power.json", group) * options.scale for group in POWER_GROUPS]
-        text.append(f"  {name:<12} {watts * 1e3:9.3f}" + "".join(f" {value * 1e3:13.3f}" for value in groups))
-    if top:
-        text.append(f"  {'total':<12} {sum(watts for _, _, watts in parts) * 1e3:9.3f}")
+
+    # Power by corner, and at the load
+    text.append("Workload power by corner, mW")
+    text.append(f"  {'part':<12} {'typ':>9} {'fast':>9}")
+    for name in folders:
+        text.append(f"  {name:<12} {workload['typ'][name] * 1e3:9.3f} {workload['fast'][name] * 1e3:9.3f}")
+    text.append(f"  {'total':<12} {totals['typ'] * 1e3:9.3f} {totals['fast'] * 1e3:9.3f}")
+    text.append(f"  The {corner} corner draws more, and the grid below takes it.")
+    text.append("")
+    text.append(f"Power at the {corner} corner, mW: the workload and {load:g} times it, with the groups at {load:g} x")
+    text.append(f"  {'part':<12} {'workload':>9} {f'x {load:g}':>9}" +
+                "".join(f" {group.lower():>13}" for group in POWER_GROUPS))
+    data["parts"] = []
+    for name, folder in folders.items():
+        groups = [level_power(folder, corner, group) * load for group in POWER_GROUPS]
+        watts = workload[corner][name]
+        text.append(f"  {name:<12} {watts * 1e3:9.3f} {watts * load * 1e3:9.3f}" +
+                    "".join(f" {value * 1e3:13.3f}" for value in groups))
+        data["parts"].append({"name": name, "workload_mw": watts * 1e3, "load_mw": watts * load * 1e3,
+                              "typ_mw": workload["typ"][name] * 1e3, "fast_mw": workload["fast"][name] * 1e3})
+    text.append(f"  {'total':<12} {totals[corner] * 1e3:9.3f} {totals[corner] * load * 1e3:9.3f}")
+    text.append("")
+
+    # Memories
+    text.append("Memories at the workload (not multiplied), mW: timing engine, counted accesses in the workload")
+    text.append("window and over the whole run, and the power the grid takes")
+    text.append(f"  {'instance':<44} {'corner':<6} {'engine':>8} {'window':>8} {'run':>8} {'taken':>8}")
+    data["memories"] = []
+    for name, folder in folders.items():
+        for memory_corner in CORNERS:
+            for memory in read_memories(folder, memory_corner):
+                if memory["window"] is None:
+                    continue
+                instance = memory["name"] if name == "top own" else f"{name}.{memory['name']}"
+                text.append(f"  {instance:<44} {memory_corner:<6} {memory['engine'] * 1e3:8.3f} "
+                            f"{memory['window'] * 1e3:8.3f} {memory['run'] * 1e3:8.3f} {memory['used'] * 1e3:8.3f}")
+                data["memories"].append(dict(memory, level=name, instance=instance, corner=memory_corner))
     text.append("")
 
     # Drops
-    text.append("Worst static drop")
+    text.append(f"Worst static drop at {load:g} x the workload")
     text.append(f"  {'level':<34} {'net':<4} {'mV':>8} {'%':>7} {'limit %':>8}  status")
+    data["drops"] = []
 
-    def drop_line(level, net, volts, limit, where=""):
+    def drop_line(level, net, volts, limit, node=None):
         value = percent(volts, supply)
-        row(level, net, "drop", where, value, limit, "%", f"{volts * 1e3:.3f} mV")
+        row(level, net, "drop", where(node) if node else "", value, limit, "%", f"{volts * 1e3:.3f} mV")
         status = "FAIL" if value > limit else "pass"
         text.append(f"  {level:<34} {net:<4} {volts * 1e3:8.3f} {value:7.3f} {limit:8.2f}  {status}")
+        data["drops"].append({"level": level, "net": net, "mv": volts * 1e3, "pct": value, "limit": limit})
 
+    rails = {}
     for net in NETS:
+        rail = rails[net] = {}
         for name, line in lines.items():
             drop_line(f"{name}, every pin a source", net, line.pins[net].worst, args.line_limit,
-                      where(line.pins[net].worst_node))
+                      line.pins[net].worst_node)
             if top:
                 drop_line(f"{name}, fed at the top's TopVia2", net, line.fed[net].worst, args.line_limit,
-                          where(line.fed[net].worst_node))
+                          line.fed[net].worst_node)
+        own_level = {name: (line.fed[net] if top else line.pins[net]) for name, line in lines.items()}
+        if own_level:
+            name = max(own_level, key=lambda item: own_level[item].worst)
+            rail["partition"] = (own_level[name].worst, name)
         if top:
             result = top.results[net]
-            drop_line("top, own cells and macros", net, result.worst, args.top_limit, where(result.worst_node))
+            drop_line("top, own cells and macros", net, result.worst, args.top_limit, result.worst_node)
             for name in lines:
                 volts, node = result.blocks[name]
-                drop_line(f"top, {name} pins", net, volts, args.top_limit, where(node))
+                drop_line(f"top, {name} pins", net, volts, args.top_limit, node)
             for name, line in lines.items():
                 volts = result.blocks[name][0] + line.fed[net].worst
                 drop_line(f"total, taps to {name} cells", net, volts, args.total_limit)
             drop_line("total, taps to the top's cells", net, result.worst, args.total_limit)
+            tops = [(result.worst, "own cells")] + [(result.blocks[name][0], f"{name} pins") for name in lines]
+            rail["top"] = max(tops)
+            rail["total"] = max([(result.blocks[name][0] + line.fed[net].worst, f"{name} cells")
+                                 for name, line in lines.items()] + [(result.worst, "the top's cells")])
     text.append("")
 
-    # Taps
+    # Rails
+    text.append(f"Worst drop of each rail at {load:g} x the workload, mV (% of {supply:.2f} V)")
+    text.append(f"  {'net':<4} {'partition':>22} {'top':>22} {'total':>22}")
+    for net, rail in rails.items():
+        cells = []
+        for level, limit in (("partition", args.line_limit), ("top", args.top_limit), ("total", args.total_limit)):
+            if level in rail:
+                volts, _ = rail[level]
+                cells.append(f"{volts * 1e3:7.3f} ({percent(volts, supply):5.3f} of {limit:g})")
+            else:
+                cells.append("not solved")
+        text.append(f"  {net:<4} " + " ".join(f"{cell:>22}" for cell in cells))
+    data["rails"] = {net: {level: {"mv": volts * 1e3, "pct": percent(volts, supply), "where": place}
+                           for level, (volts, place) in rail.items()} for net, rail in rails.items()}
+    text.append("")
+
+    # Taps and their regions
     if top:
-        text.append("Taps")
-        text.append(f"  {'net':<4} {'x um':>7} {'mA':>8} {'mA/um':>8} {'limit':>7} {'worst drop mV':>14}")
+        text.append(f"Taps at {load:g} x the workload: current, density at the tap, and the worst drop and density "
+                    f"of its region")
+        text.append(f"  {'net':<4} {'x um':>7} {'mA':>8} {'mA/um':>7} {'limit':>6} {'top mV':>7} {'top %':>6} "
+                    f"{'total mV':>9} {'total %':>7}  {'worst strap':<24} {'worst via':<24} partitions")
+        data["taps"] = []
         for net in NETS:
-            for tap in top.results[net].taps:
+            result = top.results[net]
+            for kind, problem in result.problems:
+                absent("top", net, kind, problem)
+            for index, tap in enumerate(result.taps):
                 place = f"({tap['x']:.1f}, {tap['y']:.1f})"
-                row("top", net, "tap", place, tap["density"], tap["limit"], "mA/um",
-                    f"{tap['amps'] * 1e3:.3f} mA, worst drop in its stretch {tap['worst'] * 1e3:.3f} mV")
-                text.append(f"  {net:<4} {tap['x']:7.1f} {tap['amps'] * 1e3:8.3f} {tap['density']:8.4f} "
-                            f"{tap['limit']:7.2f} {tap['worst'] * 1e3:14.3f}")
-            text.append(f"  {net:<4} {'sum':>7} {sum(tap['amps'] for tap in top.results[net].taps) * 1e3:8.3f}")
+                if tap["width"]:
+                    row("top", net, "tap", place, tap["density"], tap["limit"], "mA/um",
+                        f"{tap['amps'] * 1e3:.3f} mA")
+                row("top", net, "tap region drop", place, percent(tap["top_drop"], supply), args.top_limit, "%",
+                    f"{tap['top_drop'] * 1e3:.3f} mV")
+                row("top", net, "tap region total drop", place, percent(tap["total_drop"], supply),
+                    args.total_limit, "%", f"{tap['total_drop'] * 1e3:.3f} mV")
+                worst_cells = []
+                for kind in ("strap", "via"):
+                    item = tap["worst"].get(kind)
+                    if item is None:
+                        absent("top", net, f"tap region {kind}", f"the region of the tap at {place} has no {kind}")
+                        worst_cells.append("none")
+                        continue
+                    unit = "mA/um" if kind == "strap" else "mA/cut"
+                    row("top", net, f"tap region {kind} {item['layer']}", place, item["value"], item["limit"], unit,
+                        f"at {item['box'].label()}")
+                    worst_cells.append(f"{item['layer']} {item['value'] / item['limit']:.3f}")
+                text.append(f"  {net:<4} {tap['x']:7.1f} {tap['amps'] * 1e3:8.3f} {tap['density']:7.4f} "
+                            f"{tap['limit']:6.2f} {tap['top_drop'] * 1e3:7.3f} {percent(tap['top_drop'], supply):6.3f} "
+                            f"{tap['total_drop'] * 1e3:9.3f} {percent(tap['total_drop'], supply):7.3f}  "
+                            f"{worst_cells[0]:<24} {worst_cells[1]:<24} {', '.join(tap['blocks']) or 'none'}")
+                data["taps"].append({
+                    "net": net, "x": tap["x"], "y": tap["y"], "ma": tap["amps"] * 1e3,
+                    "ma_workload": tap["amps"] * 1e3 / load, "density": tap["density"], "limit": tap["limit"],
+                    "top_mv": tap["top_drop"] * 1e3, "top_pct": percent(tap["top_drop"], supply),
+                    "top_where": where(tap["top_node"]) if tap["top_node"] else "",
+                    "total_mv": tap["total_drop"] * 1e3, "total_pct": percent(tap["total_drop"], supply),
+                    "blocks": tap["blocks"],
+                    "worst": {kind: {"layer": item["layer"], "value": item["value"], "limit": item["limit"],
+                                     "ratio": item["value"] / item["limit"]} for kind, item in tap["worst"].items()}})
+            text.append(f"  {net:<4} {'sum':>7} {sum(tap['amps'] for tap in result.taps) * 1e3:8.3f}")
+        text.append("  The share of a tap is its current over the rail's sum; ratios are against 70% of the limit.")
         text.append("")
 
     # Straps and vias, the worst of every layer and net at each level
     levels = []
     if top:
-        levels.append(("top", [top.results]))
-        levels.append(("partition", [line.fed for line in lines.values()]))
+        levels.append(("top", {"top": top.results}, args.top_layers))
+        levels.append(("partition", {name: line.fed for name, line in lines.items()}, args.line_layers))
     else:
-        levels.append(("partition", [line.pins for line in lines.values()]))
-    text.append("Worst strap of each layer")
+        levels.append(("partition", {name: line.pins for name, line in lines.items()}, args.line_layers))
+
+    # Every layer that the grid uses must carry current at every level and in every partition
+    for level, groups, expected in levels:
+        for name, group in groups.items():
+            for net in NETS:
+                for layer in sorted(set(expected) - group[net].layers()):
+                    absent(level, net, f"layer {layer}", f"{name} has no {layer} carrying current of the grid")
+
+    text.append(f"Worst strap of each layer at {load:g} x the workload")
     text.append(f"  {'level':<10} {'net':<4} {'layer':<10} {'width um':>9} {'mA':>9} {'mA/um':>8} {'limit':>7}"
                 f" {'ratio':>6}  where")
-    for level, groups in levels:
+    data["layers"] = []
+    for level, groups, _ in levels:
         for net in NETS:
             best = {}
-            for group in groups:
+            for group in groups.values():
                 for layer, entry in group[net].worst_straps().items():
-                    if layer not in best or entry["density"] / entry["limit"] > \
-                            best[layer][1]["density"] / best[layer][1]["limit"]:
+                    if layer not in best or entry["ratio"] > best[layer][1]["ratio"]:
                         best[layer] = (group[net].level, entry)
             for layer in sorted(best):
                 source, entry = best[layer]
@@ -744,16 +1066,18 @@ def report(args):
                 row(level, net, f"strap {layer}", place, entry["density"], entry["limit"], "mA/um",
                     f"{entry['amps'] * 1e3:.4f} mA in {entry['width']:.2f} um")
                 text.append(f"  {level:<10} {net:<4} {layer:<10} {entry['width']:9.2f} {entry['amps'] * 1e3:9.4f} "
-                            f"{entry['density']:8.4f} {entry['limit']:7.2f} {entry['density'] / entry['limit']:6.3f}"
-                            f"  {place}")
+                            f"{entry['density']:8.4f} {entry['limit']:7.2f} {entry['ratio']:6.3f}  {place}")
+                data["layers"].append({"level": level, "net": net, "layer": layer, "kind": "strap",
+                                       "value": entry["density"], "unit": "mA/um", "limit": entry["limit"],
+                                       "ratio": entry["ratio"], "where": place})
     text.append("")
-    text.append("Worst via of each cut layer")
+    text.append(f"Worst via of each cut layer at {load:g} x the workload")
     text.append(f"  {'level':<10} {'net':<4} {'layer':<8} {'cuts':>5} {'mA':>9} {'mA/cut':>8} {'limit':>7}"
                 f" {'ratio':>6}  where")
-    for level, groups in levels:
+    for level, groups, _ in levels:
         for net in NETS:
             best = {}
-            for group in groups:
+            for group in groups.values():
                 for layer, entry in group[net].worst_vias().items():
                     if layer not in best or entry["per_cut"] > best[layer][1]["per_cut"]:
                         best[layer] = (group[net].level, entry)
@@ -765,34 +1089,40 @@ def report(args):
                     f"{entry['total'] * 1e3:.4f} mA in {entry['box'].cuts} cuts, {entry['pieces']} pieces")
                 text.append(f"  {level:<10} {net:<4} {layer:<8} {entry['box'].cuts:5d} "
                             f"{entry['total'] * 1e3:9.4f} {entry['per_cut']:8.4f} {entry['limit']:7.3f} "
-                            f"{entry['per_cut'] / entry['limit']:6.3f}  {place}")
+                            f"{entry['ratio']:6.3f}  {place}")
+                data["layers"].append({"level": level, "net": net, "layer": layer, "kind": "via",
+                                       "value": entry["per_cut"], "unit": "mA/cut", "limit": entry["limit"],
+                                       "ratio": entry["ratio"], "where": place})
     text.append("")
 
     # Every strap and via over half its limit goes into the table as well
-    for level, groups in levels:
-        for group in groups:
+    for level, groups, _ in levels:
+        for group in groups.values():
             for net in NETS:
                 result = group[net]
                 for entry in result.strap.values():
-                    if entry["density"] > 0.5 * entry["limit"] and id(entry) not in listed:
+                    if entry["ratio"] > 0.5 and id(entry) not in listed:
                         row(level, net, f"strap {entry['box'].layer}", f"{result.level} {entry['box'].label()}",
                             entry["density"], entry["limit"], "mA/um")
                 for entry in result.via.values():
-                    if entry["per_cut"] > 0.5 * entry["limit"] and id(entry) not in listed:
+                    if entry["ratio"] > 0.5 and id(entry) not in listed:
                         row(level, net, f"via {entry['box'].layer}", f"{result.level} {entry['box'].label()}",
                             entry["per_cut"], entry["limit"], "mA/cut")
 
     # Put the headline figures under the title
-    drops = [item for item in rows if item["item"] == "drop"]
-    densities = [item for item in rows if item["item"] != "drop"]
-    highest = max(drops, key=lambda item: float(item["ratio"]))
-    densest = max(densities, key=lambda item: float(item["ratio"])) if densities else None
-    summary = [f"Largest drop against its limit: {highest['level']}, {highest['net']}, {highest['note']} "
-               f"({float(highest['value']):.3f}% of {float(highest['limit']):g}%)."]
-    if densest:
+    measured = [item for item in rows if item["ratio"]]
+    drops = [item for item in measured if item["item"] == "drop"]
+    densities = [item for item in measured if item["item"] != "drop" and "tap region" not in item["item"]]
+    summary = []
+    if drops:
+        highest = max(drops, key=lambda item: float(item["ratio"]))
+        summary.append(f"Largest drop against its limit: {highest['level']}, {highest['net']}, {highest['note']} "
+                       f"({float(highest['value']):.3f}% of {float(highest['limit']):g}%).")
+    if densities:
+        densest = max(densities, key=lambda item: float(item["ratio"]))
         summary.append(f"Highest current density against its limit: {densest['level']} {densest['net']} "
                        f"{densest['item']}, {float(densest['ratio']) * 100:.1f}% of the 70% limit.")
-    summary.append(f"{len(faults)} of {len(rows)} figures over their limits." if faults else
+    summary.append(f"{len(faults)} of {len(rows)} figures over their limits or missing." if faults else
                    f"All {len(rows)} figures within their limits.")
     text[1:1] = [""] + summary
 
@@ -805,6 +1135,10 @@ def report(args):
         text.extend(f"  {fault}" for fault in faults)
     else:
         text.append("PASS")
+    data["faults"] = faults
+    data["figures"] = len(rows)
+    data["status"] = "FAIL" if faults else "PASS"
+    (out / "grid.json").write_text(json.dumps(data, indent=1) + "\n")
     (out / "grid.rpt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     for fault in faults:
@@ -822,7 +1156,11 @@ def main():
     sources.add_argument("--supply", type=float, default=1.2)
     sources.add_argument("--out", required=True)
 
-    blocks = commands.add_parser("blocks", help="write each partition's power for the top's run")
+    energies = commands.add_parser("energies", help="write the access energies of the memories' Liberty")
+    energies.add_argument("--liberty", action="append", required=True, help="CORNER=FILE of a memory")
+    energies.add_argument("--out", required=True)
+
+    blocks = commands.add_parser("blocks", help="write each partition's power at each corner for the top's run")
     blocks.add_argument("--line", action="append", required=True, help="INSTANCE=FOLDER of a partition run")
     blocks.add_argument("--out", required=True)
 
@@ -832,10 +1170,16 @@ def main():
     check.add_argument("--signoff", help="sign-off configuration whose power.sources are the taps")
     check.add_argument("--lef", required=True, help="technology LEF, for the current limits")
     check.add_argument("--supply", type=float, default=1.2)
+    check.add_argument("--load", type=float, default=1.25, help="factor on the workload's power")
     check.add_argument("--line-limit", type=float, default=0.6, help="partition drop limit, percent")
     check.add_argument("--top-limit", type=float, default=1.0, help="top drop limit, percent")
-    check.add_argument("--total-limit", type=float, default=1.6, help="total drop limit, percent")
-    check.add_argument("--scale", type=float, default=1.0, help="factor on every load current")
+    check.add_argument("--total-limit", type=float, default=2.0, help="total drop limit, percent")
+    check.add_argument("--taps", type=int, default=5, help="taps required on each net")
+    check.add_argument("--tap-size", type=float, default=30.0, help="tap size, um")
+    check.add_argument("--line-layers", type=lambda text: text.split(","), required=True,
+                       help="layers that must carry current in a partition, comma separated")
+    check.add_argument("--top-layers", type=lambda text: text.split(","), default=[],
+                       help="layers that must carry current at the top, comma separated")
     check.add_argument("--spice", default="ngspice", help="circuit simulator command")
     check.add_argument("--threads", type=int, default=1, help="circuit simulator runs at once")
     check.add_argument("--out", required=True)
@@ -847,16 +1191,22 @@ def main():
             write_sources(read_taps(args.signoff), args.size, args.supply, args.out)
             print(f"ir: taps written to {args.out}/VDD.vsrc and VSS.vsrc")
             return 0
+        if args.command == "energies":
+            write_energies(args.liberty, args.out)
+            return 0
         if args.command == "blocks":
             with open(args.out, "w") as stream:
                 for item in args.line:
                     name, _, folder = item.partition("=")
-                    watts = read_power(Path(folder) / "power.json")
-                    stream.write(f"{name} {watts:.6g}\n")
-                    print(f"ir: {name} {watts * 1e3:.3f} mW")
+                    for corner in CORNERS:
+                        watts = level_power(folder, corner)
+                        stream.write(f"{name} {corner} {watts:.6g}\n")
+                        print(f"ir: {name} {watts * 1e3:.3f} mW at the {corner} corner")
             return 0
         if args.top and not args.signoff:
             raise GridError("--top needs --signoff for the taps")
+        if args.top and not args.top_layers:
+            raise GridError("--top needs --top-layers")
         return report(args)
     except (GridError, OSError, ValueError, KeyError) as error:
         print(f"grid: FAIL, {error}")
