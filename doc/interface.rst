@@ -268,6 +268,13 @@ partition uses it or ignores it.
 Resets
 ======
 
+Each clock domain has its own reset pin, active low. A reset is asserted at
+once, without a clock edge, and released by a two-flop synchronizer at the
+second rising edge of its own clock after the pin rises. Edges in this section
+count from that rise: edge 1 is the first rising edge of the reset's clock after
+the pin rises, so the release is at edge 2. The counts assume that the pin
+rises at least a setup time before edge 1, or they can all be one higher.
+
 ==========================  ===============================================  ===============================================
                             ``rst_n`` alone                                  ``presetn`` alone
 ==========================  ===============================================  ===============================================
@@ -277,11 +284,9 @@ reset at once               every line (configuration to the defaults,       reg
                             counters, apply and snapshot acknowledges
 not disturbed               register file, statistics registers, APB         lines run on the configuration they have,
                                                                              counters keep counting
-ports in reset              ``dmN_byte_ready`` 0, ``fr_valid`` 0, errors     ``apb_pready`` 0
-                            ignored, ``mbist_done`` 0
-released                    second ``clk`` edge after ``rst_n`` rises        second ``pclk`` edge after ``presetn`` rises
-after release               lines disabled, bytes taken and discarded        accesses complete, busy bits 0 once any
-                                                                             transfer already under way has ended
+released                    edge 2                                           edge 2
+after release               lines disabled, bytes taken and discarded        accesses complete, ``APPLY`` and ``SNAP``
+                                                                             read 0
 ==========================  ===============================================  ===============================================
 
 Both clocks must run during a reset. The two resets may be asserted and
@@ -289,11 +294,57 @@ released together or in any order. After ``presetn`` the register file holds
 its defaults while the lines keep running, so write the configuration again
 before the next apply, or the apply disables every running line.
 
-``apb_pready`` rises at the third ``pclk`` edge after ``presetn`` rises, and
-``dmN_byte_ready`` at the third ``clk`` edge after ``rst_n`` rises, so the first
-transfer on either can take place at the fourth edge. An access presented
-before then is held by ``apb_pready`` = 0. Its response is loaded at the edge
-at which ``apb_pready`` rises, and it completes at the next edge.
+The minimum lengths cover the handshakes with the other domain. When
+``rst_n`` drops an acknowledge, the ``pclk`` side needs two ``pclk`` edges to
+drop its request, and the request must be low by edge 3 of ``rst_n``, when the
+``clk`` side samples it again. This takes a ``rst_n`` of at least 23 ns, which
+16 ``clk`` cycles cover while ``pclk`` runs at 12.8 MHz or faster. When
+``presetn`` drops a request, the ``clk`` side drops its acknowledge within three
+``clk`` edges, long before edge 3 of ``presetn``.
+
+Ports through a reset
+---------------------
+
+The table gives every port of ``rsd_top`` from the fall of each reset until
+it behaves as in normal operation. A transfer takes place at an edge at which
+ready was already 1 before the edge, so a port whose ready rises at edge 3
+takes its first transfer at edge 4.
+
+================================  ===============================================  ===============================================
+Port                              ``rst_n`` alone                                  ``presetn`` alone
+================================  ===============================================  ===============================================
+``dmN_byte_ready``                0 at once and at edges 1 and 2, 1 from edge 3    not affected
+                                  to edge 520 at least, so the first byte is
+                                  taken at edge 4, and bytes are discarded
+                                  until the line is armed
+``dmN_err_*``                     ignored from the fall until the line is          not affected
+                                  enabled and its detector is ready (see below)
+``fr_valid``, ``fr_data``         0 at once, and after the release until a line    not affected
+                                  enabled after it delivers a decoded byte, which
+                                  is after edge 521
+``mbist_done``, ``mbist_fail``    0 at once. With ``mbist_en`` 0 both stay 0.      not affected
+                                  With ``mbist_en`` 1 ``mbist_done`` rises at
+                                  the edge that Test and BIST gives.
+``scan_out``                      0                                                0
+``apb_pready``                    1                                                0 at once and at edges 1 and 2, 1 from edge 3
+``apb_prdata``, ``apb_pslverr``   not affected                                     0 at once and at edges 1 and 2, loaded at
+                                                                                   every edge from edge 3 at which ``apb_psel``
+                                                                                   is 1
+APB access                        completes with no wait state                     not taken while ``apb_pready`` is 0. An access
+                                                                                   held through the reset gets its response at
+                                                                                   edge 3 and completes at edge 4.
+================================  ===============================================  ===============================================
+
+After ``rst_n`` every line is disabled, so its error stream is ignored until
+an apply enables it. The first tone, and the first byte that can arm the line,
+are taken at the 515th ``clk`` edge after the edge that commits the enable,
+because the detector first clears its references. An apply requested while
+``rst_n`` is low commits at edge 6, so the first tone is taken at edge 521,
+and a symbol whose first tone and first byte come at edge 520 is not armed.
+
+In test mode the synchronizers are bypassed. ``dmN_byte_ready`` and
+``apb_pready`` then rise at edge 1, and the first tone after a waiting apply is
+taken at edge 519.
 
 Apply under reset
 -----------------
@@ -401,10 +452,16 @@ Where requests meet
        full symbol table
      - The byte waits, and the previous symbol's deadline falls in the first
        cycle it is presented.
-   * - A byte or tone offered while ``clk`` logic is in reset
-     - Not taken, and the tone is ignored.
+   * - A byte or tone offered while ``clk`` logic is in reset, up to edge 3
+       after ``rst_n`` rises
+     - Not taken, and the tone is ignored. A byte offered through the release
+       is taken at edge 4 and discarded, as the lines are disabled.
+   * - A symbol's first tone and first byte after ``rst_n``, with an apply
+       requested while ``rst_n`` is low
+     - Not armed at edge 520 or before. The symbol can be armed from edge 521.
    * - An APB access in the first cycle after ``presetn`` rises
-     - Held by ``apb_pready`` = 0 until it rises (see Resets).
+     - Held by ``apb_pready`` = 0, and completes at edge 4 (Ports through a
+       reset).
    * - BIST and functional traffic
      - ``mbist_en`` is static. While it is 1, keep the valid inputs at 0 and
        do not apply. The functional outputs are then not defined.
