@@ -14,7 +14,7 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
 # Unit testbenches of the partition, the decoder and the top's units
-LINE_UNIT_TESTS := basic case5 reuse verdicts sweep stalls gap overlap flush mbist
+LINE_UNIT_TESTS := basic case5 reuse verdicts sweep stalls gap overlap flush deadline pairs outready mbist
 ci-units:
 	@mkdir -p $(CI_BUILD)/units
 	@for test in $(LINE_UNIT_TESTS); do \

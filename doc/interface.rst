@@ -325,7 +325,8 @@ Port                              ``rst_n`` alone                               
 ``mbist_done``, ``mbist_fail``    0 at once. With ``mbist_en`` 0 both stay 0.      not affected
                                   With ``mbist_en`` 1 ``mbist_done`` rises at
                                   the edge that Test and BIST gives.
-``scan_out``                      0                                                0
+``scan_out``                      not defined outside scan shift (0 in the RTL,    not defined outside scan shift
+                                  the chains' last flip-flops after layout)
 ``apb_pready``                    1                                                0 at once and at edges 1 and 2, 1 from edge 3
 ``apb_prdata``, ``apb_pslverr``   not affected                                     0 at once and at edges 1 and 2, loaded at
                                                                                    every edge from edge 3 at which ``apb_psel``

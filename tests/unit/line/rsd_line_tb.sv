@@ -173,6 +173,38 @@ module rsd_line_tb;
   int  decode_max;
   int  overlap_reads;
   int  front_measured;
+  int  live_max;
+  int  live_limit;
+  bit  expect_hold;
+  bit  expect_fill;
+
+  // Planned symbols, repeated over the stream, with their gaps and verdicts
+  localparam int GAPS_TIGHT = 0;
+  localparam int GAPS_LIST  = 1;
+
+  int plan_sizes [$];
+  int plan_lead;
+  int plan_modes [$];
+  int plan_gaps [$];
+  int plan_gap_policy;
+  int plan_need_percent;
+  int plan_first_gap;
+
+  // Output stage coverage of out_ready
+  localparam int READY_RANDOM = 0;
+  localparam int READY_SCRIPT = 1;
+
+  int  ready_pattern;
+  int  rise_count;
+  int  hold_left;
+  bit  last_out_ready;
+  bit  last_out_valid;
+  int  toggle_run;
+  int  toggle_run_max;
+  int  rise_ready_up;
+  int  rise_ready_down;
+  int  low_one_full;
+  int  low_both_full;
 
   // Check a condition and count a failure
   task automatic expect_true(input bit condition, input string what);
@@ -267,6 +299,10 @@ module rsd_line_tb;
     end
   endtask
 
+  function automatic int tag_words(input int size);
+    return (size + 15) / 16;
+  endfunction
+
   function automatic int gcd(input int a, input int b);
     int x;
     int y;
@@ -292,6 +328,43 @@ module rsd_line_tb;
       index++;
     end
     verdict_queue.insert(index, item);
+  endtask
+
+  // Set planned gaps and verdicts. Tight gaps make every pair of gaps exactly
+  // the given share of the rule's minimum, or larger where a gap would go
+  // below 0, starting from the given first gap.
+  task automatic apply_plan();
+    int need;
+    int mode;
+    for (int s = 0; s < symbols; s++) begin
+      if (plan_gap_policy == GAPS_LIST) begin
+        symbol_gap[s] = plan_gaps[s % plan_gaps.size()];
+      end else if (s < 2) begin
+        symbol_gap[s] = plan_first_gap;
+      end else begin
+        need = (tag_words(symbol_size[s - 2]) + tag_words(symbol_size[s - 1]) + 8) * plan_need_percent / 100;
+        symbol_gap[s] = (need > symbol_gap[s - 1]) ? need - symbol_gap[s - 1] : 0;
+      end
+
+      // Send the first verdicts at their deadlines, and the last one after
+      // its symbol, which has no deadline
+      mode = plan_modes[s % plan_modes.size()];
+      if ((mode == EARLY2 && s < 2) || (mode == EARLY && s < 1)) begin
+        mode = EDGE;
+      end
+      if (mode >= EDGE && s + 1 >= symbols) begin
+        mode = ONTIME;
+      end
+      symbol_mode[s] = mode;
+    end
+
+    // Check the stimulus against the gap rule where it claims to keep it
+    if (plan_gap_policy == GAPS_TIGHT && plan_need_percent >= 100) begin
+      for (int s = 0; s + 2 < symbols; s++) begin
+        expect_true(symbol_gap[s + 1] + symbol_gap[s + 2] >= tag_words(symbol_size[s]) + tag_words(symbol_size[s + 1]) + 8,
+                    $sformatf("bench plan: gaps after symbols %0d and %0d break the gap rule", s + 1, s + 2));
+      end
+    end
   endtask
 
   // Build the interleaved stream, its symbols and their verdicts
@@ -328,11 +401,19 @@ module rsd_line_tb;
       end
     end
 
-    // Cut the stream into symbols
+    // Cut the stream into symbols, from the plan if there is one
     sizes.delete();
     k = 0;
+    if (plan_sizes.size() > 0 && plan_lead > 0) begin
+      sizes.push_back(plan_lead);
+      k += plan_lead;
+    end
     while (k < bytes_in) begin
-      sizes.push_back(size_min + int'($urandom_range(0, size_max - size_min)));
+      if (plan_sizes.size() > 0) begin
+        sizes.push_back(plan_sizes[(sizes.size() - (plan_lead > 0)) % plan_sizes.size()]);
+      end else begin
+        sizes.push_back(size_min + int'($urandom_range(0, size_max - size_min)));
+      end
       k += sizes[sizes.size() - 1];
     end
     symbols = sizes.size();
@@ -352,7 +433,14 @@ module rsd_line_tb;
         position_symbol[k + i] = s;
       end
       k += symbol_size[s];
-      symbol_gap[s] = (symbol_size[s] + 15) / 16 + gap_extra;
+
+      // Give each gap the larger word count of the two symbols before it, so
+      // with 4 extra cycles every pair of gaps meets the demapper's rule
+      symbol_gap[s] = tag_words(sizes[(s >= 1) ? s - 1 : s]);
+      if (s >= 2 && tag_words(sizes[s - 2]) > symbol_gap[s]) begin
+        symbol_gap[s] = tag_words(sizes[s - 2]);
+      end
+      symbol_gap[s] += gap_extra;
       if (symbol_gap[s] < 1) begin
         symbol_gap[s] = 1;
       end
@@ -397,6 +485,10 @@ module rsd_line_tb;
           symbol_mode[s] = MISSING;
         end
       end
+    end
+
+    if (plan_sizes.size() > 0) begin
+      apply_plan();
     end
 
     // Codewords that hold a defaulted byte
@@ -475,6 +567,31 @@ module rsd_line_tb;
         overlap_reads++;
       end
 
+      // Live table entries
+      if (int'(dut.u_tag.count) > live_max) begin
+        live_max = int'(dut.u_tag.count);
+      end
+
+      // out_ready against the output stage's head and spare entries
+      toggle_run = (out_valid && out_ready != last_out_ready) ? toggle_run + 1 : 0;
+      if (toggle_run > toggle_run_max) begin
+        toggle_run_max = toggle_run;
+      end
+      if (out_valid && !last_out_valid && out_ready && !last_out_ready) begin
+        rise_ready_up++;
+      end
+      if (out_valid && !last_out_valid && !out_ready && last_out_ready) begin
+        rise_ready_down++;
+      end
+      if (!out_ready && out_valid && !dut.spare_valid) begin
+        low_one_full++;
+      end
+      if (!out_ready && dut.spare_valid) begin
+        low_both_full++;
+      end
+      last_out_ready = out_ready;
+      last_out_valid = out_valid;
+
       // Front end to decoder
       if (dut.cw_valid) begin
         m = cw_count;
@@ -551,6 +668,47 @@ module rsd_line_tb;
     end
   end
 
+  // Step out_ready through windows of 200 cycles: a change every cycle, two
+  // windows of a change in the cycle out_valid rises (up and down in turn),
+  // and holds that start with the head alone or with head and spare full
+  function automatic bit scripted_ready();
+    bit rose;
+    rose = out_valid && !last_out_valid;
+    if (hold_left > 0) begin
+      hold_left--;
+      return 1'b0;
+    end
+    case ((cycle / 200) % 5)
+      0: begin
+        return ~out_ready;
+      end
+      1, 2: begin
+        if (!out_valid) begin
+          return 1'(rise_count % 2);
+        end
+        if (rose) begin
+          rise_count++;
+          return 1'(rise_count % 2);
+        end
+        return 1'b1;
+      end
+      3: begin
+        if (out_valid && !dut.spare_valid && $urandom_range(0, 2) == 0) begin
+          hold_left = int'($urandom_range(0, 3));
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      default: begin
+        if (dut.spare_valid || (out_valid && $urandom_range(0, 3) == 0)) begin
+          hold_left = int'($urandom_range(1, 6));
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
   // Drive the ports between edges
   always @(negedge clk) begin
     int s;
@@ -599,7 +757,9 @@ module rsd_line_tb;
       if (long_stalls && long_stall_left == 0 && $urandom_range(0, 1999) == 0) begin
         long_stall_left = int'($urandom_range(300, 1500));
       end
-      if (long_stall_left > 0) begin
+      if (ready_pattern == READY_SCRIPT) begin
+        out_ready = scripted_ready();
+      end else if (long_stall_left > 0) begin
         long_stall_left--;
         out_ready = 1'b0;
       end else begin
@@ -616,6 +776,13 @@ module rsd_line_tb;
     int limit;
     int errors_before;
     int expected_missing_events;
+    int bursts;
+    int burst_bytes;
+    int burst_cycles;
+    int cycles_here;
+    int slow_bursts;
+    real lowest_rate;
+    real rate;
     ileave = i_value;
     depth  = d_value;
     length = n_value;
@@ -625,6 +792,14 @@ module rsd_line_tb;
     build_case(size_min, size_max, gap_extra, mix, codewords, alternate_14);
     $display("case %s: I=%0d D=%0d N=%0d R=%0d E=%0d L=%0d, %0d bytes in %0d symbols",
              name, ileave, depth, length, parity, delay, latency, bytes_in, symbols);
+    if (plan_sizes.size() > 0) begin
+      string text;
+      text = "";
+      for (int s = 0; s < 8 && s < symbols; s++) begin
+        text = {text, $sformatf(" %0d+%0d", symbol_size[s], symbol_gap[s])};
+      end
+      $display("case %s: first symbols, bytes+gap:%s", name, text);
+    end
 
     // Enable the line
     @(negedge clk);
@@ -645,6 +820,17 @@ module rsd_line_tb;
     front_max = 0;
     refused_cycles = 0;
     overlap_reads = 0;
+    live_max = 0;
+    toggle_run = 0;
+    toggle_run_max = 0;
+    rise_ready_up = 0;
+    rise_ready_down = 0;
+    low_one_full = 0;
+    low_both_full = 0;
+    rise_count = 0;
+    hold_left = 0;
+    last_out_ready = out_ready;
+    last_out_valid = 1'b0;
     seen_codewords = 0;
     seen_corrected = 0;
     seen_uncorrectable = 0;
@@ -707,11 +893,59 @@ module rsd_line_tb;
     end
     expect_true(missing_events == expected_missing_events,
                 $sformatf("%0d verdict-missing events, expected %0d", missing_events, expected_missing_events));
+
+    // Rate of every burst, from its first byte shown to its last byte taken
+    bursts = 0;
+    burst_bytes = 0;
+    burst_cycles = 0;
+    slow_bursts = 0;
+    lowest_rate = 100.0;
+    for (int s = 0; s < symbols; s++) begin
+      if (present_cycle[s] >= 0 && last_accept_cycle[s] >= 0) begin
+        cycles_here = last_accept_cycle[s] - present_cycle[s] + 1;
+        bursts++;
+        burst_bytes += symbol_size[s];
+        burst_cycles += cycles_here;
+        rate = 100.0 * real'(symbol_size[s]) / real'(cycles_here);
+        if (cycles_here > symbol_size[s]) begin
+          slow_bursts++;
+        end
+        if (rate < lowest_rate) begin
+          lowest_rate = rate;
+        end
+      end
+    end
+    rate = (burst_cycles > 0) ? 100.0 * real'(burst_bytes) / real'(burst_cycles) : 0.0;
+    $display("case %s: %0d bursts, %0d bytes in %0d burst cycles (%0.2f%%), slowest burst %0.2f%%, %0d bursts below one byte a cycle, up to %0d live table entries",
+             name, bursts, burst_bytes, burst_cycles, rate, lowest_rate, slow_bursts, live_max);
+    if (plan_sizes.size() > 0) begin
+      $display("FIGURE %s_burst_rate_pct %0.2f", name, rate);
+      $display("FIGURE %s_slowest_burst_pct %0.2f", name, lowest_rate);
+      $display("FIGURE %s_in_ready_low_cycles %0d", name, refused_cycles);
+      $display("FIGURE %s_live_entries_max %0d", name, live_max);
+      $display("FIGURE %s_verdicts_missing %0d", name, missing_events);
+    end
+    if (ready_pattern == READY_SCRIPT || stall_percent > 0) begin
+      $display("case %s: out_ready changed %0d cycles running, rose %0d and fell %0d times as out_valid rose, low %0d cycles with the head full and %0d with head and spare full",
+               name, toggle_run_max, rise_ready_up, rise_ready_down, low_one_full, low_both_full);
+    end
+
     if (expect_full_rate) begin
       expect_true(front_min == FRONT_CYCLES && front_max == FRONT_CYCLES,
                   $sformatf("front-end latency %0d to %0d cycles, expected %0d", front_min, front_max, FRONT_CYCLES));
       expect_true(refused_cycles == 0, $sformatf("in_ready low in %0d cycles of a burst", refused_cycles));
+      expect_true(slow_bursts == 0 && bursts == symbols,
+                  $sformatf("%0d of %0d bursts took more than a cycle a byte, %0d symbols", slow_bursts, bursts, symbols));
       front_measured = front_max;
+    end
+    if (expect_hold) begin
+      expect_true(refused_cycles > 0, "in_ready never fell, so the case did not reach its hold");
+    end
+    if (live_limit > 0) begin
+      expect_true(live_max <= live_limit, $sformatf("%0d live table entries, more than %0d", live_max, live_limit));
+    end
+    if (expect_fill) begin
+      expect_true(live_max >= 13, $sformatf("the table held at most %0d entries, so it never filled", live_max));
     end
     $display("case %s: %0d codewords out, %0d corrected, %0d uncorrectable, %0d bytes fixed, decode latency up to %0d cycles",
              name, seen_codewords, seen_corrected, seen_uncorrectable, seen_fixed, decode_max);
@@ -719,6 +953,56 @@ module rsd_line_tb;
              name, cw_count, front_min, front_max, refused_cycles, missing_events, overlap_reads, errors - errors_before);
     cfg_enable = 1'b0;
     repeat (8) @(posedge clk);
+  endtask
+
+  // Run the planned symbols, then clear the plan and its checks
+  task automatic run_plan(input string name, input int i_value, input int d_value, input int n_value,
+                          input int r_value, input int e_value, input int codewords, input bit expect_full_rate);
+    run_case(name, i_value, d_value, n_value, r_value, e_value, 1, 1, 0, MIX_ONTIME, codewords, 1'b0, expect_full_rate);
+    plan_sizes.delete();
+    plan_modes.delete();
+    plan_gaps.delete();
+    plan_lead = 0;
+    expect_hold = 1'b0;
+    expect_fill = 1'b0;
+    live_limit = 0;
+  endtask
+
+  // Plan a lead symbol and one or two repeating sizes, all with one kind of verdict
+  task automatic plan_symbols(input int lead, input int first, input int second, input int mode);
+    plan_lead = lead;
+    plan_sizes.delete();
+    plan_sizes.push_back(first);
+    if (second > 0) begin
+      plan_sizes.push_back(second);
+    end
+    plan_modes.delete();
+    plan_modes.push_back(mode);
+  endtask
+
+  // Check that the output stage met every out_ready case
+  task automatic check_ready_cases(input string name);
+    expect_true(toggle_run_max >= 32, $sformatf("%s: out_ready changed at most %0d cycles running", name, toggle_run_max));
+    expect_true(rise_ready_up > 0 && rise_ready_down > 0,
+                $sformatf("%s: out_ready rose %0d and fell %0d times as out_valid rose", name, rise_ready_up, rise_ready_down));
+    expect_true(low_one_full > 0 && low_both_full > 0,
+                $sformatf("%s: out_ready low %0d cycles with the head full, %0d with both entries", name, low_one_full,
+                          low_both_full));
+  endtask
+
+  // Plan tight gaps at the given share of the rule's minimum
+  task automatic tight_gaps(input int percent, input int first_gap);
+    plan_gap_policy = GAPS_TIGHT;
+    plan_need_percent = percent;
+    plan_first_gap = first_gap;
+  endtask
+
+  // Plan a repeating list of gaps
+  task automatic listed_gaps(input int first, input int second);
+    plan_gap_policy = GAPS_LIST;
+    plan_gaps.delete();
+    plan_gaps.push_back(first);
+    plan_gaps.push_back(second);
   endtask
 
   // Reads alternate between the banks except at a block change, for every legal I and D
@@ -769,6 +1053,11 @@ module rsd_line_tb;
     front_measured = 0;
     decode_max = 0;
     abort_cycles = 0;
+    plan_lead = 0;
+    live_limit = 0;
+    expect_hold = 1'b0;
+    expect_fill = 1'b0;
+    ready_pattern = READY_RANDOM;
     coded = 1'b0;
     clean_symbols = 1'b0;
     running = 1'b0;
@@ -802,6 +1091,8 @@ module rsd_line_tb;
         run_case("reuse", 64, 127, 64, 0, 64, 40, 64, 4, MIX_ALL, 6, 1'b1, 1'b0);
       end
       "verdicts": begin
+        // Symbols longer than E break the length rule on purpose, so that
+        // reads wait for their verdicts
         run_case("hold", 4, 5, 64, 0, 30, 60, 80, 6, MIX_EARLY, 20, 1'b0, 1'b0);
         run_case("defaults", 8, 3, 64, 0, 90, 50, 90, 6, MIX_ALL, 20, 1'b0, 1'b0);
         run_case("zero-delay", 1, 1, 32, 0, 0, 20, 40, 4, MIX_EARLY, 10, 1'b0, 1'b0);
@@ -809,6 +1100,8 @@ module rsd_line_tb;
       end
       "sweep": begin
         check_bank_runs();
+
+        // Symbols longer than E keep L short, and their reads wait for verdicts
         run_case("sweep-1-1", 1, 1, 32, 0, 1, 16, 40, 4, MIX_ONTIME, 4, 1'b0, 1'b0);
         run_case("sweep-2-3", 2, 3, 32, 0, 2, 16, 40, 4, MIX_ONTIME, 4, 1'b0, 1'b0);
         run_case("sweep-3-2", 3, 2, 33, 0, 0, 16, 40, 4, MIX_ONTIME, 4, 1'b0, 1'b0);
@@ -827,15 +1120,122 @@ module rsd_line_tb;
         run_case("stalls", 8, 7, 64, 0, 100, 80, 100, 4, MIX_ALL, 40, 1'b0, 1'b0);
       end
       "gap": begin
+        // Gaps of ceil(S/16) + 1 meet the write-back's own need with none of
+        // the gap rule's 6 cycles of margin, and 3 cycles less fill the table
         run_case("gap", 1, 1, 64, 0, 100, 100, 100, 1, MIX_FINAL, 250, 1'b0, 1'b1);
         run_case("gap-short", 1, 1, 64, 0, 100, 100, 100, -2, MIX_FINAL, 250, 1'b0, 1'b0);
         expect_true(refused_cycles > 0, "gaps below the rule never filled the table");
       end
       "overlap": begin
+        // These cases break the gap rule on purpose, overlap the length rule too
         run_case("overlap", 1, 1, 64, 0, 16, 800, 800, -100, MIX_DURING, 250, 1'b0, 1'b0);
         expect_true(overlap_reads > 0, "no read found two table entries");
         run_case("full", 1, 1, 64, 0, 800, 700, 800, -100, MIX_SHORT, 250, 1'b0, 1'b0);
         run_case("tiny", 1, 1, 64, 0, 8, 2, 3, -10, MIX_SHORT, 40, 1'b0, 1'b0);
+      end
+      "deadline": begin
+        // Symbols of exactly E bytes: a symbol's first byte is read in the
+        // cycle the next one's first byte is shown, which is its deadline
+        live_limit = 3;
+        plan_symbols(0, 16, 0, EDGE);
+        tight_gaps(100, 0);
+        run_plan("deadline_edge_i1", 1, 1, 64, 0, 16, 40, 1'b1);
+        live_limit = 3;
+        plan_symbols(0, 16, 0, MISSING);
+        tight_gaps(100, 5);
+        run_plan("deadline_missing_i1", 1, 1, 64, 0, 16, 40, 1'b1);
+        live_limit = 3;
+        plan_symbols(0, 16, 0, EARLY2);
+        tight_gaps(100, 0);
+        run_plan("deadline_early_i1", 1, 1, 64, 0, 16, 40, 1'b1);
+
+        // With I = 4 and D = 5 a 3-byte lead symbol puts every later start on
+        // branch j = 3, whose byte has no extra delay
+        live_limit = 3;
+        plan_symbols(3, 64, 0, EDGE);
+        tight_gaps(100, 8);
+        run_plan("deadline_edge_i4", 4, 5, 64, 0, 64, 40, 1'b1);
+        live_limit = 3;
+        plan_symbols(3, 64, 0, MISSING);
+        tight_gaps(100, 0);
+        run_plan("deadline_missing_i4", 4, 5, 64, 0, 64, 40, 1'b1);
+        live_limit = 3;
+        plan_symbols(3, 64, 0, EARLY2);
+        tight_gaps(100, 8);
+        run_plan("deadline_early_i4", 4, 5, 64, 0, 64, 40, 1'b1);
+
+        // One byte over E breaks the length rule: the first byte's read comes
+        // with the symbol's last byte and waits for the deadline
+        expect_hold = 1'b1;
+        plan_symbols(0, 17, 0, EDGE);
+        tight_gaps(100, 0);
+        run_plan("deadline_over_edge_i1", 1, 1, 64, 0, 16, 40, 1'b0);
+        expect_hold = 1'b1;
+        plan_symbols(0, 17, 0, MISSING);
+        tight_gaps(100, 0);
+        run_plan("deadline_over_missing_i1", 1, 1, 64, 0, 16, 40, 1'b0);
+        expect_hold = 1'b1;
+        plan_symbols(3, 65, 0, EDGE);
+        tight_gaps(100, 8);
+        run_plan("deadline_over_edge_i4", 4, 5, 64, 0, 64, 40, 1'b0);
+      end
+      "pairs": begin
+        // Every verdict at its deadline and every pair of gaps at the rule's
+        // minimum, first with the long symbol's gap 0, then the short one's,
+        // then split evenly
+        for (int first = 0; first <= 72; first += 36) begin
+          live_limit = 3;
+          plan_symbols(0, 896, 128, EDGE);
+          tight_gaps(100, first);
+          run_plan($sformatf("pairs_896_128_first%0d", first), 1, 1, 64, 0, 896, 320, 1'b1);
+        end
+        live_limit = 3;
+        plan_symbols(0, 896, 128, EDGE);
+        listed_gaps(60, 12);
+        run_plan("pairs_896_128_workload", 1, 1, 64, 0, 896, 320, 1'b1);
+        for (int first = 0; first <= 65; first += 32) begin
+          live_limit = 3;
+          plan_symbols(0, 896, 2, EDGE);
+          tight_gaps(100, (first == 64) ? 65 : first);
+          run_plan($sformatf("pairs_896_2_first%0d", (first == 64) ? 65 : first), 1, 1, 64, 0, 896, 240, 1'b1);
+        end
+
+        // Random lengths from 2 to 896 bytes
+        live_limit = 3;
+        plan_symbols(0, 2, 0, EDGE);
+        plan_sizes.delete();
+        for (int s = 0; s < 64; s++) begin
+          plan_sizes.push_back((s % 3 == 0) ? 2 + int'($urandom_range(0, 14)) : int'($urandom_range(2, 896)));
+        end
+        tight_gaps(100, 0);
+        run_plan("pairs_random", 1, 1, 64, 0, 896, 240, 1'b1);
+
+        // Gaps well below the rule fill the table and cost rate, not data
+        expect_hold = 1'b1;
+        expect_fill = 1'b1;
+        plan_symbols(0, 896, 128, EDGE);
+        listed_gaps(0, 0);
+        run_plan("below_896_128_gaps0", 1, 1, 64, 0, 896, 240, 1'b0);
+        expect_hold = 1'b1;
+        plan_symbols(0, 896, 128, EDGE);
+        tight_gaps(50, 0);
+        run_plan("below_896_128_half", 1, 1, 64, 0, 896, 240, 1'b0);
+        expect_hold = 1'b1;
+        expect_fill = 1'b1;
+        plan_symbols(0, 896, 2, EDGE);
+        listed_gaps(0, 0);
+        run_plan("below_896_2_gaps0", 1, 1, 64, 0, 896, 240, 1'b0);
+      end
+      "outready": begin
+        ready_pattern = READY_SCRIPT;
+        run_case("outready", 16, 9, 64, 0, 200, 100, 200, 4, MIX_ALL, 100, 1'b0, 1'b0);
+        check_ready_cases("outready");
+        coded = 1'b1;
+        clean_symbols = 1'b1;
+        run_case("outready-decode", 16, 9, 64, 16, 200, 100, 200, 4, MIX_ONTIME, 100, 1'b0, 1'b0);
+        check_ready_cases("outready-decode");
+        coded = 1'b0;
+        clean_symbols = 1'b0;
       end
       "flush": begin
         abort_cycles = 1700;
@@ -864,7 +1264,7 @@ module rsd_line_tb;
       if (front_measured > 0) begin
         $display("FIGURE front_cycles %0d", front_measured);
       end
-      if (decode_max > 0 && stall_percent == 0) begin
+      if (decode_max > 0 && stall_percent == 0 && ready_pattern == READY_RANDOM) begin
         $display("FIGURE decode_latency_cycles %0d", decode_max);
       end
       $display("BENCH PASS");
