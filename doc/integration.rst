@@ -104,36 +104,41 @@ from y = 3,193 um to the north edge at y = 3,223 um, centred at the x given
 below. The positions are those of the routed top and of the sign-off
 configuration ``signoff/rsd_top.toml``.
 
-The currents are those of the grid report (``make grid``) at the peak
-workload's power, scaled by 1.25 to the power at which the drop and density
-limits apply. The workload draws 170.6 mW at the typical corner, 1.20 V, and
-213.2 mW at 1.25 times that.
+The currents are those of the grid report (``make grid``, committed excerpt
+``runs/grid_report.rst``) at 1.25 times the peak workload's power, the power at
+which the drop and density limits apply. The workload draws more at the fast
+corner (245.9 mW, against 195.8 mW at the typical corner), so
+the grid is sized at the fast corner's power times 1.25, 307.4 mW, drawn
+at the nominal 1.20 V.
 
-====  ========  =========  ===========  ==============================
-Net   x (um)    Layer      Size (um)    Current at 1.25 x peak (mA)
-====  ========  =========  ===========  ==============================
-VDD   168       TopMetal2  30 x 30      21.8
-VSS   500       TopMetal2  30 x 30      40.1
-VDD   832       TopMetal2  30 x 30      40.0
-VSS   1,164     TopMetal2  30 x 30      43.5
-VDD   1,496     TopMetal2  30 x 30      37.9
-VSS   1,828     TopMetal2  30 x 30      30.6
-VDD   2,160     TopMetal2  30 x 30      31.1
-VSS   2,492     TopMetal2  30 x 30      35.4
-VDD   2,824     TopMetal2  30 x 30      46.9
-VSS   3,156     TopMetal2  30 x 30      28.1
-VDD   sum                               177.7
-VSS   sum                               177.7
-====  ========  =========  ===========  ==============================
+====  ========  =========  ===========  ============  ============
+Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
+====  ========  =========  ===========  ============  ============
+VDD   168       TopMetal2  30 x 30      32.1          25.7
+VSS   500       TopMetal2  30 x 30      59.2          47.3
+VDD   832       TopMetal2  30 x 30      59.2          47.3
+VSS   1,164     TopMetal2  30 x 30      63.8          51.0
+VDD   1,496     TopMetal2  30 x 30      55.2          44.2
+VSS   1,828     TopMetal2  30 x 30      44.9          35.9
+VDD   2,160     TopMetal2  30 x 30      44.9          35.9
+VSS   2,492     TopMetal2  30 x 30      49.0          39.2
+VDD   2,824     TopMetal2  30 x 30      64.8          51.8
+VSS   3,156     TopMetal2  30 x 30      39.3          31.4
+VDD   sum                               256.2         204.9
+VSS   sum                               256.2         204.9
+====  ========  =========  ===========  ============  ============
 
 The block's drop limit of 2% per rail at 1.25 times the peak power counts from
 the taps, so your grid's drop to the taps is not part of it and must be
 budgeted at chip level. At 1.25 times the peak, the worst drop inside the block
-is 0.92% (VSS, from the taps to ``u_line3``'s cells), and the highest current
-density is 29% of the 70% limit (a Metal1 rail of the top's VSS), both from
-``make grid``. The grid report's power for a partition (38.9 mW) is three
-times the sign-off tool's figure from the same workload, mostly in the SRAMs,
-so its drops are on the safe side.
+is 1.32% (VSS, from the taps to ``u_line3``'s cells) and the worst
+from the taps to the top's own cells 1.20% (VSS), against the
+top level's share of 1.25%. The highest current density is 41% of the 70%
+limit, in a Metal1 rail of the top's VSS. The grid report takes each memory's
+power from the Liberty energy of its counted accesses in the workload window,
+which gives about three times the sign-off tool's power for the same run
+(``runs/grid_report.rst`` explains the difference), so its drops are on the
+safe side.
 
 
 Metal layers
@@ -310,19 +315,40 @@ Views and corners
 The partition views are for timing or checking the top with its partitions as
 blocks. For the chip you need only those of ``rsd_top``.
 
-===========  =================================  ===========================================
-View         ``rsd_line``                       ``rsd_top``
-===========  =================================  ===========================================
-GDS          routed partition                   routed top, complete with the four
-                                                partitions inside
-LEF          abstract                           abstract
-Liberty      slow, typical, fast                slow, typical, fast, each in ``func`` and
-                                                ``shift``
-netlist      with scan chains                   with scan chains
-SPEF         one for each extraction corner     one for each extraction corner
-SDC          boundary constraints per mode      boundary constraints per mode (``func``,
-                                                ``shift``, ``bist``)
-===========  =================================  ===========================================
+===========  ===================================  ===========================================
+View         ``rsd_line``                         ``rsd_top``
+===========  ===================================  ===========================================
+GDS          ``rsd_line.gds``, routed partition   ``rsd_top.gds``, routed top with the four
+                                                  partitions merged in
+LEF          ``rsd_line.lef``, abstract           ``rsd_top.lef``, abstract with the taps as
+                                                  TopMetal2 pins
+Liberty      ``rsd_line_{slow,typ,fast}.lib``     ``rsd_top_{func,shift}_{slow,typ,fast}.lib``
+netlist      ``rsd_line.v``, with scan chains     ``rsd_top.v``, with scan chains
+SPEF         ``rsd_line_nom.spef``                ``rsd_top_nom.spef``
+SDC          none                                 ``rsd_top_boundary_{func,shift,bist}.sdc``
+===========  ===================================  ===========================================
+
+The abstract's ``SIZE`` is the bounding box, 3,322 x 3,223 um. Every layer that
+the block uses, Metal1 to TopMetal2, carries obstructions that cover exactly
+the L and leave the notch free, and the ten taps are cut out of the TopMetal2
+obstruction, so that your straps can land anywhere on them. The kit has one
+extraction rule file, so each level has one SPEF, written with the nominal
+rules. Sign-off derives its slow and fast parasitics from the same extraction
+by scaling capacitance to 1.12 and 0.88 of it. The boundary constraints set the
+clocks at the ports with the specification's periods and the port budgets of
+the interface document. The Liberty views were written one corner a session,
+without a driving cell on the inputs. No Liberty view is written for memory
+BIST mode, which differs from the functional mode only in ``mbist_en`` = 1, so
+time BIST at the chip with the functional view and the BIST boundary
+constraints, or ask for a view of its own.
+
+``make views-readback`` times the top's LEF and Liberty in a wrapper with the
+boundary constraints and compares each port group with the top's sign-off
+(``runs/views_readback.rst``). The views give up to 0.6 ns more setup slack and
+0.15 ns more hold slack than sign-off, because they use the nominal extraction
+and the clock tree's minimum and maximum insertion delays in place of the mean
+arrival with 5% on-chip variation. When you time the chip on these views, keep
+that much margin at the block's ports.
 
 ============  ================================================================
 Corner        Libraries
