@@ -42,6 +42,16 @@ line   final, sign-off           d07dfb0  sign-off      +1.097   0         +0.04
        (first_pass)
 top    final, sign-off           d07dfb0  sign-off      +0.386   0         +0.088     0         0      SIGNOFF OPEN (mutants),
        (first_pass)                                                                                    16,428 cells
+line   deadline-cycle read       d6776ff  sign-off      +1.131   0         +0.033     0         n/r    physical checks pass,
+       (closure)                                                                                       20,552 cells
+top    views without wires       d6776ff  sign-off      +0.720   0         -0.006     0         n/r    hold miss at a detector
+       (closure)                                                                                       macro's data pin
+top    views with wires, hold    6b9567b  sign-off      +1.217   0         +0.117     0         0      SIGNOFF OPEN (mutants),
+       ECO (closure)                                                                                   509 hold buffers
+line   release 1.0               50180a6  sign-off      see release_1_0
+       (release_1_0)
+top    release 1.0               50180a6  sign-off      see release_1_0
+       (release_1_0)
 =====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
 Sign-off function runs
@@ -57,4 +67,6 @@ top      1a8e213                  mutants 25 of 30 (open in signoff/pending), co
 line     04ce370                  bench 15 of 15, mutants passed (both draws)
 top      0be89eb                  coverage 100 % of lines and branches, mutants 25 of 30
 line     0be89eb                  coverage 100 % of lines and branches, mutants 29 of 30
+top      (patience 40)            mutants 25 of 30, proof commands unchanged at a 20 s CPU limit (closure)
+top      d400eee                  bench 16 of 16, coverage 100 %, mutants 25 of 30 with the reset monitor (closure)
 =======  =======================  ==================================================

@@ -19,87 +19,109 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Both levels are routed to GDS and have been through the whole sign-off run, and
-the RTL is frozen (`runs/rtl_freeze.rst`). The partition is signed off
-(SIGNOFF PASS). The top's whole run ends SIGNOFF OPEN: every check passes but
-the mutants, of which five survive against four allowed (`signoff/pending`), so
-**the design is not signed off**. The figures below come
-from the layouts built from commit d07dfb0 and the sign-off runs on them
-(`runs/first_pass.rst`), unless a row names another run.
+Release 1.0 is commit 50180a6. From a clean checkout of it, `make signoff`
+built both levels to GDS, ran the sign-off command on the partition and then
+on the top, and ran the project's own scripts, and `signoff run --release`
+followed at both levels (`runs/release_1_0.rst`). The partition is signed off
+(SIGNOFF PASS). The top passes every check but the mutants, of which five
+survive against four allowed (`signoff/pending`), so its run ends SIGNOFF OPEN
+and its release run fails on that item: **the design is not signed off**. The
+figures below come from that release run unless a row names another. The
+commits after 50180a6 add the run records, this file, the wording of the
+pending row and the module-scope mutant proofs (`make mutant-proofs`), which
+`make signoff` does not run. They change no design, constraint or layout
+script.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | sign-off: partition WNS +1.097 ns, top +0.386 ns (top timed on the partition's views), TNS 0 at both, every mode; flat +0.750 ns | sign-off `slack`, `make flat-timing` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | sign-off: partition +0.047 ns, top +0.088 ns at the fast corner; flat +0.061 ns | sign-off `slack`, `make flat-timing` |
-| APB clock | 50 MHz, asynchronous | met in every mode and corner (sign-off `slack` at the top) | sign-off `slack` |
-| Scan shift | 25 MHz | met at both levels and flat (flat WNS +2.72 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.131 ns, top +1.217 ns (top timed on the partition's views), TNS 0, every mode; flat +1.163 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.033 ns, top +0.117 ns; flat +0.060 ns | sign-off `slack`, `make flat-timing` |
+| APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
+| Scan shift | 25 MHz | met at both levels and flat (top +3.589 ns, flat +3.776 ns at slow) | sign-off `slack`, `make flat-timing` |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
-| Burst rate | 100% of one byte per clock | 100% | testbench `workload` |
+| Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 47 | testbench, every run |
-| Partition cells | planned 18,000, limit 36,000 | 20,614 synthesized | sign-off `size` |
-| Top cells | planned 11,000 own logic, limit 22,000 | 16,428 synthesized (6,495 registers); 94,599 cells over all levels | `make top-synth`, sign-off `levels` |
+| Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
+| Top cells | planned 11,000 own logic, limit 22,000 | 16,411 synthesized (6,495 registers) | sign-off `size` |
+| Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2 | sign-off `goals` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
 | Routing | no overflow, no violation | 0 overflow and 0 violations at both levels | flow logs |
 | DRC and LVS | clean, no waiver | 0 DRC items and LVS clean at both levels (density not checked, no metal fill) | sign-off `drc`, `lvs` |
-| Static IR drop | 2% at 1.25 x peak power (0.6% partition, 1.0% top at workload power) | worst total 0.74% (VSS, taps to `u_line3`'s cells); partition 0.095%, top 0.67% | `make grid` |
-| Current density | under 70% of the DC limit | at most 23.2% of the 70% limit (Metal1 rail) | `make grid` |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.32% (VSS, taps to `u_line3`'s cells); partition 0.17%, top 1.20%, at 1.25 x the fast corner's 245.9 mW | `make grid` (`runs/grid_report.rst`) |
+| Current density | under 70% of the DC limit | at most 41% of the 70% limit (Metal1 rail of the top's VSS) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles | `make gate-xstate` |
-| Memory BIST | all 20 macros | all 20 pass on the routed netlists | `make gate-mbist` |
+| Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132 | `make gate-mbist` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 29 of 30 and 18 of 20; top 25 of 30 (pending) and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
 
-Open items stand in `signoff/pending` with their figures. The run table and
-the records of the runs that decided something are in `runs/`.
+Closed: timing in every mode and corner at both levels and flat, routing, DRC
+and LVS, the grid at 1.25 times the peak workload, scan and BIST on the routed
+netlists, coverage, the partition's mutants, the frozen outline, and the hand-off
+views with their read-back. Open: the top's mutants, 25 of 30 against 26
+(`signoff/pending`, `runs/closure.rst`). The run table and the records of the
+runs that decided something are in `runs/`, the closure of the weaknesses in
+`runs/closure.rst` and the worst paths in `runs/worst_paths.rst`.
+
+## Hand-off views
+
+`make views` (part of `make`) writes into `build/views`: the GDS of
+`rsd_line` and of `rsd_top` with the four partitions merged in, the LEF
+abstracts of both levels (the top's taps as TopMetal2 pins, the notch free of
+obstructions), Liberty of the partition and of the top in `func` and `shift`
+mode at the slow, typical and fast corners, the netlists with scan, one SPEF a
+level (the kit has one extraction rule file) and the chip's boundary
+constraints for `func`, `shift` and `bist`. `make views-readback` times the
+top's LEF and Liberty in a wrapper and compares each port group with sign-off
+(`runs/views_readback.rst`). `doc/integration.rst` is written for the chip
+team.
 
 ## Known weaknesses
 
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
-* A verdict that arrives in its deadline cycle, for a symbol exactly E bytes
-  long, holds the input for about two cycles per symbol (seen with I = D = 1
-  and S = E = 16), which breaks one byte per clock for such a demapper.
-* The partition keeps early verdicts for the next two symbols only. A third
-  (possible only with one-byte symbols during an input hold) is ignored, and
-  that symbol is taken as clean and counted as a missing verdict.
-* The demapper's gap rule, ceil(S/16) + 4 idle cycles after a symbol of S
-  bytes, does not cover the design's worst-case need of ceil(Smax/16) + 1
-  after every symbol when lengths vary strongly and verdicts come late. Full
-  rate then rests on the symbol table's spare entries (3 of 14 used in the
-  peak workload).
-* ``out_ready`` is not registered at the partition's pin.
-* Five mutants of the top survive (`signoff/pending`): two change no port, two
-  show only with resets shorter than the minimum, and one needs a failing
-  macro.
+* Five mutants of the top survive (`signoff/pending`). Two change no output
+  with `test_mode` low, which `make mutant-proofs` proves at module scope, but
+  do with it high, when every clock gate is open. Two are lost resets that no
+  legal reset shows at a port, and one needs a failing macro.
+* Full rate rests on demapper rules that the interface document states and the
+  specification derives: symbols of 2 to E bytes, and a gap rule on every two
+  consecutive gaps. A one-byte symbol while the input is held can lose its
+  successor's verdict, and gaps below the rule can fill the symbol table.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.
-* The partition is 15% and the top's own logic 49% over their planned cell
-  counts, within the limits.
+* The partition is 14% and the top's own logic 49% over their planned cell
+  counts, within the limits (size table per module in the specification).
 * The top's global route closes with little room: the tightest gcell is at
-  108%, and small changes of the partition's views moved the overflow between
-  0 and 127 tracks before the reference macros were moved
-  (`runs/first_pass.rst`).
+  108%.
+* The top's hold ECO added 509 hold buffers and resized 191 cells, more than
+  its 36 failing endpoints needed, because the repair overshoots its margin.
+* The top level's drop at 1.25 times the peak is 1.20% against its 1.25% share
+  (VSS, near the detectors' corner), with the memories' power taken from their
+  counted accesses and all power at the fast corner drawn at 1.2 V.
+* The Liberty views give up to 0.6 ns more setup slack and 0.15 ns more hold
+  slack at the top's ports than sign-off (`runs/views_readback.rst`). No BIST
+  mode view is written.
+* No sign-off mode times scan capture (`test_mode` = 1, `scan_en` = 0).
 * The flow's global-route check cannot see the partition's gates, so the
-  partition abstract carries the pins' antenna areas, added by the abstract
-  script, and the top places a diode at every partition edge net. The kit's
-  stricter antenna deck has not been run on the top's GDS.
+  partition abstract carries the pins' antenna areas and the top places a
+  diode at every partition edge net. The kit's stricter antenna deck has not
+  been run on the top's GDS.
 * The kit's 512x64 SRAM layout holds 795 Metal1 pin shapes off the 5 nm grid.
   Sign-off takes the kit's macros as black boxes, so this shows only when the
   top is checked with a partition's GDS inside it (`runs/first_pass.rst`).
 * No metal fill is inserted, and sign-off's DRC notes that density was not
-  checked.
+  checked. The top's GDS boundary is the whole bounding box; the notch shows
+  in the abstract and in `doc/integration.rst`.
 * The gate-level checks run without cell delays and cover scan shift, not
-  capture. Flat timing and the grid report use the flow's one extraction,
-  not a minimum and maximum RC.
+  capture. Flat timing, the views and the grid report use the kit's one
+  extraction rule file, not a minimum and maximum RC.
 * The SDC sets no clock-path slew limit, so the project has no clock-slew
   script. Sign-off's `clocks` check holds clock-pin slew to 150 ps at the
   typical corner.
-* The mutant check's netlist once failed in simulation because Verilator reads
-  a part-select with a negative start unshifted; the detector's RTL was
-  rewritten to an equal form (`runs/mutants_baseline.rst`).
 
 ## Building
 
@@ -113,14 +135,18 @@ Make `build/` a link to a folder outside the checkout, then run:
 
 | Command | What it does |
 |---|---|
-| `make` | every result from the committed files: both levels to GDS, the partition's views, checks and pictures |
+| `make` | every result from the committed files: both levels to GDS, the partition's views, checks, pictures and the hand-off views |
 | `make ci` | the test command: model tests, unit testbenches, sign-off `lock,design,bench,coverage,mutants` at both levels, the partition to GDS with flow checks, equivalence and early sign-off, the top through placement on the routed partition's views with its checks and early sign-off, and each own check on its bad inputs |
 | `make line-route`, `make top-route` | either level to GDS (`build/rsd_line/final`, `build/rsd_top/final`) |
-| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the own scripts and their bad inputs; fails if any of them fails |
+| `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the own scripts (with the views, their read-back and the worst-path table) and their bad inputs; fails if any of them fails |
 | `make gate` | scan shift through every chain, the four-state reset check and memory BIST on the routed netlists |
 | `make flat-timing` | the top with its four partitions and their parasitics, every mode at the slow and fast corners |
 | `make grid` | IR drop and current density per tap, strap and via at the peak workload |
 | `make clock-gating` | share of the flops behind a clock gate at each level |
+| `make views`, `make views-readback` | the hand-off views in `build/views`, and the top's views timed in a wrapper against sign-off |
+| `make worst-paths` | the worst setup and hold endpoints of both levels' sign-off runs |
+| `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
+| `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
 
 Every layout step runs on four threads (`THREADS`), and the results above
 come from that setting.
