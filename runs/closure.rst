@@ -26,15 +26,15 @@ in which the verdict resolves or defaults the entry (``rtl/line/rsd_tag.sv``).
 With symbols of at most E bytes no read waits for a verdict at all, which the
 specification now derives (Addressing).
 
-=========================================  ==========  ==========================
-Partition unit test ``deadline``           Rate        ``in_ready`` low (cycles)
-=========================================  ==========  ==========================
-S = E, verdicts in the deadline cycle      100 %       0
-S = E, every verdict missing               100 %       0
-S = E, early verdicts                      100 %       0
-S = E + 1, verdicts at the deadline, I = 1 85.6 %      432 (outside the rule)
-RTL before the change, S = E, I = 1        89.0 %      320 (the test fails)
-=========================================  ==========  ==========================
+============================================  ==========  ==========================
+Partition unit test ``deadline``              Rate        ``in_ready`` low (cycles)
+============================================  ==========  ==========================
+S = E, verdicts in the deadline cycle         100 %       0
+S = E, every verdict missing                  100 %       0
+S = E, early verdicts                         100 %       0
+S = E + 1, verdicts at the deadline, I = 1    85.6 %      432 (outside the rule)
+RTL before the change, S = E, I = 1           89.0 %      320 (the test fails)
+============================================  ==========  ==========================
 
 The partition's timing was not hurt: setup +1.131 ns against +1.097 ns before.
 
