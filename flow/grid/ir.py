@@ -877,8 +877,8 @@ def report(args):
     text.append("")
     text.append(f"Supply {supply:.2f} V. Loads: {load:g} x the workload's power at the {corner} corner, "
                 f"{load:g} x {totals[corner] * 1e3:.3f} mW = {load * totals[corner] * 1e3:.3f} mW.")
-    text.append(f"Limits at that load: drop {args.line_limit:.1f}% in a partition, {args.top_limit:.1f}% at the top, "
-                f"{args.total_limit:.1f}% in total per rail; current density 70% of the technology LEF's "
+    text.append(f"Limits at that load: drop {args.line_limit:g}% in a partition, {args.top_limit:g}% at the top, "
+                f"{args.total_limit:g}% in total per rail; current density 70% of the technology LEF's "
                 f"DCCURRENTDENSITY.")
     text.append("")
     text.append("Method")

@@ -174,16 +174,16 @@ def write(data, counts, spans, energies, signoff, command):
     text += ["Drop per rail", "-" * 13, ""]
     worst = {level: max(rail[level]["pct"] for rail in data["rails"].values() if level in rail)
              for level in ("partition", "top", "total")}
-    within = all(worst[level] <= limits[level] * (load if level != "total" else 1.0) for level in worst)
+    within = all(worst[level] <= limits[level] for level in worst)
     text += paragraph(
-        f"Limits at {load:g} times the workload power: {limits['partition']:.1f}% inside a partition, "
-        f"{limits['top']:.1f}% from the taps to the partition pins and the top's cells, "
-        f"{limits['total']:.1f}% in total, of {supply:.1f} V. The specification gives the partition and top "
-        f"shares at the workload power, where they add up to {limits['total'] / load:.1f}%, so at {load:g} "
-        f"times it they are {limits['partition'] * load:.2f}% and {limits['top'] * load:.2f}%, and the limits "
-        f"applied here are {load:g} times tighter than that. Against {limits['partition'] * load:.2f}% and "
-        f"{limits['top'] * load:.2f}% the worst drops ({worst['partition']:.3f}% and {worst['top']:.3f}%) "
-        f"{'pass' if within else 'still fail'}.")
+        f"Limits at {load:g} times the workload power: {limits['partition']:g}% inside a partition, "
+        f"{limits['top']:g}% from the taps to the partition pins and the top's cells, "
+        f"{limits['total']:g}% in total, of {supply:.1f} V. The specification gives the partition and top "
+        f"shares at the workload power, {limits['partition'] / load:g}% and {limits['top'] / load:g}%, which "
+        f"add up to the total of {limits['total']:g}% divided by {load:g}. At {load:g} times the power they "
+        f"become the {limits['partition']:g}% and {limits['top']:g}% "
+        f"checked here. The worst drops ({worst['partition']:.3f}% and {worst['top']:.3f}%) "
+        f"{'pass' if within else 'fail'}.")
     rows = []
     for net, rail in data["rails"].items():
         cells = [net]
