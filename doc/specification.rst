@@ -678,6 +678,19 @@ stalls, as
 where k counts from the armed symbol's first byte and the constants are those
 of Fixed delays.
 
+A framer stall can leave a line's output one cycle behind long after the
+stall ends. While ``fr_ready`` is low the partition's output stage fills its
+spare entry and the decoder holds its output for a cycle. If the line's output
+then runs without a gap, that cycle is never made up, and a codeword whose
+first byte follows the previous codeword's last byte directly leaves one cycle
+late. The testbench leaves out a codeword that met a stall after its
+releasing byte, or whose predecessor's last byte left at the bound or later,
+so such a codeword is measured at 48 cycles. Of the top's runs only ``stall``
+shows it, once: the first byte of codeword 53 of line 3 (I = 64, D = 3,
+N = 64, 10% input bubbles) leaves 145 cycles after the last cycle with
+``fr_ready`` low, one cycle after codeword 52's last byte, with the line's
+output unbroken in between. Every other run's largest latency is 47 cycles.
+
 The decoder never waits, so one codeword's output never delays the next
 codeword's start. For N of 64 and more the partition delivers one byte per
 clock. For N below 64 it may hold its input between codewords.
