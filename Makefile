@@ -35,7 +35,8 @@ endef
 LINE_BUILD := $(BUILD)/rsd_line
 LINE_JSON := designs/rsd_line.json
 LINE_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LINE_JSON)"))["files"]))')
-LINE_CONSTRAINTS := $(wildcard constraints/rsd_line/*.sdc)
+# The boundary constraints serve the read-back of the views, not the layout
+LINE_CONSTRAINTS := $(filter-out constraints/rsd_line/boundary_%,$(wildcard constraints/rsd_line/*.sdc))
 LINE_NETLIST := $(LINE_BUILD)/synth/rsd_line.v
 LINE_FLOORPLAN := $(LINE_BUILD)/floorplan/floorplan.tcl
 # Scripts of the stock flow's stages; the views, pictures and reports have their own
@@ -119,17 +120,26 @@ LINE_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 LINE_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
-LINE_VIEW_SCRIPTS := flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl
+LINE_VIEW_SCRIPTS := flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl flow/views/extract.tcl
+
+# Parasitics as sign-off extracts them
+# The kit's rule file is nominal. Each corner scales its capacitance by the spread of the kit's
+# minimum and maximum rule sets and keeps the resistance, as sign-off does. The extraction runs in
+# OpenROAD on the routed DEF: the layout tool's own gave about 5% more wire capacitance, and its
+# database holds a tenth of the technology LEF's cut resistances.
+RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_SCALES := slow 1.12 typ 1 fast 0.88
+EXTRACT = VIEW_RULES=$(RC_RULES) VIEW_C_SCALES="$(RC_SCALES)" $(OPENROAD) -no_init -threads 1 -exit flow/views/extract.tcl
 
 define line_timing_view
-	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-	VIEW_LIB=$(LINE_VIEWS)/rsd_line_$(1).lib \
+	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_SPEF=$(LINE_VIEWS)/rsd_line_$(1).spef VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_LIB=$(LINE_VIEWS)/rsd_line_$(1).lib \
 	  $(PNR) -exit flow/rsd_line/timing_view.tcl > $(LINE_VIEWS)/$(1).log 2>&1 || (tail -20 $(LINE_VIEWS)/$(1).log; exit 1)
 endef
 
 line-views: line-route
 	$(call when_changed,$(LINE_BUILD)/views.stamp,$(LINE_ROUTED) $(LINE_VIEW_SCRIPTS), \
-	  $(MAKE) --no-print-directory line-views-flow)
+	  $(MAKE) --no-print-directory line-views-flow, $(RC_RULES) $(RC_SCALES))
 
 .PHONY: line-views-flow
 line-views-flow:
@@ -139,6 +149,9 @@ line-views-flow:
 	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_LEF=$(LINE_VIEWS)/rsd_line.lef \
 	  $(PNR) -exit flow/rsd_line/abstract.tcl > $(LINE_VIEWS)/abstract.log 2>&1 || (tail -20 $(LINE_VIEWS)/abstract.log; exit 1)
 	cp $(LINE_FINAL)/6_final.gds $(LINE_VIEWS)/rsd_line.gds
+	VIEW_LEFS="$(LINE_LEFS)" FINAL_DEF=$(LINE_ROUTED) VIEW_SPEF_PREFIX=$(LINE_VIEWS)/rsd_line \
+	  $(EXTRACT) > $(LINE_VIEWS)/extract.log 2>&1 || (tail -20 $(LINE_VIEWS)/extract.log; exit 1)
+	grep '^views:' $(LINE_VIEWS)/extract.log
 	$(call line_timing_view,slow,$(LINE_SLOW_LIBS))
 	$(call line_timing_view,typ,$(LINE_TYP_LIBS))
 	$(call line_timing_view,fast,$(LINE_FAST_LIBS))

@@ -324,7 +324,7 @@ LEF          ``rsd_line.lef``, abstract           ``rsd_top.lef``, abstract with
                                                   TopMetal2 pins
 Liberty      ``rsd_line_{slow,typ,fast}.lib``     ``rsd_top_{func,shift}_{slow,typ,fast}.lib``
 netlist      ``rsd_line.v``, with scan chains     ``rsd_top.v``, with scan chains
-SPEF         ``rsd_line_nom.spef``                ``rsd_top_nom.spef``
+SPEF         ``rsd_line_{slow,typ,fast}.spef``    ``rsd_top_{slow,typ,fast}.spef``
 SDC          none                                 ``rsd_top_boundary_{func,shift,bist}.sdc``
 ===========  ===================================  ===========================================
 
@@ -332,23 +332,28 @@ The abstract's ``SIZE`` is the bounding box, 3,322 x 3,223 um. Every layer that
 the block uses, Metal1 to TopMetal2, carries obstructions that cover exactly
 the L and leave the notch free, and the ten taps are cut out of the TopMetal2
 obstruction, so that your straps can land anywhere on them. The kit has one
-extraction rule file, so each level has one SPEF, written with the nominal
-rules. Sign-off derives its slow and fast parasitics from the same extraction
-by scaling capacitance to 1.12 and 0.88 of it. The boundary constraints set the
-clocks at the ports with the specification's periods and the port budgets of
-the interface document. The Liberty views were written one corner a session,
-without a driving cell on the inputs. No Liberty view is written for memory
+extraction rule file, which is nominal. Each level's SPEF is extracted with it
+and the technology LEF's cut resistances, and written once for each corner
+with its capacitance scaled to 1.12 (slow), 1 (typical) and 0.88 (fast) of the
+nominal, as sign-off scales it. The boundary constraints set the clocks at
+the ports with the specification's periods and the port budgets of the
+interface document. The Liberty views were written on these parasitics, one
+corner a session, with on-chip variation and the 5% derates and without a
+driving cell on the inputs. No Liberty view is written for memory
 BIST mode, which differs from the functional mode only in ``mbist_en`` = 1, so
 time BIST at the chip with the functional view and the BIST boundary
 constraints, or ask for a view of its own.
 
-``make views-readback`` times the top's LEF and Liberty in a wrapper with the
-boundary constraints and compares each port group with the top's sign-off
-(``runs/views_readback.rst``). The views give up to 0.6 ns more setup slack and
-0.15 ns more hold slack than sign-off, because they use the nominal extraction
-and the clock tree's minimum and maximum insertion delays in place of the mean
-arrival with 5% on-chip variation. When you time the chip on these views, keep
-that much margin at the block's ports.
+The boundary constraints count each budget from the clock at the block's port,
+while the specification counts it from the mean clock arrival at the block's
+registers. The difference is the block's insertion delay, which the views give
+as ``min_clock_tree_path`` and ``max_clock_tree_path``, and which your clock
+tree must balance. ``make views-readback`` times the top's LEF and Liberty in a
+wrapper, with the budgets moved to the mean arrival that sign-off reports, and
+compares each port group with the top's sign-off in the functional and shift
+modes (``runs/views_readback.rst``). No port group of the views is more than
+0.024 ns more optimistic than sign-off, and outputs read up to 0.10 ns
+pessimistic.
 
 ============  ================================================================
 Corner        Libraries
@@ -391,9 +396,9 @@ These are not fixed. The list that the project keeps is in the README.
   the gate-level checks run without cell delays and cover shift, not capture.
 * The top's global route closes with little room. Its tightest gcell is at
   108%, so an ECO that adds wiring in the top core may overflow.
-* Flat timing (``make flat-timing``) and the grid report use the flow's single
-  extraction, not a minimum and a maximum RC. Sign-off extracts each corner
-  itself.
+* The grid report uses the flow's single extraction, not a minimum and a
+  maximum RC. Flat timing (``make flat-timing``) reads each level's sign-off
+  parasitics at each corner.
 * The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
   clock-pin slew to 150 ps at the typical corner.
 * The equivalence job turns the tool's control rule off, so pulses on clocks

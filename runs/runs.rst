@@ -48,6 +48,9 @@ top    views without wires       d6776ff  sign-off      +0.720   0         -0.00
        (closure)                                                                                       macro's data pin
 top    views with wires, hold    6b9567b  sign-off      +1.217   0         +0.117     0         0      SIGNOFF OPEN (mutants),
        ECO (closure)                                                                                   509 hold buffers
+top    views on sign-off's       working  sign-off      +0.878   0         +0.106     0         n/r    timing checks only,
+       parasitics                tree                                                                  982 hold buffers; flat
+       (views_readback)                                                                                +0.877 / +0.033
 line   release 1.0               50180a6  sign-off      +1.131   0         +0.033     0         0      SIGNOFF PASS with --release
        (release_1_0)
 top    release 1.0               50180a6  sign-off      +1.217   0         +0.117     0         0      --release: FAIL on mutants,

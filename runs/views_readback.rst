@@ -1,61 +1,166 @@
 Hand-off views read back against sign-off
 ==========================================
 
-The top's abstract and its functional timing views are read back the way the
-chip will use them. ``make views-readback`` reads ``rsd_top.lef`` and
-``rsd_top_func_slow.lib`` (then ``rsd_top_func_fast.lib``, in a session of its
-own) into the timer, links a wrapper that instantiates ``rsd_top`` once with
-each of its 308 signal pins on a port of its own, and applies
-``constraints/rsd_top/boundary_func.sdc``. The clocks stay ideal at the wrapper's
-ports, so the timer puts the block's registers on the clock edge through the
-clock-tree paths of the timing view, as a balanced chip tree would. The session
-fails when either view does not parse, when the LEF and the Liberty disagree on
-a pin, or when a port group has no path.
+The abstracts and timing views are read back the way their user will read them.
+``make views-readback`` reads a level's LEF and its Liberty at the slow corner
+(then at the fast corner, in a session of its own) into the timer, links a
+wrapper that instantiates the block once with each signal pin on a port of its
+own, and applies the block's boundary constraints. Three read-backs run:
 
-The figures come from the layouts routed from the working tree after commit
-ab4a735, the views that ``make views`` built from them, and a sign-off run of
-the slack check alone (``signoff run signoff/rsd_top.toml --only slack``) on
-the same routed top. Its ``func`` reports were passed as ``VIEWS_SIGNOFF_slow``
-and ``VIEWS_SIGNOFF_fast``. Sign-off's figure for a group is the worst of the
-endpoint paths in its ``sta.tsv`` that start (inputs) or end (outputs) at one of
-the group's ports. The view's figure is taken at that same port.
+===============  ====================================  ==========================================  =============================
+Read-back        Views                                 Constraints                                 Compared with
+===============  ====================================  ==========================================  =============================
+``rsd_top``      ``rsd_top.lef``,                      ``constraints/rsd_top/boundary_func.sdc``   the top's ``func`` sign-off
+``func``         ``rsd_top_func_{slow,fast}.lib``
+``rsd_top``      ``rsd_top.lef``,                      ``constraints/rsd_top/boundary_shift.sdc``  the top's ``shift`` sign-off
+``shift``        ``rsd_top_shift_{slow,fast}.lib``
+``rsd_line``     ``rsd_line.lef``,                     ``constraints/rsd_line/boundary_func.sdc``  the partition's ``func``
+``func``         ``rsd_line_{slow,fast}.lib``                                                      sign-off
+===============  ====================================  ==========================================  =============================
+
+For each port group, sign-off's figure is the worst of the endpoint paths in
+its ``sta.tsv`` that start (inputs) or end (outputs) at one of the group's
+ports, and the view's figure is taken at that same port. The read-back fails
+when a view does not parse, when the LEF and the Liberty disagree on a pin,
+when a port group has no path in the wrapper, or when a view is more optimistic
+than sign-off by more than 0.05 ns at setup or hold.
+
+How the views are written
+-------------------------
+
+Both levels' timing views now see the layout as sign-off does. The parasitics
+are extracted in OpenROAD from the routed DEF with the kit's rule file and the
+technology LEF's cut resistances, and one SPEF is written for each corner with
+its capacitance scaled (``*C_UNIT`` 1.12 pF at slow, 1 at typical, 0.88 at
+fast, resistance unscaled). Each of the six SPEF files (two levels, three
+corners) is equal to the one that sign-off wrote for the same layout in every
+line after the header's date and program lines. Each view is written in a
+session of one corner with on-chip variation analysis, the constraints' 5%
+derates, propagated clocks, and recovery, removal and clock-gating checks on.
+
+The 1.0 views differed from this in three ways. The layout tool's own
+extraction gave about 5% more capacitance a net than sign-off's. Its database
+holds the platform's estimate of the cut resistances (2 ohm for Via1 to Via4,
+0.4 for TopVia1, 0.22 for TopVia2), a tenth of the technology LEF's values,
+which sign-off uses. The capacitance was not scaled at any corner. The
+partition's clock-tree insertion delay in its slow view rose by about 0.1 ns
+(``min_clock_tree_path`` 1.035 to 1.138 ns at the smallest input slew), and the
+top was laid out again on the new partition views.
+
+Counting the budgets
+--------------------
+
+Sign-off counts every port budget from the clock arrival at a reference
+register nearest the mean register arrival. It takes that register's late
+arrival for maximum input and minimum output delays and its early arrival for
+the others, and these are the mean arrival times 1.05 and 0.95. The wrapper
+does the same. Its clocks are propagated, so the view's arcs carry the block's
+own clock latency, and each budget of the boundary constraints is moved by the
+mean arrival that sign-off's report of that mode and corner gives
+(``reference`` lines of ``sta.tsv``), times the derate of its side. The boundary
+constraints themselves are unchanged, and count from the clock at the port.
+
+==================  ===========  ==========
+Mean arrival, ns    slow, setup  fast, hold
+==================  ===========  ==========
+top ``clk``         2.530        1.071
+top ``pclk``        1.461        0.636
+partition ``clk``   1.495        0.636
+==================  ===========  ==========
 
 Results
 -------
 
-Slack in ns, setup at ``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``. The
-port is the one of sign-off's worst path in the group.
+The figures come from the working tree after commit aa5bfd5. The partition is
+the release layout of 50180a6, and its sign-off reports are those of the
+release run. The top was routed again on the new partition views
+(``make top-route``) and timed by a sign-off run of the timing checks alone
+(``signoff run signoff/rsd_top.toml --only timing``), which passed all eight
+(setup +0.878 ns, hold +0.106 ns). Difference is the view's slack less
+sign-off's at sign-off's worst port of the group, setup at
+``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``. A positive difference is
+optimism.
 
-=====================  ==============  ======  ========  ==========  ===============  =====  ========  ==========
-Port group             Setup port      View    Sign-off  Difference  Hold port        View   Sign-off  Difference
-=====================  ==============  ======  ========  ==========  ===============  =====  ========  ==========
-demapper inputs        dm3_err_first   2.553   2.095     +0.459      dm3_err_data[9]  0.248  0.145     +0.103
-``dmN_byte_ready``     dm0_byte_ready  3.537   3.188     +0.349      dm2_byte_ready   0.474  0.323     +0.150
-framer outputs         fr_data[54]     3.102   2.969     +0.133      fr_data[4]       0.318  0.173     +0.145
-``fr_ready``           fr_ready        2.400   1.949     +0.450      fr_ready         0.256  0.146     +0.110
-APB inputs             apb_paddr[7]    3.531   2.940     +0.591      apb_paddr[8]     0.265  0.146     +0.120
-APB outputs            apb_prdata[31]  10.039  9.920     +0.119      apb_pready       0.222  0.177     +0.045
-scan inputs            scan_in[9]      2.986   2.390     +0.596      scan_in[16]      0.248  0.148     +0.100
-scan and BIST outputs  scan_out[11]    2.748   2.420     +0.327      mbist_fail       0.307  0.163     +0.145
-=====================  ==============  ======  ========  ==========  ===============  =====  ========  ==========
+Top, functional mode. The 1.0 columns are the read-back of release 1.0, with
+ideal clocks in the wrapper.
 
-In six of the eight groups the view's worst setup port is the same as
-sign-off's. In the other two the view's own worst figures are 3.101 ns at
-``fr_data[1]`` and 2.739 ns at ``scan_out[8]``.
+=====================  =========  =========  ===============  =========  =========  ================
+Port group             Setup 1.0  Setup now  Setup port now   Hold 1.0   Hold now   Hold port now
+=====================  =========  =========  ===============  =========  =========  ================
+demapper inputs        +0.459     +0.007     dm1_byte_first   +0.103     -0.003     dm3_err_first
+``dmN_byte_ready``     +0.349     -0.049     dm0_byte_ready   +0.150     -0.026     dm2_byte_ready
+framer outputs         +0.133     -0.103     fr_data[2]       +0.145     -0.034     fr_data[12]
+``fr_ready``           +0.450     +0.017     fr_ready         +0.110     -0.008     fr_ready (flat)
+APB inputs             +0.591     +0.001     apb_paddr[7]     +0.120     -0.001     apb_pwdata[24]
+APB outputs            +0.119     -0.038     apb_pslverr      +0.045     -0.020     apb_prdata[30]
+scan inputs            +0.596     +0.004     scan_in[7]       +0.100     +0.005     scan_in[17]
+scan and BIST outputs  +0.327     +0.009     scan_out[5]      +0.145     -0.019     scan_out[19]
+=====================  =========  =========  ===============  =========  =========  ================
 
-Why they differ
----------------
+Top, scan shift mode, read back for the first time. Setup slacks are those of a
+40 ns period, and every difference equals the functional one at the same port.
 
-Every group has more slack in the views than in sign-off, by 0.12 to 0.60 ns for
-setup and 0.05 to 0.15 ns for hold. The views carry the kit's one nominal
-extraction, while sign-off scales the capacitance by 1.12 at the slow corner and
-by 0.88 at the fast one. Sign-off also counts the budgets from the mean register
-clock arrival with 5% OCV on the clock paths (2.09 ns for ``clk`` and 1.41 ns for
-``pclk`` at the slow corner), whereas the timing view stands for each tree by its
-minimum and maximum clock-tree paths (1.53 and 1.89 ns for ``clk``, 1.17 and
-1.29 ns for ``pclk``). The views therefore overstate the boundary slack. Keep at least 0.6 ns of setup and 0.15 ns of hold slack at the
-block's ports when the chip is timed on the views, or time the block flat with
-its netlist and SPEF.
+=====================  ==========  ===========  ==========  ======  ========  ==========
+Port group             Setup view  Setup s.-o.  Difference  Hold    Hold      Difference
+                                                            view    s.-o.
+=====================  ==========  ===========  ==========  ======  ========  ==========
+demapper inputs        33.425      33.418       +0.007      0.142   0.145     -0.003
+``dmN_byte_ready``     34.660      34.709       -0.049      0.300   0.326     -0.026
+framer outputs         34.115      34.218       -0.103      0.137   0.172     -0.034
+``fr_ready``           32.373      32.356       +0.017      0.328   0.335     -0.008
+APB inputs             22.131      22.129       +0.001      0.163   0.164     -0.001
+APB outputs            29.892      29.930       -0.038      0.133   0.153     -0.020
+scan inputs            33.163      33.159       +0.004      0.192   0.187     +0.005
+scan and BIST outputs  33.516      33.507       +0.009      0.162   0.181     -0.019
+=====================  ==========  ===========  ==========  ======  ========  ==========
+
+Partition, functional mode, against the partition's own sign-off, read back
+for the first time.
+
+=====================  ==========  ===========  ==========  ======  ======  ==========
+Port group             Setup view  Setup s.-o.  Difference  Hold    Hold    Difference
+                                                            view    s.-o.
+=====================  ==========  ===========  ==========  ======  ======  ==========
+byte inputs            2.497       2.474        +0.023      0.085   0.096   -0.011
+``in_ready``           2.600       2.657        -0.057      0.210   0.215   -0.005
+verdict inputs         2.554       2.531        +0.022      0.096   0.107   -0.011
+decoded outputs        2.225       2.265        -0.040      0.230   0.234   -0.004
+``out_ready``          1.739       1.716        +0.023      0.114   0.125   -0.011
+configuration inputs   2.468       2.444        +0.024      0.081   0.092   -0.011
+event outputs          2.721       2.784        -0.063      0.137   0.146   -0.008
+scan inputs            2.187       2.192        -0.005      0.077   0.077   -0.000
+scan and BIST outputs  1.932       1.958        -0.026      0.249   0.252   -0.003
+=====================  ==========  ===========  ==========  ======  ======  ==========
+
+No group is more optimistic than sign-off by more than 0.024 ns.
+
+What remains
+------------
+
+To separate the parasitics from the budget convention, the 1.0 views were also
+read back with the convention above against the 1.0 sign-off reports. They
+were still 0.08 to 0.40 ns optimistic at setup (``dmN_byte_ready`` +0.403, APB
+inputs +0.369, scan outputs +0.383) and up to 0.14 ns at hold, and pessimistic
+by similar amounts elsewhere, so the parasitics alone moved the block's clock
+latency inside the arcs by several tenths of a nanosecond.
+
+With the new views, inputs are within +0.024 ns at setup and +0.005 ns at hold.
+Outputs read up to 0.103 ns pessimistic at setup and 0.034 ns at hold. For an
+output, sign-off's launching register and its reference register share part of
+their clock path, and sign-off removes the derate on that shared part (clock
+reconvergence pessimism removal). The view hides both clock paths inside one
+arc, so it cannot take that credit, and the amount depends on where the two
+paths part in the tree.
+
+Sign-off's report lists only the worst path of each endpoint, so a port whose
+paths are never the worst at their endpoints has no figure there. In this
+layout that is the hold of ``fr_ready``, whose endpoints in ``u_merge`` have
+worse hold paths from other registers. For such a group the read-back takes
+the port's worst slack from the flat timing of the same layout instead, which
+reads sign-off's parasitics and counts the budgets from the same reference
+registers (``ports.txt`` of each ``make flat-timing`` session). The table marks
+those figures with "flat". The flat hold of ``fr_ready`` at the fast corner is
+0.335 ns, and the view's 0.328 ns is 0.008 ns pessimistic against it.
 
 Failure on bad inputs
 ---------------------
@@ -63,23 +168,29 @@ Failure on bad inputs
 ``make views-check-tests`` runs each check of the views on a bad input, and
 each must fail with its own message.
 
-=============================  ====================================================================  =================================================================
-Check                          Bad input in ``tests/cases/``                                         Message
-=============================  ====================================================================  =================================================================
-read-back, pins of both views  ``views_lef_without_pin.sed``, the top's LEF without ``scan_in[19]``  pins only in the Liberty: scan_in[19]
-read-back, port groups         ``views_boundary_no_apb.sdc``, no APB budgets                         no max path for the port group apb_inputs
-LEF report, notch              ``views_lef_notch_blocked.sed``, a Metal3 obstruction in the notch    10000.000 um2 of obstructions on Metal3 lie in the notch
-LEF report, taps               ``views_taps_shifted.toml``, one VDD source 32 um east of its tap     the sign-off source VDD on TopMetal2 at (864, 3208) is on 0 pins
-GDS check, extent              the partition's GDS against the top's die                             the bounding box of rsd_line is (0,0;1618.56,1020.6), not the die
-=============================  ====================================================================  =================================================================
+=============================  ======================================================================  =================================================================
+Check                          Bad input in ``tests/cases/``                                           Message
+=============================  ======================================================================  =================================================================
+read-back, pins of both views  ``views_lef_without_pin.sed``, the top's LEF without ``scan_in[19]``    pins only in the Liberty: scan_in[19]
+read-back, port groups         ``views_boundary_no_apb.sdc``, no APB budgets                           no max path for the port group apb_inputs
+read-back, tolerance           ``views_boundary_loose_framer.sed``, framer output budget 4.0 ns        FAULT framer_outputs max: the view at fr_data[2] is 0.597 ns more
+                                                                                                       optimistic than sign-off, over the tolerance of 0.050 ns
+read-back, flat reference      no flat timing of the layout                                            views: missing flat timing .../func_slow/ports.txt
+read-back, flat tolerance      ``views_flat_fr_ready_low.sed``, flat hold of ``fr_ready`` 0.1 ns       FAULT framer_ready min: the view at fr_ready is 0.228 ns more
+                                                                                                       optimistic than flat timing, over the tolerance of 0.050 ns
+LEF report, notch              ``views_lef_notch_blocked.sed``, a Metal3 obstruction in the notch      10000.000 um2 of obstructions on Metal3 lie in the notch
+LEF report, taps               ``views_taps_shifted.toml``, one VDD source 32 um east of its tap       the sign-off source VDD on TopMetal2 at (864, 3208) is on 0 pins
+GDS check, extent              the partition's GDS against the top's die                               the bounding box of rsd_line is (0,0;1618.56,1020.6), not the die
+=============================  ======================================================================  =================================================================
 
 What was not checked
 --------------------
 
-Only the functional mode was read back, at the slow and fast corners. The shift
-views and the typical corner were written but not timed in the wrapper. The
-wrapper has no wires, and its drivers and loads are those of the boundary SDC
-(``sg13g2_buf_4``, 10 fF). Sign-off's ``sta.tsv`` lists each endpoint's worst path
-only, so an input port whose paths are never the worst at their endpoint does
-not show in sign-off's figure. ``views-readback`` refuses sign-off reports older
-than the routed top, so it fails until sign-off has run on the current layout.
+The typical views, and the top's views in BIST mode (none is written), were not
+read back. The partition's views serve every mode but were compared with its
+functional sign-off only. The wrapper has no wires, and its drivers and loads
+are those of the boundary constraints (``sg13g2_buf_4``, 10 fF). The top's full
+sign-off (layout, decks, function) was not run on the new top layout, only its
+timing checks. ``views-readback`` refuses sign-off reports older than the
+routed level, and flat timing older than the routed top, so it fails until
+both have run on the current layout.

@@ -4,15 +4,18 @@
 
 FLAT_OUT ?= $(BUILD)/flat
 
-# Routed databases and their parasitics
-# The partition's extraction has one RC model, so both corners take the same file unless a
-# corner's own is given.
+# Routed databases, and the parasitics that each level's sign-off run extracted from them at
+# each corner, the capacitance scaled as the corner asks
+FLAT_SIGNOFF_rsd_top ?= $(BUILD)/signoff/rsd_top
+FLAT_SIGNOFF_rsd_line ?= $(BUILD)/signoff/rsd_line
+FLAT_SIGNOFF_CORNER_slow = slow_1p08V_125C
+FLAT_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-FLAT_TOP_SPEF_slow ?= $(TOP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SPEF_slow)
+FLAT_TOP_SPEF_slow ?= $(FLAT_SIGNOFF_rsd_top)/parasitics/$(FLAT_SIGNOFF_CORNER_slow).spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_SIGNOFF_rsd_top)/parasitics/$(FLAT_SIGNOFF_CORNER_fast).spef
 FLAT_LINE_DB ?= $(LINE_RESULTS)/6_final.odb
-FLAT_LINE_SPEF_slow ?= $(LINE_RESULTS)/6_final.spef
-FLAT_LINE_SPEF_fast ?= $(FLAT_LINE_SPEF_slow)
+FLAT_LINE_SPEF_slow ?= $(FLAT_SIGNOFF_rsd_line)/parasitics/$(FLAT_SIGNOFF_CORNER_slow).spef
+FLAT_LINE_SPEF_fast ?= $(FLAT_SIGNOFF_rsd_line)/parasitics/$(FLAT_SIGNOFF_CORNER_fast).spef
 
 # Liberty of each corner, cells and memories alike, and never the partition's timing view
 FLAT_LIBS_slow = $(LINE_SLOW_LIBS)
@@ -41,9 +44,12 @@ ifeq ($(FLAT_TOP_ESTIMATE),1)
 FLAT_TOP_SPEF_slow = $(FLAT_OUT)/netlists/rsd_top_placed.spef
 FLAT_TOP_SPEF_fast = $(FLAT_TOP_SPEF_slow)
 FLAT_INPUTS = $(FLAT_TOP_DB) $(FLAT_LINE_DB) $(foreach corner,$(FLAT_CORNERS),$(FLAT_LINE_SPEF_$(corner)))
+FLAT_EXTRACTED = $(foreach corner,$(FLAT_CORNERS),$(FLAT_LINE_SPEF_$(corner)):$(LINE_ROUTED))
 else
 FLAT_INPUTS = $(FLAT_TOP_DB) $(FLAT_LINE_DB) \
 	$(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_LINE_SPEF_$(corner)))
+FLAT_EXTRACTED = $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)):$(TOP_ROUTED) \
+	$(FLAT_LINE_SPEF_$(corner)):$(LINE_ROUTED))
 endif
 
 .PHONY: flat-timing flat-timing-placed flat-check-tests
@@ -51,6 +57,9 @@ endif
 flat-timing:
 	@for file in $(FLAT_INPUTS); do \
 	  test -f $$file || { echo "flat: missing input $$file"; exit 1; }; \
+	done
+	@for pair in $(FLAT_EXTRACTED); do \
+	  test $${pair%%:*} -nt $${pair#*:} || { echo "flat: $${pair%%:*} is older than $${pair#*:}"; exit 1; }; \
 	done
 	rm -rf $(FLAT_OUT)
 	mkdir -p $(FLAT_OUT)/netlists
@@ -63,7 +72,7 @@ flat-timing:
 	  || (tail -20 $(FLAT_OUT)/netlists/rsd_line.log; exit 1)
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	$(PYTHON) flow/flat/check_flat.py --summary $(FLAT_OUT)/summary.txt \
-	  --inputs "top $(FLAT_TOP_DB) $(FLAT_TOP_SPEF_slow), partition $(FLAT_LINE_DB) $(FLAT_LINE_SPEF_slow)" \
+	  --inputs "top $(FLAT_TOP_DB) $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner))), partition $(FLAT_LINE_DB) $(foreach corner,$(FLAT_CORNERS),$(FLAT_LINE_SPEF_$(corner)))" \
 	  $(addprefix $(FLAT_OUT)/,$(FLAT_SESSIONS))
 
 # One mode at one corner, since corners loaded together mix their clock latencies
@@ -106,10 +115,19 @@ flat-check-tests:
 	  $(FLAT_TEST) FLAT_OUT=$(FLAT_TESTS)/period FLAT_SDC_func=tests/cases/flat_short_period.sdc)
 	$(call flat_expect_fault,$(FLAT_TESTS)/missing.log,flat: missing input .*no_top.spef, \
 	  $(FLAT_TEST) FLAT_OUT=$(FLAT_TESTS)/missing FLAT_TOP_ESTIMATE= FLAT_TOP_SPEF_slow=$(FLAT_TESTS)/no_top.spef)
-# Drop the partition's first net, which then has no parasitics in any of the four copies
-	awk '/^\*D_NET/ { nets++ } nets == 1 { next } { print }' $(FLAT_LINE_SPEF_slow) > $(FLAT_TESTS)/line_less_one_net.spef
+# Drop the partition's first net without a port, which then has no parasitics in any of the four
+# copies. A port's net is driven from the top, whose own parasitics annotate its driver.
+	awk '/^\*D_NET/ { net = $$0 ORS; inside = 1; port = 0; next } \
+	  inside { net = net $$0 ORS; port = port || $$1 == "*P"; if ($$1 == "*END") { inside = 0; \
+	    if (!port && !dropped) dropped = 1; else printf "%s", net }; next } { print }' \
+	  $(FLAT_LINE_SPEF_slow) > $(FLAT_TESTS)/line_less_one_net.spef
 	$(call flat_expect_fault,$(FLAT_TESTS)/annotation.log,FAULT func/slow: 4 nets have no parasitics, \
 	  $(FLAT_TEST) FLAT_OUT=$(FLAT_TESTS)/annotation FLAT_LINE_SPEF_slow=$(FLAT_TESTS)/line_less_one_net.spef)
 	$(call flat_expect_fault,$(FLAT_TESTS)/constraints.log,FAULT func/slow: check_setup finds 2 problems, \
 	  $(FLAT_TEST) FLAT_OUT=$(FLAT_TESTS)/constraints FLAT_ASYNC_INPUTS=)
-	@echo "flat: all four faults failed the flat timing, as they must"
+# Take the top's parasitics from before its layout
+	cp $(FLAT_TOP_SPEF_slow) $(FLAT_TESTS)/old_top.spef
+	touch -d 2000-01-01 $(FLAT_TESTS)/old_top.spef
+	$(call flat_expect_fault,$(FLAT_TESTS)/stale.log,flat: .*old_top.spef is older than, \
+	  $(FLAT_TEST) FLAT_OUT=$(FLAT_TESTS)/stale FLAT_TOP_SPEF_slow=$(FLAT_TESTS)/old_top.spef)
+	@echo "flat: all five faults failed the flat timing, as they must"

@@ -117,6 +117,17 @@ if {!$filtered} {
   error "flat: the SDC read no clock arrival procedures, so the port budgets are not the top's"
 }
 
+# Time with on-chip variation, reset release and clock gate enables, as sign-off does
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Read the parasitics again, since the constraints' loads came after them
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(FLAT_LINE_SPEF)
+}
+
 # Check the constraints
 # Inputs that FLAT_ASYNC_INPUTS names are asynchronous and have no input delay by design. Each
 # must be bounded by a path delay from the port instead, or it is a problem like any other.
@@ -163,6 +174,24 @@ report_checks -path_delay max -group_path_count 5 -format end > $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {capacitance slew fanout} >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {capacitance slew fanout} >> $report
+
+# Write each port's worst setup and hold slack, for the views' read-back
+set port_file [open $out/ports.txt w]
+set port_slacks 0
+foreach port [get_ports *] {
+  foreach side {max min} {
+    set slack [get_property $port slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      puts $port_file "port [get_full_name $port] $side [format %.4f $slack]"
+      incr port_slacks
+    }
+  }
+}
+close $port_file
+figure port_slacks $port_slacks
+if {!$port_slacks} {
+  error "flat: no port has a constrained path"
+}
 
 # Split the registers and endpoints between the top and the partitions
 # Endpoints take in the clock gates' enables and the reset pins beside the registers' data pins.

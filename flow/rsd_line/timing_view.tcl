@@ -5,13 +5,18 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
+read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Time with on-chip variation, reset release and clock gate enables, as sign-off does
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Read the parasitics again, since the constraints' loads came after them
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 write_timing_model -library_name rsd_line_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"

@@ -86,19 +86,80 @@ if {$unlinked} {
   error "views: $unlinked pins of u_block have no timing view"
 }
 
+# Count the budgets from the mean register arrival that sign-off reports
+# The clocks are propagated, so the view's arcs hold the block's own clock latency. Each budget
+# moves by its clock's mean arrival times the late derate (maximum inputs, minimum outputs) or the
+# early one (the others), which is how sign-off times its reference register.
+set arrivals $::env(READBACK_ARRIVALS)
+lassign $::env(READBACK_DERATES) early late
+proc shifted_delay {command args} {
+  set clock ""
+  set at [lsearch -exact $args -clock]
+  if {$at >= 0} {
+    set clock [get_name [lindex [get_clocks [lindex $args $at+1]] 0]]
+  }
+  if {![dict exists $::arrivals $clock]} {
+    error "views: no mean arrival of clock '$clock' for $command $args"
+  }
+  set side [expr {"-max" in $args ? "max" : "-min" in $args ? "min" : ""}]
+  if {$side eq ""} {
+    error "views: $command $args gives neither -max nor -min"
+  }
+  if {$command eq "set_input_delay"} {
+    set shift [expr {($side eq "max" ? $::late : $::early) * [dict get $::arrivals $clock]}]
+  } else {
+    set shift [expr {-($side eq "max" ? $::early : $::late) * [dict get $::arrivals $clock]}]
+  }
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word in {-clock -reference_pin}} {
+      incr index
+    } elseif {[string is double -strict $word]} {
+      lset args $index [expr {$word + $shift}]
+      return [uplevel 1 [list boundary_$command {*}$args]]
+    }
+  }
+  error "views: no delay in $command $args"
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command boundary_$command
+  proc $command {args} "shifted_delay $command {*}\$args"
+}
 read_sdc $::env(VIEW_SDC)
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename boundary_$command $command
+}
+set_propagated_clock [all_clocks]
+dict for {clock arrival} $arrivals {
+  puts "views: budgets of $clock count from its mean arrival, $arrival ns, times $early and $late"
+}
 
 # Report the worst setup and hold slack of each port group
-set groups {
-  demapper_inputs {in {dm*_byte_valid dm*_byte_data* dm*_byte_first dm*_byte_last dm*_byte_align dm*_err_*}}
-  demapper_ready {out {dm*_byte_ready}}
-  framer_outputs {out {fr_valid fr_data*}}
-  framer_ready {in {fr_ready}}
-  apb_inputs {in {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
-  apb_outputs {out {apb_prdata* apb_pready apb_pslverr}}
-  scan_bist_inputs {in {scan_in*}}
-  scan_bist_outputs {out {scan_out* mbist_done mbist_fail}}
+set all_groups {
+  rsd_top {
+    demapper_inputs {in {dm*_byte_valid dm*_byte_data* dm*_byte_first dm*_byte_last dm*_byte_align dm*_err_*}}
+    demapper_ready {out {dm*_byte_ready}}
+    framer_outputs {out {fr_valid fr_data*}}
+    framer_ready {in {fr_ready}}
+    apb_inputs {in {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
+    apb_outputs {out {apb_prdata* apb_pready apb_pslverr}}
+    scan_bist_inputs {in {scan_in*}}
+    scan_bist_outputs {out {scan_out* mbist_done mbist_fail}}
+  }
+  rsd_line {
+    byte_inputs {in {in_valid in_data* in_first in_last in_symbol*}}
+    byte_ready {out {in_ready}}
+    verdict_inputs {in {vd_*}}
+    decoded_outputs {out {out_valid out_data*}}
+    decoded_ready {in {out_ready}}
+    config_inputs {in {cfg_*}}
+    event_outputs {out {ev_*}}
+    scan_inputs {in {scan_in*}}
+    scan_bist_outputs {out {scan_out* mbist_done mbist_fail}}
+  }
 }
+set groups [dict get $all_groups $cell]
 set figures [open $out/figures.txt w]
 set report $out/paths.rpt
 close [open $report w]

@@ -8,6 +8,10 @@ parser.add_argument("--view-slow", required=True, help="figures of the read-back
 parser.add_argument("--view-fast", required=True, help="figures of the read-back at the fast corner")
 parser.add_argument("--signoff-slow", required=True, help="sign-off's sta.tsv of the mode at the slow corner")
 parser.add_argument("--signoff-fast", required=True, help="sign-off's sta.tsv of the mode at the fast corner")
+parser.add_argument("--tolerance", type=float, required=True,
+                    help="largest amount, in ns, by which the view may be more optimistic than sign-off")
+parser.add_argument("--flat-slow", help="flat timing's port slacks of the mode at the slow corner")
+parser.add_argument("--flat-fast", help="flat timing's port slacks of the mode at the fast corner")
 parser.add_argument("--table", required=True)
 args = parser.parse_args()
 
@@ -49,6 +53,19 @@ def read_signoff(path, side, ports):
     return worst
 
 
+def read_flat(path, side, ports):
+    # Flat timing gives every port's worst slack, where sign-off's report lists only each endpoint's worst path
+    worst = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) != 4 or words[0] != "port":
+                sys.exit(f"FAULT unparsed flat timing line in {path}: {line.strip()}")
+            if words[2] == side and words[1] in ports and (worst is None or float(words[3]) < worst[0]):
+                worst = (float(words[3]), words[1])
+    return worst
+
+
 slow_ports, slow, slow_by_port = read_view(args.view_slow)
 fast_ports, fast, fast_by_port = read_view(args.view_fast)
 if not slow_ports or slow_ports != fast_ports:
@@ -57,23 +74,43 @@ if not slow_ports or slow_ports != fast_ports:
 # Compare at the port of sign-off's worst path, since the view has no inner endpoints
 rows = []
 faults = 0
+compared = {"max": 0, "min": 0}
 for group, ports in slow_ports.items():
     cells = [group.replace("_", " ")]
-    for figures, by_port, side, tsv in ((slow, slow_by_port, "max", args.signoff_slow),
-                                        (fast, fast_by_port, "min", args.signoff_fast)):
+    for figures, by_port, side, tsv, flat in ((slow, slow_by_port, "max", args.signoff_slow, args.flat_slow),
+                                              (fast, fast_by_port, "min", args.signoff_fast, args.flat_fast)):
         view = figures.get((group, side))
         signoff = read_signoff(tsv, side, ports)
+        source = "sign-off"
+        if signoff is None and flat:
+            # Every path of the group loses at its endpoints to paths from elsewhere, so sign-off's report
+            # does not list it, and flat timing on sign-off's parasitics gives the reference instead
+            found = read_flat(flat, side, ports)
+            if found:
+                signoff = (found[0], found[1], found[1], "its worst endpoint")
+                source = "flat timing"
         at_port = by_port.get((signoff[1], side)) if signoff else None
-        if view is None or signoff is None or at_port is None:
-            where = "read-back" if view is None else "sign-off report" if signoff is None else f"read-back at {signoff[1]}"
+        if view is None or at_port is None:
+            where = "read-back" if view is None else f"read-back at {signoff[1]}" if signoff else "sign-off report"
             print(f"FAULT {group} {side}: no slack in the {where}")
             faults += 1
             cells += ["missing"] * 4
             continue
-        cells += [f"{view[0]:.3f}", f"{signoff[0]:.3f} ({signoff[1]})", f"{at_port:.3f}", f"{at_port - signoff[0]:+.3f}"]
-        print(f"views: {group} {side}: view {view[0]:.3f} ns at {view[1]}, sign-off {signoff[0]:.3f} ns "
+        compared[side] += 1
+        mark = "" if source == "sign-off" else ", flat"
+        cells += [f"{view[0]:.3f}", f"{signoff[0]:.3f} ({signoff[1]}{mark})", f"{at_port:.3f}",
+                  f"{at_port - signoff[0]:+.3f}"]
+        print(f"views: {group} {side}: view {view[0]:.3f} ns at {view[1]}, {source} {signoff[0]:.3f} ns "
               f"({signoff[2]} to {signoff[3]}), view at {signoff[1]} {at_port:.3f} ns")
+        if at_port - signoff[0] > args.tolerance:
+            print(f"FAULT {group} {side}: the view at {signoff[1]} is {at_port - signoff[0]:.3f} ns more optimistic "
+                  f"than {source}, over the tolerance of {args.tolerance:.3f} ns")
+            faults += 1
     rows.append(cells)
+for side, count in compared.items():
+    if not count:
+        print(f"FAULT no port group has a {side} path in the sign-off report")
+        faults += 1
 
 header = ["Port group", "Setup, view", "Setup, sign-off (port)", "Setup, view at port", "Difference",
           "Hold, view", "Hold, sign-off (port)", "Hold, view at port", "Difference"]
@@ -86,4 +123,4 @@ with open(args.table, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 if faults:
-    sys.exit(f"views: {faults} slacks missing")
+    sys.exit(f"views: {faults} port groups missing or over the tolerance")

@@ -23,12 +23,14 @@ rename view_set_driving_cell set_driving_cell
 puts "views: $dropped_drivers set_driving_cell commands left out"
 set_propagated_clock [all_clocks]
 
-# Check reset release and clock gate enables, as sign-off does
+# Time with on-chip variation, reset release and clock gate enables, as sign-off does
+set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Read the parasitics again, since the constraints' loads came after them
 read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"

@@ -15,9 +15,6 @@ VIEWS_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 VIEWS_SRAM_GDS = RM_IHPSG13_1P_512x64_c2_bm_bist=$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	RM_IHPSG13_2P_512x16_c2_bm_bist=$(SRAM_KIT)/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
 
-# The platform has one extraction rule file, the kit's nominal one
-VIEWS_RC_CORNER := nom
-
 # Liberty of each corner for the top, the partition's own view added
 VIEWS_TOP_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -80,15 +77,15 @@ views-netlist: $(VIEWS_LAYOUTS)
 	  cp $(TOP_RESULTS)/6_final.v $(VIEWS_BUILD)/rsd_top.v && \
 	  grep -c '^module' $(VIEWS_BUILD)/rsd_line.v $(VIEWS_BUILD)/rsd_top.v)
 
-# Parasitics of each level at the one extraction corner
+# Parasitics of each level at each corner, as sign-off extracts them
 views-spef: $(VIEWS_LAYOUTS)
-	$(call when_changed,$(VIEWS_STAMPS)/spef.stamp,$(VIEWS_LINE_ODB) $(VIEWS_TOP_ODB) flow/views/extract.tcl, \
+	$(call when_changed,$(VIEWS_STAMPS)/spef.stamp,$(LINE_ROUTED) $(TOP_ROUTED) $(TOP_PARTITION_LEF) flow/views/extract.tcl, \
 	  mkdir -p $(VIEWS_LOGS) && \
-	  FINAL_ODB=$(VIEWS_LINE_ODB) VIEW_RC_CORNER=$(VIEWS_RC_CORNER) VIEW_SPEF=$(VIEWS_BUILD)/rsd_line_$(VIEWS_RC_CORNER).spef \
-	    $(PNR) -exit flow/views/extract.tcl > $(VIEWS_LOGS)/spef_rsd_line.log 2>&1 && \
-	  FINAL_ODB=$(VIEWS_TOP_ODB) VIEW_RC_CORNER=$(VIEWS_RC_CORNER) VIEW_SPEF=$(VIEWS_BUILD)/rsd_top_$(VIEWS_RC_CORNER).spef \
-	    $(PNR) -exit flow/views/extract.tcl > $(VIEWS_LOGS)/spef_rsd_top.log 2>&1 && \
-	  grep -h 'RCX-0045\|^views:' $(VIEWS_LOGS)/spef_rsd_line.log $(VIEWS_LOGS)/spef_rsd_top.log)
+	  VIEW_LEFS="$(LINE_LEFS)" FINAL_DEF=$(LINE_ROUTED) VIEW_SPEF_PREFIX=$(VIEWS_BUILD)/rsd_line \
+	    $(EXTRACT) > $(VIEWS_LOGS)/spef_rsd_line.log 2>&1 && \
+	  VIEW_LEFS="$(TOP_LEFS)" FINAL_DEF=$(TOP_ROUTED) VIEW_SPEF_PREFIX=$(VIEWS_BUILD)/rsd_top \
+	    $(EXTRACT) > $(VIEWS_LOGS)/spef_rsd_top.log 2>&1 && \
+	  grep -h 'spef' $(VIEWS_LOGS)/spef_rsd_line.log $(VIEWS_LOGS)/spef_rsd_top.log, $(RC_RULES) $(RC_SCALES))
 
 # Timing views, one session for each level, mode and corner
 # $(call views_timing,ODB,SPEF,SDC,LIBS,LIBRARY)
@@ -104,16 +101,16 @@ endef
 
 views-lib: views-spef
 	$(call when_changed,$(VIEWS_STAMPS)/lib.stamp,$(VIEWS_LINE_ODB) $(VIEWS_TOP_ODB) \
-	    $(VIEWS_BUILD)/rsd_line_$(VIEWS_RC_CORNER).spef $(VIEWS_BUILD)/rsd_top_$(VIEWS_RC_CORNER).spef \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/rsd_line_$(corner).spef $(VIEWS_BUILD)/rsd_top_$(corner).spef) \
 	    $(LINE_RESULTS)/6_final.sdc $(TOP_CONSTRAINTS) flow/views/timing_view.tcl, \
 	  $(MAKE) --no-print-directory views-lib-flow)
 
 .PHONY: views-lib-flow
 views-lib-flow:
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(VIEWS_LINE_ODB),$(VIEWS_BUILD)/rsd_line_$(VIEWS_RC_CORNER).spef,\
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(VIEWS_LINE_ODB),$(VIEWS_BUILD)/rsd_line_$(corner).spef,\
 	  $(LINE_RESULTS)/6_final.sdc,$(VIEWS_LINE_LIBS_$(corner)),rsd_line_$(corner)))
 	$(foreach mode,$(VIEWS_TOP_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(VIEWS_TOP_ODB),\
-	  $(VIEWS_BUILD)/rsd_top_$(VIEWS_RC_CORNER).spef,constraints/rsd_top/$(mode).sdc,\
+	  $(VIEWS_BUILD)/rsd_top_$(corner).spef,constraints/rsd_top/$(mode).sdc,\
 	  $(VIEWS_TOP_LIBS_$(corner)) $(VIEWS_BUILD)/rsd_line_$(corner).lib,rsd_top_$(mode)_$(corner))))
 
 # Boundary constraints of the top, by mode
@@ -123,45 +120,83 @@ views-sdc:
 	  mkdir -p $(VIEWS_BUILD) && \
 	  for file in $(VIEWS_BOUNDARY_SDC); do cp $$file $(VIEWS_BUILD)/rsd_top_$$(basename $$file); done)
 
-# Read-back of the top's abstract and functional timing views in a wrapper, against sign-off
+# Read-back of the abstracts and timing views in a wrapper, against sign-off
+# Each read-back is CELL_MODE. The top's views are read back in the functional and shift modes,
+# and the partition's, which serve every mode, against the partition's functional sign-off.
+VIEWS_READBACKS ?= rsd_top_func rsd_top_shift rsd_line_func
 VIEWS_READBACK_OUT ?= $(VIEWS_BUILD)/readback
-VIEWS_READBACK_LEF ?= $(VIEWS_BUILD)/rsd_top.lef
-VIEWS_READBACK_SDC ?= constraints/rsd_top/boundary_func.sdc
-VIEWS_READBACK_LIB_slow ?= $(VIEWS_BUILD)/rsd_top_func_slow.lib
-VIEWS_READBACK_LIB_fast ?= $(VIEWS_BUILD)/rsd_top_func_fast.lib
-VIEWS_SIGNOFF_slow ?= $(BUILD)/signoff/rsd_top/timing/func/slow_1p08V_125C/sta.tsv
-VIEWS_SIGNOFF_fast ?= $(BUILD)/signoff/rsd_top/timing/func/fast_1p32V_m40C/sta.tsv
-VIEWS_READBACK_INPUTS = $(VIEWS_READBACK_LEF) $(VIEWS_READBACK_SDC) $(VIEWS_READBACK_LIB_slow) $(VIEWS_READBACK_LIB_fast)
+VIEWS_READBACK_TOLERANCE ?= 0.05
+# Early and late derates of the top's and the partition's constraints
+VIEWS_READBACK_DERATES := 0.95 1.05
+VIEWS_READBACK_LEF_rsd_top ?= $(VIEWS_BUILD)/rsd_top.lef
+VIEWS_READBACK_LEF_rsd_line ?= $(VIEWS_BUILD)/rsd_line.lef
+VIEWS_READBACK_SDC_rsd_top_func ?= constraints/rsd_top/boundary_func.sdc
+VIEWS_READBACK_SDC_rsd_top_shift ?= constraints/rsd_top/boundary_shift.sdc
+VIEWS_READBACK_SDC_rsd_line_func ?= constraints/rsd_line/boundary_func.sdc
+VIEWS_READBACK_LIB_rsd_top_func = $(VIEWS_BUILD)/rsd_top_func
+VIEWS_READBACK_LIB_rsd_top_shift = $(VIEWS_BUILD)/rsd_top_shift
+VIEWS_READBACK_LIB_rsd_line_func = $(VIEWS_BUILD)/rsd_line
+VIEWS_SIGNOFF_rsd_top ?= $(BUILD)/signoff/rsd_top
+VIEWS_SIGNOFF_rsd_line ?= $(BUILD)/signoff/rsd_line
+VIEWS_ROUTED_rsd_top = $(TOP_ROUTED)
+VIEWS_ROUTED_rsd_line = $(LINE_ROUTED)
+VIEWS_SIGNOFF_CORNER_slow = slow_1p08V_125C
+VIEWS_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
-# $(call views_readback,CORNER)
+# $(call views_readback,CELL,MODE,CORNER)
+# The sign-off report of the mode and corner gives the slacks to compare and each clock's mean
+# register arrival, from which the wrapper counts the budgets.
 define views_readback
-	TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_READBACK_LEF) VIEW_CELL=rsd_top VIEW_SDC=$(VIEWS_READBACK_SDC) \
-	READBACK_LIBS="$(firstword $(VIEWS_TOP_LIBS_$(1))) $(VIEWS_READBACK_LIB_$(1))" READBACK_CORNER=$(1) \
-	READBACK_DIR=$(VIEWS_READBACK_OUT)/$(1) \
-	  $(PNR) -exit flow/views/readback.tcl > $(VIEWS_READBACK_OUT)/$(1).log 2>&1 || { grep -h '^views:\|rror' $(VIEWS_READBACK_OUT)/$(1).log; exit 1; }
-	grep -h '^views:' $(VIEWS_READBACK_OUT)/$(1).log
+	@report=$(VIEWS_SIGNOFF_$(1))/timing/$(2)/$(VIEWS_SIGNOFF_CORNER_$(3))/sta.tsv; \
+	test -f $$report || { echo "views: missing sign-off report $$report"; exit 1; }; \
+	test $$report -nt $(VIEWS_ROUTED_$(1)) || { echo "views: $$report is older than the routed $(1)"; exit 1; }; \
+	arrivals=$$(awk -F'\t' '$$1 == "reference" { print $$2, $$4 }' $$report | tr '\n' ' '); \
+	test -n "$$arrivals" || { echo "views: $$report gives no mean clock arrival"; exit 1; }; \
+	echo "views: read back $(1) $(2) at $(3)"; \
+	TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_READBACK_LEF_$(1)) VIEW_CELL=$(1) VIEW_SDC=$(VIEWS_READBACK_SDC_$(1)_$(2)) \
+	READBACK_LIBS="$(firstword $(VIEWS_TOP_LIBS_$(3))) $(VIEWS_READBACK_LIB_$(1)_$(2))_$(3).lib" READBACK_CORNER=$(3) \
+	READBACK_ARRIVALS="$$arrivals" READBACK_DERATES="$(VIEWS_READBACK_DERATES)" READBACK_DIR=$(VIEWS_READBACK_OUT)/$(1)_$(2)/$(3) \
+	  $(PNR) -exit flow/views/readback.tcl > $(VIEWS_READBACK_OUT)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { grep -h '^views:\|rror' $(VIEWS_READBACK_OUT)/$(1)_$(2)_$(3).log; exit 1; }; \
+	grep -h '^views:' $(VIEWS_READBACK_OUT)/$(1)_$(2)_$(3).log
+
+endef
+
+# $(call views_compare,CELL,MODE)
+# The top's groups whose paths sign-off's report leaves out, since other paths are worse at their
+# endpoints, are compared with the flat timing of the same layout instead.
+define views_compare
+	$(if $(filter rsd_top,$(1)),@for corner in slow fast; do \
+	  ports=$(FLAT_OUT)/$(2)_$$corner/ports.txt; \
+	  test -f $$ports || { echo "views: missing flat timing $$ports"; exit 1; }; \
+	  test $$ports -nt $(VIEWS_ROUTED_rsd_top) || { echo "views: $$ports is older than the routed rsd_top"; exit 1; }; \
+	done)
+	$(PYTHON) flow/views/readback_compare.py --view-slow $(VIEWS_READBACK_OUT)/$(1)_$(2)/slow/figures.txt \
+	  --view-fast $(VIEWS_READBACK_OUT)/$(1)_$(2)/fast/figures.txt \
+	  --signoff-slow $(VIEWS_SIGNOFF_$(1))/timing/$(2)/$(VIEWS_SIGNOFF_CORNER_slow)/sta.tsv \
+	  --signoff-fast $(VIEWS_SIGNOFF_$(1))/timing/$(2)/$(VIEWS_SIGNOFF_CORNER_fast)/sta.tsv \
+	  $(if $(filter rsd_top,$(1)),--flat-slow $(FLAT_OUT)/$(2)_slow/ports.txt --flat-fast $(FLAT_OUT)/$(2)_fast/ports.txt) \
+	  --tolerance $(VIEWS_READBACK_TOLERANCE) --table $(VIEWS_READBACK_OUT)/$(1)_$(2).rst
 
 endef
 
 views-readback: views
-	@for file in $(VIEWS_READBACK_INPUTS); do \
-	  test -f $$file || { echo "views: missing input $$file"; exit 1; }; \
-	done
 	rm -rf $(VIEWS_READBACK_OUT)
 	mkdir -p $(VIEWS_READBACK_OUT)
-	$(call views_readback,slow)
-	$(call views_readback,fast)
-	@for file in $(VIEWS_SIGNOFF_slow) $(VIEWS_SIGNOFF_fast); do \
-	  test -f $$file || { echo "views: missing sign-off report $$file"; exit 1; }; \
-	  test $$file -nt $(TOP_RESULTS)/6_final.def || { echo "views: $$file is older than the routed top"; exit 1; }; \
-	done
-	$(PYTHON) flow/views/readback_compare.py --view-slow $(VIEWS_READBACK_OUT)/slow/figures.txt \
-	  --view-fast $(VIEWS_READBACK_OUT)/fast/figures.txt --signoff-slow $(VIEWS_SIGNOFF_slow) \
-	  --signoff-fast $(VIEWS_SIGNOFF_fast) --table $(VIEWS_READBACK_OUT)/comparison.rst
+	$(foreach readback,$(VIEWS_READBACKS),$(foreach corner,slow fast,\
+	  $(call views_readback,$(patsubst %_$(lastword $(subst _, ,$(readback))),%,$(readback)),$(lastword $(subst _, ,$(readback))),$(corner))))
+	@failed=""; \
+	for readback in $(VIEWS_READBACKS); do \
+	  $(MAKE) --no-print-directory views-compare-$$readback || failed="$$failed $$readback"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: read-back failed:$$failed"; exit 1; fi
+
+views-compare-%:
+	$(call views_compare,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)))
 
 # Each check of the views fails on its bad input
 VIEWS_TESTS ?= $(VIEWS_BUILD)/check_tests
-VIEWS_READBACK_TEST = $(MAKE) --no-print-directory views-readback VIEWS_LAYOUTS=
+VIEWS_READBACK_TEST = $(MAKE) --no-print-directory views-readback VIEWS_LAYOUTS= VIEWS_READBACKS=rsd_top_func
 
 # $(call views_expect_fault,LOG,FAULT,COMMAND) runs COMMAND, which must fail and print FAULT
 define views_expect_fault
@@ -174,9 +209,22 @@ views-check-tests: views
 	mkdir -p $(VIEWS_TESTS)
 	sed -f tests/cases/views_lef_without_pin.sed $(VIEWS_BUILD)/rsd_top.lef > $(VIEWS_TESTS)/without_pin.lef
 	$(call views_expect_fault,$(VIEWS_TESTS)/without_pin.log,pins only in the LEF: ; only in the Liberty: scan_in.19.$$, \
-	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/without_pin VIEWS_READBACK_LEF=$(VIEWS_TESTS)/without_pin.lef)
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/without_pin VIEWS_READBACK_LEF_rsd_top=$(VIEWS_TESTS)/without_pin.lef)
 	$(call views_expect_fault,$(VIEWS_TESTS)/no_apb.log,no max path for the port group apb_inputs, \
-	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/no_apb VIEWS_READBACK_SDC=tests/cases/views_boundary_no_apb.sdc)
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/no_apb \
+	    VIEWS_READBACK_SDC_rsd_top_func=tests/cases/views_boundary_no_apb.sdc)
+	sed -f tests/cases/views_boundary_loose_framer.sed constraints/rsd_top/boundary_func.sdc > $(VIEWS_TESTS)/loose_framer.sdc
+	$(call views_expect_fault,$(VIEWS_TESTS)/loose_framer.log,FAULT framer_outputs max: the view at .* more optimistic than sign-off, \
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/loose_framer VIEWS_READBACK_SDC_rsd_top_func=$(VIEWS_TESTS)/loose_framer.sdc)
+	$(call views_expect_fault,$(VIEWS_TESTS)/no_flat.log,views: missing flat timing, \
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/no_flat FLAT_OUT=$(VIEWS_TESTS)/no_flat_timing)
+	for corner in slow fast; do \
+	  mkdir -p $(VIEWS_TESTS)/flat_low_timing/func_$$corner; \
+	  sed -f tests/cases/views_flat_fr_ready_low.sed $(FLAT_OUT)/func_$$corner/ports.txt \
+	    > $(VIEWS_TESTS)/flat_low_timing/func_$$corner/ports.txt; \
+	done
+	$(call views_expect_fault,$(VIEWS_TESTS)/flat_low.log,FAULT framer_ready min: the view at fr_ready .* more optimistic than flat timing, \
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/flat_low FLAT_OUT=$(VIEWS_TESTS)/flat_low_timing)
 	sed -f tests/cases/views_lef_notch_blocked.sed $(VIEWS_BUILD)/rsd_top.lef > $(VIEWS_TESTS)/notch_blocked.lef
 	TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_TESTS)/notch_blocked.lef VIEW_CELL=rsd_top \
 	VIEW_LISTING=$(VIEWS_TESTS)/notch_blocked.txt $(PNR) -exit flow/views/lef_readback.tcl > $(VIEWS_TESTS)/notch_read.log 2>&1
@@ -188,4 +236,4 @@ views-check-tests: views
 	    --floorplan $(TOP_BUILD)/floorplan.json --taps tests/cases/views_taps_shifted.toml --report $(VIEWS_TESTS)/taps_report.txt)
 	$(call views_expect_fault,$(VIEWS_TESTS)/gds_die.log,bounding box of rsd_line is .* not the die, \
 	  $(PYTHON) flow/views/merge_gds.py --gds $(VIEWS_BUILD)/rsd_line.gds --def $(TOP_RESULTS)/6_final.def)
-	@echo "views: all five checks failed on their bad inputs, as they must"
+	@echo "views: all eight checks failed on their bad inputs, as they must"

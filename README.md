@@ -71,10 +71,11 @@ runs that decided something are in `runs/`, the closure of the weaknesses in
 `rsd_line` and of `rsd_top` with the four partitions merged in, the LEF
 abstracts of both levels (the top's taps as TopMetal2 pins, the notch free of
 obstructions), Liberty of the partition and of the top in `func` and `shift`
-mode at the slow, typical and fast corners, the netlists with scan, one SPEF a
-level (the kit has one extraction rule file) and the chip's boundary
-constraints for `func`, `shift` and `bist`. `make views-readback` times the
-top's LEF and Liberty in a wrapper and compares each port group with sign-off
+mode at the slow, typical and fast corners, the netlists with scan, the SPEF of
+each level at each corner (extracted and scaled as sign-off does) and the
+chip's boundary constraints for `func`, `shift` and `bist`.
+`make views-readback` times the top's and the partition's LEF and Liberty in a
+wrapper and compares each port group with sign-off
 (`runs/views_readback.rst`). `doc/integration.rst` is written for the chip
 team.
 
@@ -102,9 +103,10 @@ by the sign-off tool, and are not fixed:
 * The top level's drop at 1.25 times the peak is 1.20% against its 1.25% share
   (VSS, near the detectors' corner), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
-* The Liberty views give up to 0.6 ns more setup slack and 0.15 ns more hold
-  slack at the top's ports than sign-off (`runs/views_readback.rst`). No BIST
-  mode view is written.
+* The Liberty views' output arcs read up to 0.10 ns pessimistic against
+  sign-off, because sign-off's clock reconvergence credit at an output cannot
+  be carried in one arc (`runs/views_readback.rst`). No BIST mode view is
+  written.
 * No sign-off mode times scan capture (`test_mode` = 1, `scan_en` = 0).
 * The flow's global-route check cannot see the partition's gates, so the
   partition abstract carries the pins' antenna areas and the top places a
@@ -117,8 +119,8 @@ by the sign-off tool, and are not fixed:
   checked. The top's GDS boundary is the whole bounding box; the notch shows
   in the abstract and in `doc/integration.rst`.
 * The gate-level checks run without cell delays and cover scan shift, not
-  capture. Flat timing, the views and the grid report use the kit's one
-  extraction rule file, not a minimum and maximum RC.
+  capture. The grid report uses the flow's single extraction, not a minimum
+  and maximum RC.
 * The SDC sets no clock-path slew limit, so the project has no clock-slew
   script. Sign-off's `clocks` check holds clock-pin slew to 150 ps at the
   typical corner.
@@ -140,10 +142,10 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make line-route`, `make top-route` | either level to GDS (`build/rsd_line/final`, `build/rsd_top/final`) |
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the own scripts (with the views, their read-back and the worst-path table) and their bad inputs; fails if any of them fails |
 | `make gate` | scan shift through every chain, the four-state reset check and memory BIST on the routed netlists |
-| `make flat-timing` | the top with its four partitions and their parasitics, every mode at the slow and fast corners |
+| `make flat-timing` | the top with its four partitions and their sign-off parasitics, every mode at the slow and fast corners |
 | `make grid` | IR drop and current density per tap, strap and via at the peak workload |
 | `make clock-gating` | share of the flops behind a clock gate at each level |
-| `make views`, `make views-readback` | the hand-off views in `build/views`, and the top's views timed in a wrapper against sign-off |
+| `make views`, `make views-readback` | the hand-off views in `build/views`, and the views of both levels timed in a wrapper against sign-off |
 | `make worst-paths` | the worst setup and hold endpoints of both levels' sign-off runs |
 | `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
