@@ -3,9 +3,9 @@
 CI_BUILD := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-model ci-units ci-function ci-line ci-top ci-checks
+.PHONY: ci ci-model ci-units ci-sram-models ci-function ci-line ci-top ci-checks
 
-ci: ci-model ci-units ci-function ci-line ci-top ci-checks
+ci: ci-model ci-units ci-sram-models ci-function ci-line ci-top ci-checks
 	@echo "ci: every step passed"
 
 # Reference model
@@ -35,6 +35,37 @@ ci-units:
 	  || { tail -20 $(CI_BUILD)/units/decoder.log; exit 1; }
 	@echo "ci: top unit tests"
 	UNIT_SIM="$(UNIT_SIM) -F" BUILD_DIR=$(abspath $(CI_BUILD))/units/top sh tests/unit/top/run.sh 1
+
+# Testbench SRAM models against the kit's, then with each bad input
+SRAM_MODEL_BUILD := $(CI_BUILD)/sram_models
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODEL_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+SRAM_MODEL_FAULTS := sp dp
+
+ci-sram-models:
+	@mkdir -p $(SRAM_MODEL_BUILD)
+	@for macro in $(SRAM_MODEL_MACROS); do \
+	  sed "s/^module $$macro\b/module kit_$$macro/" $(SRAM_VERILOG)/$$macro.v > $(SRAM_MODEL_BUILD)/kit_$$macro.v; \
+	  grep -q "^module kit_$$macro\b" $(SRAM_MODEL_BUILD)/kit_$$macro.v \
+	    || { echo "ci: the kit's $$macro.v declares no module $$macro"; exit 1; }; \
+	done
+	@printf '%s\n' --timescale=1ns/1ps +define+FUNCTIONAL tb/rsd_tb_pkg.sv \
+	  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v' \
+	  '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v' \
+	  $(foreach macro,$(SRAM_MODEL_MACROS),$(SRAM_MODEL_BUILD)/kit_$(macro).v tb/models/$(macro).sv) \
+	  tb/models/rsd_model_check_tb.sv > $(SRAM_MODEL_BUILD)/files.f
+	@echo "ci: SRAM models against the kit's"
+	@$(UNIT_SIM) $(SRAM_MODEL_BUILD)/files.f rsd_model_check_tb 1 > $(SRAM_MODEL_BUILD)/check.log 2>&1 \
+	  && tail -1 $(SRAM_MODEL_BUILD)/check.log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(SRAM_MODEL_BUILD)/check.log; exit 1; }
+	@for fault in $(SRAM_MODEL_FAULTS); do \
+	  echo "ci: SRAM model check, bad input model_fault_$$fault.f"; \
+	  log=$(SRAM_MODEL_BUILD)/fault_$$fault.log; \
+	  if $(UNIT_SIM) $(SRAM_MODEL_BUILD)/files.f rsd_model_check_tb 1 -f tests/cases/model_fault_$$fault.f > $$log 2>&1; then \
+	    echo "ci: the SRAM model check passed the bad input model_fault_$$fault.f"; exit 1; fi; \
+	  grep -m1 "^FAIL: cycle .* in the own model" $$log \
+	    || { echo "ci: model_fault_$$fault.f failed for another reason"; tail -5 $$log; exit 1; }; \
+	done
 
 # Testbench, coverage and mutants at both levels
 ci-function:

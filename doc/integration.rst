@@ -297,8 +297,9 @@ BIST runs March C- on all 20 macros at once, through their BIST ports, at
 2. Release ``rst_n`` (and ``presetn``) after at least the minimum reset length.
    Keep every valid input at 0 and do not write ``APPLY``.
 3. ``mbist_done`` rises at the 5,132nd ``clk`` edge after ``rst_n`` rises
-   (44.6 us at 115 MHz). ``mbist_fail`` is valid from then on. If a partition
-   fails, ``mbist_fail`` can rise one cycle before ``mbist_done``. Both hold
+   (44.6 us at 115 MHz), also when a macro fails. ``mbist_fail`` is valid
+   from then on. It rises at edge 5,131 when a partition's macro fails, and
+   with ``mbist_done`` when only a reference macro of the top fails. Both hold
    until the next reset.
 4. To return to functional operation, lower ``mbist_en`` while ``rst_n`` is
    low.

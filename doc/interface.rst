@@ -472,11 +472,27 @@ Test and BIST
 =============
 
 For memory BIST, set ``mbist_en`` = 1 while ``rst_n`` is low and release the
-reset. BIST then runs on every macro at 115 MHz, and ``mbist_done`` rises at
-the 5,132nd ``clk`` edge after ``rst_n`` rises. ``mbist_fail`` is valid from
-then on, and when a partition fails it can rise one cycle before
-``mbist_done``. Both then hold until the next reset. To return to functional
-operation, lower ``mbist_en`` while ``rst_n`` is low.
+reset. BIST then runs on all 20 macros at 115 MHz. It takes as long when a
+macro fails, so ``mbist_done`` always rises at the 5,132nd ``clk`` edge after
+``rst_n`` rises, with edges counted as in Resets. ``mbist_fail`` is valid from
+then on:
+
+=====================================  ===================================================
+Result                                 ``mbist_fail``
+=====================================  ===================================================
+every macro passes                     0 at every edge
+a macro of a partition fails           1 from edge 5,131, one edge before ``mbist_done``
+only reference macros of the top fail  1 from edge 5,132, with ``mbist_done``
+=====================================  ===================================================
+
+Both outputs then hold until the next reset clears them. ``mbist_fail`` does
+not tell you which macro failed. To return to functional operation, lower
+``mbist_en`` while ``rst_n`` is low.
+
+The testbench shows each row. Its ``mbist`` run sees every macro pass, and its
+``mbist_faults`` run repeats BIST after three resets with one read bit stuck in
+one macro each time: bank 0 of ``u_line1``, the codeword buffer of ``u_line2``
+and the reference macro of ``u_detect3``.
 
 For scan, set ``test_mode`` = 1, which bypasses the reset synchronizers and
 opens every clock gate, and shift with ``scan_en`` = 1 at 25 MHz on both

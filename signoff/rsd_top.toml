@@ -59,12 +59,17 @@ name = ["scan_in*", "scan_out*", "scan_en", "mbist_done", "mbist_fail"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
 
-# Reference memories, and the codeword buffer inside the partition
+# Reference memories, and the codeword buffer inside the partition. Their
+# models put the testbench's planted read faults on the kit's cores.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Line partition, placed four times
 [[macro]]
@@ -120,9 +125,3 @@ reason = "written only by pclk while no apply or snapshot runs, and taken into c
 scheme = "qualified"
 from = ["u_regs.*snap_q"]
 reason = "written only by clk in the copy cycle and held until the next request, and taken into pclk only under the synchronized acknowledge (snap_capture)"
-
-# Coverage
-[[coverage.exclude]]
-module = "rsd_mbist"
-text = ["else if (read_2 && mismatch)"]
-reason = "A BIST read differs from the written value only in a faulty macro. The macro models never fail and no port can plant a fault, so the unit BIST testbench covers this branch instead."
