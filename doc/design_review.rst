@@ -4,7 +4,8 @@ Bowhead-RSD design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R8 come
-from that review and cases S1 to S5 from a second review of the plan. Each row
+from that review and cases S1 to S5 from a second review of the plan. Findings
+H1 and H2 come from reading the records of release 1.0. Each row
 gives the failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -166,5 +167,29 @@ in both columns and orientations.
        on a write path sized for about 16.
      - high
      - The bank bit is address bit 0 whenever I = 1.
-     - config_a and config_b (I = 1 with D = 128 and E = 1,024 at full rate, every byte
+     - config (I = 1 with D = 128 and E = 1,024 at full rate, every byte
        checked)
+   * - H1
+     - The hand-off views and flat timing read the flow's nominal extraction,
+       with a tenth of the technology LEF's cut resistances and no capacitance
+       spread, while sign-off scales the capacitance by 1.12 at slow and 0.88
+       at fast. The top's views were up to 0.60 ns more optimistic than
+       sign-off at setup and 0.15 ns at hold, and the top's sign-off timed each
+       partition through such views.
+     - medium
+     - Views of both levels and flat timing are written on sign-off's
+       extraction, capacitance scale, derates and checks, one corner a
+       session, and the read-back fails a port group that is more than
+       0.05 ns optimistic.
+     - ``make views-readback`` (top in ``func`` and ``shift``, partition in
+       ``func``), ``make flat-timing`` (every mode at slow and fast)
+   * - H2
+     - No run ever showed the top a failing macro, so the path from a macro's
+       BIST failure to ``mbist_fail`` had never been exercised. Mutant 12,
+       which ignores every partition's failure at the top, survived.
+     - medium
+     - The testbench's SRAM models take a stuck read bit that the bench
+       plants by instance, and a BIST run faults one macro of each kind in turn.
+     - mbist_faults (a 512x64 macro in one partition, a 512x16 macro in
+       another, a reference macro of the top; ``mbist_done`` at its edge and
+       ``mbist_fail`` set)
