@@ -20,16 +20,16 @@ rsd_top,bench_burst_rate_pct,100
 rsd_top,bench_decode_latency_cycles,47
 rsd_top,bench_workload_from_ns,34684
 rsd_top,bench_workload_to_ns,54109
-rsd_top,cell_area_um2,576970
+rsd_top,cell_area_um2,587022
 rsd_top,core_area_um2,3.60459e+06
 rsd_top,die_area_um2,1.07068e+07
 rsd_top,excepted_endpoints,21372
 rsd_top,exceptions,17
-rsd_top,hold_slack_ns,0.117283
+rsd_top,hold_slack_ns,0.106292
 rsd_top,max_delays_ns,56.575
 rsd_top,period_ns,8.695
-rsd_top,power_mw,63.7867
-rsd_top,setup_slack_ns,1.2167
+rsd_top,power_mw,64.1566
+rsd_top,setup_slack_ns,0.877509
 rsd_top,synth_cells,16411
 rsd_top,timed_endpoints,53187
-rsd_top,wire_length_um,2.14499e+06
+rsd_top,wire_length_um,2.1776e+06
