@@ -26,11 +26,11 @@ views' read-back takes where sign-off's report lists no path of a port.
 Results
 -------
 
-The figures come from the working tree after commit aa5bfd5: the partition as
-released (50180a6), the top routed again on the partition's new views, the
-partition's SPEF from its release sign-off run and the top's from a sign-off
-run of the timing checks alone (``signoff run signoff/rsd_top.toml --only
-timing``). The 1.0 figures are those of the release run, on the flow's
+The figures were first taken in a working build after commit aa5bfd5, with
+the partition as released (50180a6) and the top routed again on the
+partition's new views, and the ``make signoff`` of release 1.1 (commit
+f4153db, from a clean checkout) gave the same figures on the SPEF of its whole
+sign-off runs. The 1.0 figures are those of the release run, on the flow's
 extraction. Slacks in ns.
 
 ==========  ==========  ==========  ==========  ==========
@@ -81,5 +81,4 @@ top's parasitics annotate its driver.
 What was not checked
 --------------------
 
-The typical corner is not timed flat. The top's sign-off run behind these
-figures ran the timing checks only.
+The typical corner is not timed flat.

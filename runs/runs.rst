@@ -55,6 +55,10 @@ line   release 1.0               50180a6  sign-off      +1.131   0         +0.03
        (release_1_0)
 top    release 1.0               50180a6  sign-off      +1.217   0         +0.117     0         0      --release: FAIL on mutants,
        (release_1_0)                                                                                   25 of 30
+line   release 1.1               f4153db  sign-off      +1.131   0         +0.033     0         0      SIGNOFF PASS with --release
+       (release_1_1)
+top    release 1.1               f4153db  sign-off      +0.878   0         +0.106     0         0      SIGNOFF PASS with --release,
+       (release_1_1)                                                                                   26 of 30, 982 hold buffers
 =====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
 Sign-off function runs
@@ -72,4 +76,5 @@ top      0be89eb                  coverage 100 % of lines and branches, mutants 
 line     0be89eb                  coverage 100 % of lines and branches, mutants 29 of 30
 top      (patience 40)            mutants 25 of 30, proof commands unchanged at a 20 s CPU limit (closure)
 top      d400eee                  bench 16 of 16, coverage 100 %, mutants 25 of 30 with the reset monitor (closure)
+top      956c322                  mutants 26 of 30 with mbist_faults (12 caught), coverage 100 % without the BIST exclusion
 =======  =======================  ==================================================

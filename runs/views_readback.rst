@@ -71,15 +71,15 @@ partition ``clk``   1.495        0.636
 Results
 -------
 
-The figures come from the working tree after commit aa5bfd5. The partition is
-the release layout of 50180a6, and its sign-off reports are those of the
-release run. The top was routed again on the new partition views
-(``make top-route``) and timed by a sign-off run of the timing checks alone
-(``signoff run signoff/rsd_top.toml --only timing``), which passed all eight
-(setup +0.878 ns, hold +0.106 ns). Difference is the view's slack less
-sign-off's at sign-off's worst port of the group, setup at
-``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``. A positive difference is
-optimism.
+The figures were first taken in a working build after commit aa5bfd5, with
+the partition's release layout of 50180a6 and the top routed again on the new
+partition views and timed by a sign-off run of the timing checks alone. The
+``make signoff`` of release 1.1 (commit f4153db, from a clean checkout) built
+the same layouts and read back the same figures to the last digit, against
+its whole sign-off runs (top setup +0.878 ns, hold +0.106 ns). Difference is
+the view's slack less sign-off's at sign-off's worst port of the group, setup
+at ``slow_1p08V_125C`` and hold at ``fast_1p32V_m40C``. A positive difference
+is optimism.
 
 Top, functional mode. The 1.0 columns are the read-back of release 1.0, with
 ideal clocks in the wrapper.
@@ -189,8 +189,7 @@ What was not checked
 The typical views, and the top's views in BIST mode (none is written), were not
 read back. The partition's views serve every mode but were compared with its
 functional sign-off only. The wrapper has no wires, and its drivers and loads
-are those of the boundary constraints (``sg13g2_buf_4``, 10 fF). The top's full
-sign-off (layout, decks, function) was not run on the new top layout, only its
-timing checks. ``views-readback`` refuses sign-off reports older than the
-routed level, and flat timing older than the routed top, so it fails until
-both have run on the current layout.
+are those of the boundary constraints (``sg13g2_buf_4``, 10 fF).
+``views-readback`` refuses sign-off reports older than the routed level, and
+flat timing older than the routed top, so it fails until both have run on the
+current layout.
