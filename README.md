@@ -19,51 +19,54 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Release 1.0 is commit 50180a6. From a clean checkout of it, `make signoff`
+Release 1.1 is commit f4153db. From a clean checkout of it, `make signoff`
 built both levels to GDS, ran the sign-off command on the partition and then
 on the top, and ran the project's own scripts, and `signoff run --release`
-followed at both levels (`runs/release_1_0.rst`). The partition is signed off
-(SIGNOFF PASS). The top passes every check but the mutants, of which five
-survive against four allowed (`signoff/pending`), so its run ends SIGNOFF OPEN
-and its release run fails on that item: **the design is not signed off**. The
-figures below come from that release run unless a row names another. The
-commits after 50180a6 add the run records, this file, the wording of the
-pending row and the module-scope mutant proofs (`make mutant-proofs`), which
-`make signoff` does not run. They change no design, constraint or layout
+followed at both levels (`runs/release_1_1.rst`). Both levels are signed off:
+SIGNOFF PASS from `make signoff` and from `--release` at the partition and at
+the top, and every own script passes. No item is pending. The figures below
+come from those runs unless a row names another. The commits after f4153db
+add the run records and this file, and change no design, constraint or layout
 script.
+
+Since release 1.0 (50180a6), the top's testbench plants a failing macro
+(`mbist_faults`), which catches the last mutant the top needed, and the views
+and flat timing of both levels are written on sign-off's parasitics and
+analysis. The top was laid out again on the new partition views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.131 ns, top +1.217 ns (top timed on the partition's views), TNS 0, every mode; flat +1.163 ns | sign-off `slack`, `make flat-timing` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.033 ns, top +0.117 ns; flat +0.060 ns | sign-off `slack`, `make flat-timing` |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.131 ns, top +0.878 ns (top timed on the partition's views), TNS 0, every mode; flat +0.877 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.033 ns, top +0.106 ns; flat +0.033 ns | sign-off `slack`, `make flat-timing` |
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
-| Scan shift | 25 MHz | met at both levels and flat (top +3.589 ns, flat +3.776 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Scan shift | 25 MHz | met at both levels and flat (top +3.827 ns, flat +3.826 ns at slow) | sign-off `slack`, `make flat-timing` |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
+| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.024 ns setup and +0.005 ns hold (top `func` and `shift`, partition `func`) | `make views-readback` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
-| Decode latency | at most 48 cycles | 47 | testbench, every run |
+| Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
 | Top cells | planned 11,000 own logic, limit 22,000 | 16,411 synthesized (6,495 registers) | sign-off `size` |
 | Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2 | sign-off `goals` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Routing | no overflow, no violation | 0 overflow and 0 violations at both levels | flow logs |
+| Routing | no overflow, no violation | 0 detailed-route violations at both levels; global route without overflow in the partition, and at the top one gcell edge one track over its adjusted capacity, with free tracks | flow logs |
 | DRC and LVS | clean, no waiver | 0 DRC items and LVS clean at both levels (density not checked, no metal fill) | sign-off `drc`, `lvs` |
-| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.32% (VSS, taps to `u_line3`'s cells); partition 0.17%, top 1.20%, at 1.25 x the fast corner's 245.9 mW | `make grid` (`runs/grid_report.rst`) |
-| Current density | under 70% of the DC limit | at most 41% of the 70% limit (Metal1 rail of the top's VSS) | `make grid` |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.32% (VSS); partition 0.17%, top 1.16%, at 1.25 x the fast corner's 246.4 mW | `make grid` (`runs/grid_report.rst`) |
+| Current density | under 70% of the DC limit | at most 45% of the 70% limit (Metal1 rail of the top's VSS) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles | `make gate-xstate` |
-| Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132 | `make gate-mbist` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 29 of 30 and 18 of 20; top 25 of 30 (pending) and 17 of 20 | sign-off `mutants` |
+| Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132; with one read bit stuck in a macro of each kind, `mbist_fail` set at its stated edge on RTL and both netlists | `make gate-mbist`, testbench `mbist_faults` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (the partition with one exclusion, the top with none) | sign-off `coverage` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 29 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
 
-Closed: timing in every mode and corner at both levels and flat, routing, DRC
-and LVS, the grid at 1.25 times the peak workload, scan and BIST on the routed
-netlists, coverage, the partition's mutants, the frozen outline, and the hand-off
-views with their read-back. Open: the top's mutants, 25 of 30 against 26
-(`signoff/pending`, `runs/closure.rst`). The run table and the records of the
-runs that decided something are in `runs/`, the closure of the weaknesses in
-`runs/closure.rst` and the worst paths in `runs/worst_paths.rst`.
+Closed: every sign-off check at both levels, timing in every mode and corner
+at both levels and flat, routing, DRC and LVS, the grid at 1.25 times the peak
+workload, scan and BIST on the routed netlists, coverage, mutants, the frozen
+outline, and the hand-off views with their read-back against sign-off. Open:
+nothing in `signoff/pending`; the known weaknesses below stand. The run table
+and the records of the runs that decided something are in `runs/`, release
+1.1 in `runs/release_1_1.rst`, the worst paths in `runs/worst_paths.rst`.
 
 ## Hand-off views
 
@@ -84,10 +87,12 @@ team.
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
-* Five mutants of the top survive (`signoff/pending`). Two change no output
-  with `test_mode` low, which `make mutant-proofs` proves at module scope, but
-  do with it high, when every clock gate is open. Two are lost resets that no
-  legal reset shows at a port, and one needs a failing macro.
+* Four mutants of the top survive, within the bar (`runs/release_1_1.rst`).
+  Two change no output with `test_mode` low, which `make mutant-proofs`
+  proves at module scope, but do with it high, when every clock gate is open.
+  `test_mode` is not held at 0 for sign-off, since that would take the clock
+  gates' test enables and the reset bypasses out of the equivalence checks.
+  Two are lost resets that no legal reset shows at a port.
 * Full rate rests on demapper rules that the interface document states and the
   specification derives: symbols of 2 to E bytes, and a gap rule on every two
   consecutive gaps. A one-byte symbol while the input is held can lose its
@@ -97,11 +102,15 @@ by the sign-off tool, and are not fixed:
 * The partition is 14% and the top's own logic 49% over their planned cell
   counts, within the limits (size table per module in the specification).
 * The top's global route closes with little room: the tightest gcell is at
-  108%.
-* The top's hold ECO added 509 hold buffers and resized 191 cells, more than
-  its 36 failing endpoints needed, because the repair overshoots its margin.
-* The top level's drop at 1.25 times the peak is 1.20% against its 1.25% share
-  (VSS, near the detectors' corner), with the memories' power taken from their
+  107%, and one gcell edge stays one track over its adjusted capacity (as in
+  release 1.0).
+* The top's hold ECO added 982 hold buffers and resized 79 cells for 9
+  failing endpoints. The repair overshoots its 0.1 ns margin: most buffers
+  went in while two endpoints (`apb_prdata[12]` and `u_detect0.vd_tag[3]`)
+  stayed between 0.12 and 0.14 ns. It times the routed wires on the flow's
+  extraction, not on sign-off's scaled capacitance.
+* The top level's drop at 1.25 times the peak is 1.16% against its 1.25% share
+  (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
 * The Liberty views' output arcs read up to 0.10 ns pessimistic against
   sign-off, because sign-off's clock reconvergence credit at an output cannot
@@ -121,6 +130,13 @@ by the sign-off tool, and are not fixed:
 * The gate-level checks run without cell delays and cover scan shift, not
   capture. The grid report uses the flow's single extraction, not a minimum
   and maximum RC.
+* The top's sign-off simulates the SRAMs with the testbench's own models,
+  which wrap the kit's behavioural cores with a fault overlay.
+  `make ci-sram-models` compares them with the kit's models over 6,000 random
+  cycles on every port; the partition's sign-off uses the kit's models.
+* The top's twelve testbench runs take about 36 s together, close to the 40 s
+  that the sign-off tool asks for; `transfer_reset` alone takes 10 to 13 s
+  with the machine's load.
 * The SDC sets no clock-path slew limit, so the project has no clock-slew
   script. Sign-off's `clocks` check holds clock-pin slew to 150 ps at the
   typical corner.
@@ -138,7 +154,7 @@ Make `build/` a link to a folder outside the checkout, then run:
 | Command | What it does |
 |---|---|
 | `make` | every result from the committed files: both levels to GDS, the partition's views, checks, pictures and the hand-off views |
-| `make ci` | the test command: model tests, unit testbenches, sign-off `lock,design,bench,coverage,mutants` at both levels, the partition to GDS with flow checks, equivalence and early sign-off, the top through placement on the routed partition's views with its checks and early sign-off, and each own check on its bad inputs |
+| `make ci` | the test command: model tests, unit testbenches, the testbench's SRAM models against the kit's, sign-off `lock,design,bench,coverage,mutants` at both levels, the partition to GDS with flow checks, equivalence and early sign-off, the top through placement on the routed partition's views with its checks and early sign-off, and each own check on its bad inputs |
 | `make line-route`, `make top-route` | either level to GDS (`build/rsd_line/final`, `build/rsd_top/final`) |
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the own scripts (with the views, their read-back and the worst-path table) and their bad inputs; fails if any of them fails |
 | `make gate` | scan shift through every chain, the four-state reset check and memory BIST on the routed netlists |
