@@ -70,7 +70,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # Clock trees
 # The trees and the flops take the Liberty fanout limit of 8. The skew bound keeps the tree
 # builder from spending skew on timing, so that the port registers stay near the mean arrival.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+# Leaves aim at a 0.2 ns slew and the trees take buffers only, as in the partition.
+CTS_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -max_slew 0.2 \
+	-buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/rsd_top/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
