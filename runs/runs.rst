@@ -70,6 +70,10 @@ top    fill timing, flat         80c8c5b  extraction    +0.880   n/r       +0.06
        (fill_density)                     with fill                                                    before +0.877 / +0.033
 line   final fill, drc and lvs   80c8c5b  sign-off      n/r      n/r       n/r        n/r       0      drc 3 of 3 items in 1,800 s,
        (fill_density)                                                                                  lvs 11 of 11 in 353 s
+line   tree leaves at 0.2 ns     9d94566  sign-off      +1.053   0         +0.040     2         n/r    timing, power only; 42.74 mW
+       (clock_tree_power)                                                                              at typ in the workload (43.78)
+top    tree leaves at 0.2 ns     9d94566  sign-off      +1.039   0         +0.104     1         n/r    timing, power only; own
+       (clock_tree_power)                                                                              19.94 mW (20.76), 1,332 hold
 =====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
 Sign-off function runs
