@@ -218,6 +218,7 @@ line-check-tests:
 -include flow/antenna/antenna.mk
 -include flow/mutants/mutants.mk
 -include flow/reports/module_sizes.mk
+-include flow/reports/recovery.mk
 -include flow/fill/fill.mk
 -include signoff.mk
 -include ci.mk
