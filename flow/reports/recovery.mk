@@ -42,3 +42,18 @@ recovery-hold:
 	$(call hold_session,$(RECOVERY_TOP_FAST_LIBS),$(TOP_RESULTS)/5_1_grt.odb,constraints/rsd_top/layout.sdc,global_route,$(RECOVERY_BUILD)/hold/top_grt_estimate)
 	$(call hold_session,$(RECOVERY_TOP_FAST_LIBS),$(TOP_RESULTS)/6_final.odb,constraints/rsd_top/layout.sdc,extract,$(RECOVERY_BUILD)/hold/top_final_extract)
 	$(call hold_session,$(RECOVERY_TOP_FAST_LIBS),$(TOP_RESULTS)/6_final.odb,constraints/rsd_top/layout.sdc,$(BUILD)/signoff/rsd_top/parasitics/fast_1p32V_m40C.spef,$(RECOVERY_BUILD)/hold/top_final_signoff)
+
+# Instances of the stages that bound each repair: the clock tree's, the global route's and the top's ECO
+RECOVERY_STAGES := 4_cts 5_1_grt 6_final
+recovery-cells:
+	rm -rf $(RECOVERY_BUILD)/cells && mkdir -p $(RECOVERY_BUILD)/cells
+	for stage in $(RECOVERY_STAGES); do \
+	  for level in line top; do \
+	    results=$$( [ $$level = line ] && echo $(LINE_RESULTS) || echo $(TOP_RESULTS) ); \
+	    test -f $$results/$$stage.odb || { echo "recovery: no $$results/$$stage.odb"; exit 1; }; \
+	    RECOVERY_ODB=$$results/$$stage.odb RECOVERY_OUT=$(RECOVERY_BUILD)/cells/$${level}_$$stage.tsv \
+	      $(GRID_LAYOUT) flow/reports/instances.tcl > $(RECOVERY_BUILD)/cells/$${level}_$$stage.log 2>&1 \
+	      || { tail -20 $(RECOVERY_BUILD)/cells/$${level}_$$stage.log; exit 1; }; \
+	    grep -h '^instances' $(RECOVERY_BUILD)/cells/$${level}_$$stage.log; \
+	  done; \
+	done
