@@ -3,9 +3,10 @@
 RECOVERY_BUILD ?= $(BUILD)/recovery
 RECOVERY_LINE ?= u_line0
 
-.PHONY: recovery recovery-power recovery-cells recovery-hold recovery-record
+.PHONY: recovery recovery-power recovery-cells recovery-hold recovery-summary
 
 recovery: recovery-power recovery-cells recovery-hold
+	$(MAKE) --no-print-directory recovery-summary
 
 # Workload power per instance, in grid sessions of one partition and of the top
 recovery-power: grid-workload $(GRID_BUILD)/energies.txt
@@ -57,3 +58,9 @@ recovery-cells:
 	    grep -h '^instances' $(RECOVERY_BUILD)/cells/$${level}_$$stage.log; \
 	  done; \
 	done
+
+# Classes, units, repairs and the ECO's cells in one summary
+recovery-summary:
+	$(PYTHON) flow/reports/recovery.py --line-def $(LINE_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def \
+	  --cells $(RECOVERY_BUILD)/cells --power $(RECOVERY_BUILD)/power --hold $(RECOVERY_BUILD)/hold \
+	  --signoff $(BUILD)/signoff --out $(RECOVERY_BUILD)/recovery.json
