@@ -455,7 +455,12 @@ def eco_command(args, netlists):
     cells = collections.Counter(after[name] for name in buffers)
     return {"buffers": len(buffers), "resized": len(resized), "chains": len(chains),
             "chain_lengths": dict(sorted(lengths.items())), "longest": max(lengths, default=0),
-            "cells": dict(cells), "endpoints": rows[:60], "endpoint_count": len(rows),
+            "cells": dict(cells), "endpoints": rows, "endpoint_count": len(rows),
+            "buffers_per_endpoint": dict(sorted(collections.Counter(row["buffers"] for row in rows).items())),
+            "endpoint_kinds": dict(collections.Counter(row["kind"] for row in rows)),
+            "endpoint_units": dict(collections.Counter(unit_of(row["endpoint"]) or "ports" for row in rows).most_common()),
+            "signoff_slack": summary([row["signoff"] for row in rows if row["signoff"] is not None]),
+            "above_limit": sum(1 for row in rows if row["signoff"] is None),
             "resized_cells": collections.Counter(f"{before[name]} to {after[name]}" for name in resized).most_common(10)}
 
 
