@@ -8,7 +8,7 @@ import re
 import statistics
 import sys
 
-REGISTER_CELL = re.compile(r"^sg13g2_(s?dfr|dl|sdf|dfrbp|dllr|dlh)")
+REGISTER_CELL = re.compile(r"^sg13g2_(s?dfr|sdf|dfrbp|dllr|dlh)")
 HOLD_MARGIN = 0.1
 
 
