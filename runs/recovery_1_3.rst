@@ -6,7 +6,7 @@ without changing their targets. This record gives the measurements that the
 recovery starts from. The "before" column is the release 1.2 build (release
 commit 23545c5, layouts built from 4c2727f, partition ``6_final.odb`` of
 2026-12-26 12:34 UTC and top ``6_final.odb`` of 12:44 UTC), measured with the
-scripts of commit 5bdd028 by ``make recovery THREADS=4``. Run the same
+scripts of commit 22c7a45 by ``make recovery THREADS=4``. Run the same
 target on the release 1.3 build for the "after" column. It writes
 ``build/recovery/recovery.json`` and prints each figure as it goes.
 
@@ -158,6 +158,14 @@ macro pins, worst 0.033 ns, and 9 ports) and 35 of the top's (all output
 ports, worst 0.086 ns). The worst removal slack is 0.289 ns in the partition
 (``u_dil.span[10]``) and above 0.3 ns at the top. The removal checks of
 capture mode were not timed here.
+
+This timing agrees with sign-off's own reports at the partition within 1 ps
+(0.0326 against 0.0327 ns at ``u_dil.u_bank0.u_macro`` in shift mode, 0.2886
+against 0.2879 ns removal at ``u_dil.span[10]``). At the top's output ports it
+gives up to 0.02 ns less than sign-off's own run (0.086 ns at ``fr_data``,
+where sign-off's func mode reports 0.106 ns as its worst). The cause was not
+found. Both sides of every difference below are timed the same way, so the
+differences hold, but the top's port slacks are pessimistic by up to that much.
 
 Estimate against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
