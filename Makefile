@@ -101,16 +101,19 @@ line-flow:
 LINE_FINAL := $(LINE_BUILD)/final
 LINE_ROUTED := $(LINE_FINAL)/6_final.def
 line-route: line-place
-	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS), \
-	  $(MAKE) --no-print-directory line-route-flow)
+	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS) \
+	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
+	  $(MAKE) --no-print-directory line-route-flow, $(RC_RULES) $(RC_SCALES))
 
 .PHONY: line-route-flow
 line-route-flow:
 	rm -rf $(LINE_FINAL)
 	mkdir -p $(LINE_FINAL)
-	$(ORFS_LINE) finish > $(LINE_FINAL)/flow.log 2>&1 || (tail -30 $(LINE_FINAL)/flow.log; exit 1)
+	$(HOLD_ECO_ENV) HOLD_ECO_LEFS='$(LINE_LEFS)' \
+	  $(ORFS_LINE) finish > $(LINE_FINAL)/flow.log 2>&1 || (tail -30 $(LINE_FINAL)/flow.log; exit 1)
 	cp $(LINE_RESULTS)/6_final.def $(LINE_RESULTS)/6_final.v $(LINE_RESULTS)/6_final.gds $(LINE_RESULTS)/6_final.sdc $(LINE_FINAL)/
 	grep -E 'overflow|violations|WNS|TNS' $(LINE_LOGS)/5_*.log | tail -12
+	$(call hold_cells,$(LINE_LOGS)) | tee $(LINE_FINAL)/hold_cells.txt
 
 # Partition views for the top, from the routed database: the abstract and one timing view a
 # corner, each corner in a session of its own. The constraints are the final ones without
@@ -132,6 +135,15 @@ LINE_VIEW_SCRIPTS := flow/rsd_line/abstract.tcl flow/rsd_line/timing_view.tcl fl
 RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_SCALES := slow 1.12 typ 1 fast 0.88
 EXTRACT = VIEW_RULES=$(RC_RULES) VIEW_C_SCALES="$(RC_SCALES)" $(OPENROAD) -no_init -threads 1 -exit flow/views/extract.tcl
+
+# Hold ECO after detailed routing, which extracts each pass with the same command
+HOLD_ECO_INPUTS := flow/eco/hold_eco.tcl flow/views/extract.tcl
+HOLD_ECO_ENV = HOLD_ECO_EXTRACT='$(EXTRACT)'
+
+# Hold cells of each repair, from the stage logs
+define hold_cells
+	grep -HE 'RSZ-0032|RSZ-0132|^hold eco: [0-9]+ cells' $(1)/4_1_cts.log $(1)/5_1_grt.log $(1)/5_2_route.log
+endef
 
 define line_timing_view
 	FINAL_ODB=$(LINE_RESULTS)/6_final.odb VIEW_SPEF=$(LINE_VIEWS)/rsd_line_$(1).spef VIEW_SDC=$(LINE_VIEWS)/rsd_line.sdc \

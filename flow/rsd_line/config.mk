@@ -27,7 +27,18 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bis
 
 # Corners
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+
+# Hold repair
+# The repairs at the clock tree and global route take the bulk, on estimated wires, which came
+# out up to 0.022 ns optimistic at the 5th percentile of release 1.2's endpoints. The ECO after
+# detailed routing times sign-off's parasitics in both the flow's and the capture constraints,
+# and pads each endpoint left below its own margin with one delay cell a pass.
+export HOLD_SLACK_MARGIN = 0.05
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco/hold_eco.tcl
+export HOLD_ECO_MARGIN = 0.02
+export HOLD_ECO_PASSES = 4
+export HOLD_ECO_ENDS = 50
+export HOLD_ECO_CAPTURE_SDC = $(PROJECT_ROOT)/constraints/rsd_line/capture.sdc
 
 # Floorplan
 # The floorplan script sets the outline again from the synthesized area; this

@@ -63,7 +63,8 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/fastroute.tcl
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 0.1
+# The hold margin is the partition's, for the same reason.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 
@@ -79,8 +80,12 @@ export TOP_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/antenna_guard.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Hold repair again on the extracted routed wires, with incremental routing
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/eco_hold.tcl
+# Hold ECO on sign-off's parasitics, with incremental routing
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco/hold_eco.tcl
+export HOLD_ECO_MARGIN = 0.02
+export HOLD_ECO_PASSES = 4
+export HOLD_ECO_ENDS = 50
+export HOLD_ECO_CAPTURE_SDC = $(PROJECT_ROOT)/constraints/rsd_top/capture.sdc
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill cells, without decap cells, which break Metal1 spacing

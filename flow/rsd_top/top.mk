@@ -89,15 +89,17 @@ TOP_ROUTED := $(TOP_FINAL)/6_final.def
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsd_top/base
 top-route: top-place
 	$(call when_changed,$(TOP_BUILD)/route.stamp,$(TOP_PLACED) $(TOP_FLOW_SCRIPTS) $(TOP_CONSTRAINTS) \
-	    $(PARTITION_VIEWS)/rsd_line.gds, \
-	  $(MAKE) --no-print-directory top-route-flow)
+	    $(PARTITION_VIEWS)/rsd_line.gds $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
+	  $(MAKE) --no-print-directory top-route-flow, $(RC_RULES) $(RC_SCALES))
 
 top-route-flow:
 	rm -rf $(TOP_FINAL)
 	mkdir -p $(TOP_FINAL)
-	$(ORFS_TOP) finish > $(TOP_FINAL)/flow.log 2>&1 || (tail -30 $(TOP_FINAL)/flow.log; exit 1)
+	$(HOLD_ECO_ENV) HOLD_ECO_LEFS='$(TOP_LEFS)' \
+	  $(ORFS_TOP) finish > $(TOP_FINAL)/flow.log 2>&1 || (tail -30 $(TOP_FINAL)/flow.log; exit 1)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/
 	grep -hE 'Overflow:|Number of violations|antenna violations|antenna guard' $(TOP_LOGS)/5_*.log | tail -8
+	$(call hold_cells,$(TOP_LOGS)) | tee $(TOP_FINAL)/hold_cells.txt
 
 # Trial global route of the placed design
 top-grt: top-place
