@@ -77,8 +77,9 @@ line-floorplan: line-synth
 
 # Placement, global and detailed, with a database and a DEF of each stage
 line-place: line-floorplan
-	$(call when_changed,$(LINE_BUILD)/place.stamp,$(LINE_NETLIST) $(LINE_FLOORPLAN) $(LINE_CONSTRAINTS) $(LINE_FLOW_SCRIPTS), \
-	  $(MAKE) --no-print-directory line-flow)
+	$(call when_changed,$(LINE_BUILD)/place.stamp,$(LINE_NETLIST) $(LINE_FLOORPLAN) $(LINE_CONSTRAINTS) $(LINE_FLOW_SCRIPTS) \
+	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
+	  $(MAKE) --no-print-directory line-flow, $(RC_RULES) $(RC_SCALES))
 
 .PHONY: line-flow
 line-flow:
@@ -101,9 +102,8 @@ line-flow:
 LINE_FINAL := $(LINE_BUILD)/final
 LINE_ROUTED := $(LINE_FINAL)/6_final.def
 line-route: line-place
-	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS) \
-	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
-	  $(MAKE) --no-print-directory line-route-flow, $(RC_RULES) $(RC_SCALES))
+	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS), \
+	  $(MAKE) --no-print-directory line-route-flow)
 
 .PHONY: line-route-flow
 line-route-flow:
@@ -137,6 +137,7 @@ RC_SCALES := slow 1.12 typ 1 fast 0.88
 EXTRACT = VIEW_RULES=$(RC_RULES) VIEW_C_SCALES="$(RC_SCALES)" $(OPENROAD) -no_init -threads 1 -exit flow/views/extract.tcl
 
 # Hold ECO after detailed routing, which extracts each pass with the same command
+# The stock flow reruns its stages from placement only, so these are inputs of the placement stamps.
 HOLD_ECO_INPUTS := flow/eco/hold_eco.tcl flow/views/extract.tcl
 HOLD_ECO_ENV = HOLD_ECO_EXTRACT='$(EXTRACT)'
 

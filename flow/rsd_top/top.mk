@@ -65,8 +65,8 @@ top-floorplan:
 # Floorplan, grid and placement, with a database and a DEF of each stage
 top-place: top-synth top-floorplan
 	$(call when_changed,$(TOP_BUILD)/place.stamp,$(TOP_NETLIST) $(TOP_BUILD)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_FLOW_SCRIPTS) \
-	    $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW_LIB), \
-	  $(MAKE) --no-print-directory top-flow)
+	    $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW_LIB) $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
+	  $(MAKE) --no-print-directory top-flow, $(RC_RULES) $(RC_SCALES))
 
 top-flow:
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/place
@@ -89,8 +89,8 @@ TOP_ROUTED := $(TOP_FINAL)/6_final.def
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsd_top/base
 top-route: top-place
 	$(call when_changed,$(TOP_BUILD)/route.stamp,$(TOP_PLACED) $(TOP_FLOW_SCRIPTS) $(TOP_CONSTRAINTS) \
-	    $(PARTITION_VIEWS)/rsd_line.gds $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
-	  $(MAKE) --no-print-directory top-route-flow, $(RC_RULES) $(RC_SCALES))
+	    $(PARTITION_VIEWS)/rsd_line.gds, \
+	  $(MAKE) --no-print-directory top-route-flow)
 
 top-route-flow:
 	rm -rf $(TOP_FINAL)
