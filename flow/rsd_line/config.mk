@@ -29,11 +29,13 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bis
 export CORNERS = slow fast
 
 # Hold repair
-# The repairs at the clock tree and global route take the bulk, on estimated wires, which came
-# out up to 0.022 ns optimistic at the 5th percentile of release 1.2's endpoints. The ECO after
-# detailed routing times sign-off's parasitics in both the flow's and the capture constraints,
-# and pads each endpoint left below its own margin with one delay cell a pass.
-export HOLD_SLACK_MARGIN = 0.05
+# The repair after the clock tree meets hold on placement estimates with no margin. At global
+# route a margin of 0 or more also pads endpoints that meet hold narrowly, on paths that met, so
+# the margin there lies just below 0 and repairs outright misses alone. The ECO after detailed
+# routing then pads each endpoint below its own margin on sign-off's parasitics, in the flow's
+# and the capture constraints.
+export CTS_HOLD_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = -0.01
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco/hold_eco.tcl
 export HOLD_ECO_MARGIN = 0.02
 export HOLD_ECO_PASSES = 4

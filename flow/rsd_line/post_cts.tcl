@@ -7,6 +7,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+repair_timing_helper -hold_margin $::env(CTS_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -63,8 +63,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/rsd_top/fastroute.tcl
 
 # Timing repair
-# The hold margin is the partition's, for the same reason.
-export HOLD_SLACK_MARGIN = 0.05
+# The hold margins are the partition's, for the same reasons.
+export CTS_HOLD_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = -0.01
 export SETUP_SLACK_MARGIN = 0.0
 
 

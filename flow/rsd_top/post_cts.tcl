@@ -12,6 +12,6 @@ estimate_parasitics -placement
 repair_design -cap_margin 20
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+repair_timing_helper -hold_margin $::env(CTS_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
