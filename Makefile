@@ -102,8 +102,9 @@ line-flow:
 LINE_FINAL := $(LINE_BUILD)/final
 LINE_ROUTED := $(LINE_FINAL)/6_final.def
 line-route: line-place
-	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS), \
-	  $(MAKE) --no-print-directory line-route-flow)
+	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS) \
+	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
+	  $(MAKE) --no-print-directory line-route-flow, $(RC_RULES) $(RC_SCALES))
 
 .PHONY: line-route-flow
 line-route-flow:
@@ -137,7 +138,8 @@ RC_SCALES := slow 1.12 typ 1 fast 0.88
 EXTRACT = VIEW_RULES=$(RC_RULES) VIEW_C_SCALES="$(RC_SCALES)" $(OPENROAD) -no_init -threads 1 -exit flow/views/extract.tcl
 
 # Hold ECO after detailed routing, which extracts each pass with the same command
-# The stock flow reruns its stages from placement only, so these are inputs of the placement stamps.
+# The stock flow reruns its stages from placement only, so these are inputs of the placement stamps
+# as well as the routing stamps.
 HOLD_ECO_INPUTS := flow/eco/hold_eco.tcl flow/views/extract.tcl
 HOLD_ECO_ENV = HOLD_ECO_EXTRACT='$(EXTRACT)'
 
@@ -222,6 +224,7 @@ line-check-tests:
 	$(PYTHON) flow/rsd_line/test_checks.py
 
 -include flow/rsd_top/top.mk
+-include flow/eco/eco.mk
 -include flow/views/views.mk
 -include tests/gate/gate.mk
 -include flow/flat/flat.mk

@@ -7,7 +7,9 @@ foreach name {HOLD_ECO_MARGIN HOLD_ECO_PASSES HOLD_ECO_ENDS HOLD_ECO_EXTRACT HOL
     error "hold eco: $name is not set"
   }
 }
-set margin $::env(HOLD_ECO_MARGIN)
+# Pad a little past the margin, since fill and the final extraction moved hold by up to 1 ps
+# against the ECO's own timing.
+set margin [expr {$::env(HOLD_ECO_MARGIN) + 0.005}]
 set work $::env(RESULTS_DIR)/hold_eco
 file delete -force $work
 file mkdir $work
@@ -85,7 +87,8 @@ for {set pass 1} {1} {incr pass} {
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
     set_mode func
-    # Keep every touched endpoint's setup at or above the level's worst, so the ECO never sets it
+    # Keep every touched endpoint's setup at or above the level's worst, so that the ECO never
+    # lowers it
     set setup_floor [worst_slack max slow]
     puts "hold eco: setup floor [format %.3f $setup_floor] ns at slow"
   }

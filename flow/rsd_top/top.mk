@@ -89,8 +89,8 @@ TOP_ROUTED := $(TOP_FINAL)/6_final.def
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsd_top/base
 top-route: top-place
 	$(call when_changed,$(TOP_BUILD)/route.stamp,$(TOP_PLACED) $(TOP_FLOW_SCRIPTS) $(TOP_CONSTRAINTS) \
-	    $(PARTITION_VIEWS)/rsd_line.gds, \
-	  $(MAKE) --no-print-directory top-route-flow)
+	    $(PARTITION_VIEWS)/rsd_line.gds $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
+	  $(MAKE) --no-print-directory top-route-flow, $(RC_RULES) $(RC_SCALES))
 
 top-route-flow:
 	rm -rf $(TOP_FINAL)
