@@ -120,5 +120,7 @@ estimate. That path carries no hold cell, and the flow's margins of release
 1.2 (0.1 ns at both stages) gave +0.369 ns on those views too, so it comes
 from placement and routing, not from the hold repair.
 
-Only the ``slack`` group of sign-off ran, with flat timing. The other groups,
-``make signoff`` and the fill's timing were not run on these layouts.
+Of sign-off's groups, ``slack``, ``electrical`` and ``routing`` ran and
+passed at both levels, and flat timing ran. The other groups, ``make
+signoff``, the fill's timing and the gate-level simulations were not run on
+these layouts.
