@@ -27,7 +27,20 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bis
 
 # Corners
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+
+# Hold repair
+# The repair after the clock tree meets hold on placement estimates with no margin. At global
+# route a margin of 0 or more also pads endpoints that meet hold narrowly, on paths that met, so
+# the margin there lies just below 0 and repairs outright misses alone. The ECO after detailed
+# routing then pads each endpoint below its own margin on sign-off's parasitics, in the flow's
+# and the capture constraints.
+export CTS_HOLD_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = -0.01
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/eco/hold_eco.tcl
+export HOLD_ECO_MARGIN = 0.02
+export HOLD_ECO_PASSES = 4
+export HOLD_ECO_ENDS = 50
+export HOLD_ECO_CAPTURE_SDC = $(PROJECT_ROOT)/constraints/rsd_line/capture.sdc
 
 # Floorplan
 # The floorplan script sets the outline again from the synthesized area; this
