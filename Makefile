@@ -213,6 +213,7 @@ line-check-tests:
 -include tests/gate/gate.mk
 -include flow/flat/flat.mk
 -include flow/flat/sdf.mk
+-include flow/capture/capture.mk
 -include flow/grid/grid.mk
 -include flow/grid/shift.mk
 -include flow/antenna/antenna.mk
