@@ -12,17 +12,19 @@ LINE_BUILD ?= $(PROJECT_ROOT)/build/rsd_line
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rsd_line/layout.sdc
 
 # SRAMs, from the platform where it has them and from the kit otherwise
+# The single-port macro's timing comes from the kit: the platform's copy gives its read data
+# pins a capacitance limit of 6.4e-14 pF, so repair would buffer every one of them.
 SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 export ADDITIONAL_LEFS = $(SRAM_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                          $(SRAM_KIT)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 export ADDITIONAL_GDS = $(SRAM_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                         $(SRAM_KIT)/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+export ADDITIONAL_SLOW_LIBS = $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                               $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+export ADDITIONAL_FAST_LIBS = $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                               $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+export ADDITIONAL_TYP_LIBS = $(SRAM_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                              $(SRAM_KIT)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
 
 # Corners
@@ -55,6 +57,7 @@ export POST_PDN_TCL = $(LINE_SOURCE)/pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LINE_SOURCE)/capture_fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LINE_SOURCE)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LINE_SOURCE)/place_check.tcl
 
