@@ -133,7 +133,9 @@ def check(def_path, lef_paths, max_distance, report):
             raise CheckError(f"no LEF for {master}")
         if location is None:
             raise CheckError(f"{macro} is not placed")
-        outputs = [pin for pin in macro_pins[master] if OUTPUT_PIN.match(pin) and (macro, pin) in by_pin]
+        # An unread port's outputs have a net with no other pin
+        outputs = [pin for pin in macro_pins[master] if OUTPUT_PIN.match(pin) and (macro, pin) in by_pin
+                   and len(nets[by_pin[(macro, pin)]]) > 1]
         distances = []
         for pin in sorted(outputs, key=lambda p: (p[0], int(re.search(r"\d+", p[2:]).group()))):
             px, py = pin_location(location, sizes[master], macro_pins[master][pin])
