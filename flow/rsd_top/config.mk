@@ -24,13 +24,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(REFERENCE).lef $(PARTITION_LEF)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(REFERENCE).gds $(PARTITION_GDS)
 
 # Corners
+# The macro's timing comes from the kit: the platform's copy gives its read data pins a
+# capacitance limit of 6.4e-14 pF, so repair would buffer every one of them.
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(REFERENCE)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
+                        $(SRAM_KIT)/lib/$(REFERENCE)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/$(REFERENCE)_fast_1p32V_m55C.lib $(PARTITION_FAST_LIB)
+                        $(SRAM_KIT)/lib/$(REFERENCE)_fast_1p32V_m55C.lib $(PARTITION_FAST_LIB)
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(PLATFORM_DIR)/lib/$(REFERENCE)_typ_1p20V_25C.lib $(PARTITION_TYP_LIB)
+                       $(SRAM_KIT)/lib/$(REFERENCE)_typ_1p20V_25C.lib $(PARTITION_TYP_LIB)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
@@ -56,6 +59,7 @@ export MACRO_PLACE_HALO = 2 2
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/rsd_top/channels.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

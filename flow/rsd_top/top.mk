@@ -14,7 +14,7 @@ TOP_CONSTRAINTS := $(filter-out constraints/rsd_top/boundary_% constraints/rsd_t
 	$(wildcard constraints/rsd_top/*.sdc))
 TOP_NETLIST := $(TOP_BUILD)/synth/rsd_top.v
 TOP_FLOW_SCRIPTS := $(wildcard flow/rsd_top/*.tcl) flow/rsd_top/config.mk flow/rsd_line/scan_replace.tcl \
-	flow/rsd_line/scan_end.tcl
+	flow/rsd_line/scan_end.tcl flow/rsd_line/capture_fences.tcl
 TOP_WORK := $(abspath $(TOP_BUILD))/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsd_top/base
 TOP_PLACED := $(TOP_BUILD)/place/3_place.def
