@@ -82,6 +82,7 @@ moved the peak elsewhere (122 to 132%) in trials. Detailed routing of both
 levels ended with no violation. The top flow's last antenna check listed 16
 nets (1.2: 6), the partition's none.
 
-Only the slack group of sign-off ran. Electrical, antenna, DRC, the views'
+Of sign-off, only the slack and electrical groups ran, and both passed at both
+levels (``--only electrical``, 37 of 37 items each). Antenna, DRC, the views'
 read-back, flat timing, fill and the timing with fill were not run on these
 layouts.
