@@ -1,14 +1,11 @@
 # SRAM capture register fences
 
-# Each group of four read data bits gets an exclusive fence of two rows, CAPTURE_GAP from the
-# macro's pin edge and no wider than those pins' share of the edge, so that a register lands
+# Each group of four read data bits gets an exclusive fence of two rows, a keep-out width from
+# the macro's pin edge and no wider than those pins' share of the edge, so that a register lands
 # within a few tens of microns of its pin and the read net needs no buffer.
 set capture_bits 4
 set capture_rows 2
 set capture_gap 15.0
-if {[info exists ::env(CAPTURE_GAP)]} {
-  set capture_gap $::env(CAPTURE_GAP)
-}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
