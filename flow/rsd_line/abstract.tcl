@@ -23,32 +23,40 @@ puts -nonewline $file $text
 close $file
 puts "views: wrote $::env(VIEW_LEF), $removed TopMetal1 obstruction taken out"
 
-# Add each signal pin's gate and diffusion areas, which the abstract leaves out. Without them the
-# top's antenna repair takes a wire that ends on a partition input for one with no gate, and leaves
-# it unprotected.
+# Add each pin's total gate and diffusion areas, which the abstract gives only by layer. Without
+# them the top's antenna repair takes a wire that ends on a partition input for one with no gate,
+# and leaves it unprotected. The clock counts too, and a diode's diffusion counts although its pin
+# is an input, as the kit's deck counts it.
+proc pin_area {entries} {
+  set plain 0.0
+  set layered 0.0
+  foreach entry $entries {
+    lassign $entry area layer
+    if {$layer eq "NULL"} {
+      set plain [expr {$plain + $area}]
+    } else {
+      set layered [expr {max($layered, $area)}]
+    }
+  }
+  expr {$plain > 0 ? $plain : $layered}
+}
+
 set block [ord::get_db_block]
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set gate 0.0
   set diffusion 0.0
   foreach iterm [$net getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] eq "INPUT"} {
-      set model [$mterm getDefaultAntennaModel]
-      if {$model ne "NULL"} {
-        foreach entry [$model getGateArea] {
-          set gate [expr {$gate + [lindex $entry 0]}]
-        }
-      }
-    } else {
-      foreach entry [$mterm getDiffArea] {
-        set diffusion [expr {$diffusion + [lindex $entry 0]}]
-      }
+    set model [$mterm getDefaultAntennaModel]
+    if {$model ne "NULL"} {
+      set gate [expr {$gate + [pin_area [$model getGateArea]]}]
     }
+    set diffusion [expr {$diffusion + [pin_area [$mterm getDiffArea]]}]
   }
   set lines {}
   if {$gate > 0} {
@@ -72,4 +80,4 @@ foreach bterm [$block getBTerms] {
 set file [open $::env(VIEW_LEF) w]
 puts -nonewline $file $text
 close $file
-puts "views: antenna areas added to $added pins"
+puts "views: total antenna areas added to $added pins"

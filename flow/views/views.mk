@@ -46,15 +46,17 @@ views-gds: $(VIEWS_LAYOUTS)
 	    --partition-gds $(VIEWS_BUILD)/rsd_line.gds $(addprefix --macro ,$(VIEWS_SRAM_GDS)) --out $(VIEWS_BUILD)/rsd_top.gds \
 	    | tee $(VIEWS_LOGS)/gds_rsd_top.log)
 
-# Abstracts, read back with their pins, taps and obstructions, and the top's pins with their
+# Abstracts, read back with their pins, taps and obstructions, and the pins of both with their
 # antenna areas against the routed layout
+VIEWS_LINE_LEF_REPORT = $(PYTHON) flow/views/lef_report.py --name rsd_line --def $(LINE_ROUTED) \
+	--technology-lef $(VIEWS_TECH_LEF) $(addprefix --cell-lef ,$(filter-out $(VIEWS_TECH_LEF),$(LINE_LEFS)))
 VIEWS_TOP_LEF_REPORT = $(PYTHON) flow/views/lef_report.py --name rsd_top --floorplan $(TOP_BUILD)/floorplan.json \
 	--taps signoff/rsd_top.toml --def $(TOP_ROUTED) --technology-lef $(VIEWS_TECH_LEF) \
 	$(addprefix --cell-lef ,$(filter-out $(VIEWS_TECH_LEF),$(TOP_LEFS)))
 views-lef: $(VIEWS_LAYOUTS)
 	$(call when_changed,$(VIEWS_STAMPS)/lef.stamp,$(VIEWS_LINE_ODB) $(VIEWS_TOP_ODB) $(TOP_BUILD)/floorplan.json \
 	    flow/rsd_line/abstract.tcl flow/views/top_abstract.tcl flow/views/lef_readback.tcl flow/views/lef_report.py \
-	    flow/views/routed_antenna.py $(TOP_ROUTED) $(TOP_LEFS) signoff/rsd_top.toml, \
+	    flow/views/routed_antenna.py $(TOP_ROUTED) $(TOP_LEFS) $(LINE_ROUTED) $(LINE_LEFS) signoff/rsd_top.toml, \
 	  mkdir -p $(VIEWS_LOGS) && \
 	  FINAL_ODB=$(VIEWS_LINE_ODB) VIEW_LEF=$(VIEWS_BUILD)/rsd_line.lef \
 	    $(PNR) -exit flow/rsd_line/abstract.tcl > $(VIEWS_LOGS)/lef_rsd_line.log 2>&1 && \
@@ -68,8 +70,7 @@ views-lef: $(VIEWS_LAYOUTS)
 	      || { tail -5 $(VIEWS_LOGS)/lef_readback_$$cell.log; exit 1; }; \
 	    grep '^views:' $(VIEWS_LOGS)/lef_readback_$$cell.log; \
 	  done && \
-	  $(PYTHON) flow/views/lef_report.py --listing $(VIEWS_LOGS)/lef_rsd_line.txt --name rsd_line \
-	    --report $(VIEWS_BUILD)/rsd_line_lef.txt && \
+	  $(VIEWS_LINE_LEF_REPORT) --listing $(VIEWS_LOGS)/lef_rsd_line.txt --report $(VIEWS_BUILD)/rsd_line_lef.txt && \
 	  $(VIEWS_TOP_LEF_REPORT) --listing $(VIEWS_LOGS)/lef_rsd_top.txt --report $(VIEWS_BUILD)/rsd_top_lef.txt)
 
 # Gate netlists with scan, as routed
@@ -246,13 +247,33 @@ views-check-tests: views
 	$(call views_expect_fault,$(VIEWS_TESTS)/capture_loose_reset.log,FAULT reset_inputs max: the view at rst_n .* more optimistic than sign-off, \
 	  $(VIEWS_READBACK_TEST) VIEWS_READBACKS=rsd_top_capture VIEWS_READBACK_OUT=$(VIEWS_TESTS)/capture_loose_reset \
 	    VIEWS_READBACK_SDC_rsd_top_capture=$(VIEWS_TESTS)/capture_loose_reset.sdc)
-	for case in no_gate_area no_partial_metal; do \
-	  sed -f tests/cases/views_lef_$$case.sed $(VIEWS_BUILD)/rsd_top.lef > $(VIEWS_TESTS)/$$case.lef; \
-	  TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_TESTS)/$$case.lef VIEW_CELL=rsd_top VIEW_LISTING=$(VIEWS_TESTS)/$$case.txt \
-	    $(PNR) -exit flow/views/lef_readback.tcl > $(VIEWS_TESTS)/$${case}_read.log 2>&1; \
+	$(MAKE) --no-print-directory views-lef-check-tests
+	@echo "views: all thirteen checks failed on their bad inputs, as they must"
+
+# Antenna areas of both abstracts, each missing on one pin
+VIEWS_LEF_TESTS ?= $(VIEWS_BUILD)/lef_check_tests
+VIEWS_LEF_CASES := rsd_top:no_gate_area rsd_top:no_partial_metal rsd_line:line_no_clock_gate \
+	rsd_line:line_no_diode_diffusion
+
+.PHONY: views-lef-check-tests
+views-lef-check-tests: views-lef
+	rm -rf $(VIEWS_LEF_TESTS)
+	mkdir -p $(VIEWS_LEF_TESTS)
+	for entry in $(VIEWS_LEF_CASES); do \
+	  cell=$${entry%%:*}; case=$${entry#*:}; \
+	  sed -f tests/cases/views_lef_$$case.sed $(VIEWS_BUILD)/$$cell.lef > $(VIEWS_LEF_TESTS)/$$case.lef; \
+	  cmp -s $(VIEWS_BUILD)/$$cell.lef $(VIEWS_LEF_TESTS)/$$case.lef && { echo "views: $$case changed nothing"; exit 1; }; \
+	  TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_LEF_TESTS)/$$case.lef VIEW_CELL=$$cell VIEW_LISTING=$(VIEWS_LEF_TESTS)/$$case.txt \
+	    $(PNR) -exit flow/views/lef_readback.tcl > $(VIEWS_LEF_TESTS)/$${case}_read.log 2>&1; \
 	done
-	$(call views_expect_fault,$(VIEWS_TESTS)/no_gate_area.log,input pin apb_paddr.0. has no gate area, \
-	  $(VIEWS_TOP_LEF_REPORT) --listing $(VIEWS_TESTS)/no_gate_area.txt --report $(VIEWS_TESTS)/no_gate_area_report.txt)
-	$(call views_expect_fault,$(VIEWS_TESTS)/no_partial_metal.log,pin apb_paddr.0. has 0 um2 of partial metal on, \
-	  $(VIEWS_TOP_LEF_REPORT) --listing $(VIEWS_TESTS)/no_partial_metal.txt --report $(VIEWS_TESTS)/no_partial_metal_report.txt)
-	@echo "views: all eleven checks failed on their bad inputs, as they must"
+	$(call views_expect_fault,$(VIEWS_LEF_TESTS)/no_gate_area.log,input pin apb_paddr.0. has no gate area, \
+	  $(VIEWS_TOP_LEF_REPORT) --listing $(VIEWS_LEF_TESTS)/no_gate_area.txt --report $(VIEWS_LEF_TESTS)/no_gate_area_report.txt)
+	$(call views_expect_fault,$(VIEWS_LEF_TESTS)/no_partial_metal.log,pin apb_paddr.0. has 0 um2 of partial metal on, \
+	  $(VIEWS_TOP_LEF_REPORT) --listing $(VIEWS_LEF_TESTS)/no_partial_metal.txt --report $(VIEWS_LEF_TESTS)/no_partial_metal_report.txt)
+	$(call views_expect_fault,$(VIEWS_LEF_TESTS)/line_no_clock_gate.log,input pin clk has no gate area, \
+	  $(VIEWS_LINE_LEF_REPORT) --listing $(VIEWS_LEF_TESTS)/line_no_clock_gate.txt \
+	    --report $(VIEWS_LEF_TESTS)/line_no_clock_gate_report.txt)
+	$(call views_expect_fault,$(VIEWS_LEF_TESTS)/line_no_diode_diffusion.log,pin scan_in.0. has diffusion area 0 um2, \
+	  $(VIEWS_LINE_LEF_REPORT) --listing $(VIEWS_LEF_TESTS)/line_no_diode_diffusion.txt \
+	    --report $(VIEWS_LEF_TESTS)/line_no_diode_diffusion_report.txt)
+	@echo "views: all four abstracts with an antenna area missing failed the read-back, as they must"
