@@ -17,7 +17,7 @@ ANTENNA_TOP_TIMEOUT ?= 5400
 
 ANTENNA_DECK = $(PYTHON) flow/antenna/antenna_deck.py --threads $(ANTENNA_THREADS)
 
-.PHONY: antenna-deck antenna-deck-line antenna-deck-top antenna-check-tests
+.PHONY: antenna-deck antenna-deck-line antenna-deck-top antenna-check-tests antenna-ports antenna-ports-check-tests
 
 # Both levels side by side, since the deck runs mostly on one core
 antenna-deck: line-route views-gds
@@ -77,3 +77,20 @@ antenna-strip-%:
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/$*_long_input.log,FAIL $*: .* markers in .*$(ANTENNA_STRIP_RULE_$*), \
 	  $(ANTENNA_DECK) --level $* --gds $(ANTENNA_TESTS)/$*_long_input.gds --top-cell $* \
 	    --timeout $(ANTENNA_STRIP_TIMEOUT_$*) --out $(ANTENNA_TESTS)/$*_long_input)
+
+# Ratios of the top's input ports, from its abstract, against 90% of the deck's limits
+ANTENNA_PORTS = $(PYTHON) flow/antenna/port_ratios.py --cell rsd_top
+antenna-ports: views-lef
+	@mkdir -p $(ANTENNA_BUILD)
+	$(ANTENNA_PORTS) --lef $(VIEWS_BUILD)/rsd_top.lef --report $(ANTENNA_BUILD)/rsd_top_ports.txt
+
+# An input without its diode above the share, and an abstract that is missing
+antenna-ports-check-tests: views-lef
+	rm -rf $(ANTENNA_TESTS)/ports
+	mkdir -p $(ANTENNA_TESTS)/ports
+	sed -f tests/cases/antenna_port_over_ratio.sed $(VIEWS_BUILD)/rsd_top.lef > $(ANTENNA_TESTS)/ports/over_ratio.lef
+	$(call antenna_expect_fault,$(ANTENNA_TESTS)/ports/over_ratio.log,input apb_paddr.4. at ratio 195.4. above 180 without a diode, \
+	  $(ANTENNA_PORTS) --lef $(ANTENNA_TESTS)/ports/over_ratio.lef --report $(ANTENNA_TESTS)/ports/over_ratio.txt)
+	$(call antenna_expect_fault,$(ANTENNA_TESTS)/ports/missing.log,FAIL rsd_top: cannot read, \
+	  $(ANTENNA_PORTS) --lef $(ANTENNA_TESTS)/ports/absent.lef --report $(ANTENNA_TESTS)/ports/missing.txt)
+	@echo "antenna: both bad inputs failed the port check, as they must"
