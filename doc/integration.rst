@@ -401,9 +401,10 @@ across the notch unless the notch is filled (see Density across the notch).
 Antenna
 =======
 
-The router repairs antennas against the technology LEF's rules, and the top
-places a diode on every net at a partition edge. The flow's antenna check and
-sign-off's ``antenna`` check read those rules and pass at both levels.
+The router repairs antennas against the technology LEF's rules. The top
+places a diode beside every input port and on every net at a partition edge.
+The flow's antenna check and sign-off's ``antenna`` check read those rules and
+pass at both levels.
 
 The kit's antenna deck
 ----------------------
@@ -445,11 +446,23 @@ rsd_line    67                      13        198.5 (``in_data[6]``)
 rsd_top     131                     10        195.7
 ==========  ======================  ========  ==========================
 
-These ratios come from the abstracts' areas, since the deck gives no ratio on
-a net that passes. Inside the block every partition input is driven by the
-top, so at the chip the tight limit binds only the top's own inputs. The metal
-that your wire adds to such a net counts against the same gate area, so let
-your antenna check read the LEF's areas for each pin.
+These ratios come from the abstracts' areas (``ANTENNAMAXAREACAR``), since the
+deck gives no ratio on a net that passes. The metal that your wire adds to an
+input counts against the same gate area, so from release 1.3 the top places an
+antenna diode beside each of its 183 input ports, and the deck holds every
+port to its loose limits. ``make antenna-ports`` reads the top's LEF and fails
+on an input above 90% of its limit, 180 without diffusion on the net and
+18,000 with it. On the layout of branch ``r13-antenna`` (commit 31e09f6) every
+input carries 2.0154 um2 of diffusion and the highest ratio is 796.7
+(``scan_in[8]``), so no input is held to the tight limit any more.
+
+The partitions' inputs need no diode from you, and the block places no second
+one. Inside the block a cell of the top drives every partition input, and the
+top's diode at the partition edge sits on 296 of the 301 nets that reach a
+partition input (commit 31e09f6). The other five are the four partition clock
+nets, which the clock tree drives, and one ``scan_en`` net, which a fanout
+buffer added after the diodes drives. The tight limit at the partition's own
+pins matters only if you place the partition alone.
 
 Antenna areas in the LEF
 ------------------------
@@ -479,11 +492,11 @@ net's whole metal where the route climbs before it reaches a gate.
 ``apb_paddr[0]``, for instance, carries 0.024 um2 on Metal3 and 18.034 um2 on
 Metal4, where its net has about 8.0 and 18.0 um2 in all.
 
-The partition's abstract is unchanged, since any change to it lays out the top
-again. Its partial metal matches the routed DEF on every pin, but ``clk``
-carries no total gate area (0.7254 um2 of gates) and the nine inputs with an
-antenna diode carry no total diffusion. This matters only if you time or check
-the top with its partitions as blocks.
+The partition's abstract carries the same totals from release 1.3, ``clk``'s
+gate area (0.7254 um2) and the diffusion of the nine inputs with an antenna
+diode included, and ``make views-lef`` holds it to the partition's routed DEF
+in the same way. On the layout of commit 31e09f6 all 106 pins match (76 gate
+areas, 39 diffusion areas and 177 partial metal areas).
 
 DRC with the kit's extra rules
 ------------------------------
@@ -898,9 +911,9 @@ What the chip must check
   so run the kit's density deck on the complete GDS. It will flag the windows
   across the notch as the block's run did, unless you fill or cover the notch
   (see Density across the notch).
-* Antenna at the block's inputs. Several of the top's inputs are close to the
-  deck's tight ratio on their own (see Antenna), so let your antenna check read
-  the LEF's areas for each pin.
+* Antenna at the block's inputs. Every input of the top carries a diode, so
+  your wires to it are held to the deck's loose limits. Let your antenna check
+  read the LEF's areas for each pin (see Antenna).
 
 
 Known weaknesses and what was not checked
