@@ -122,10 +122,51 @@ where its net has about 8.0 and 18.0 um2 in all. ``make views-check-tests``
 fails on a copy of the abstract without the gate area of ``apb_paddr[0]`` and
 on one without its partial metal.
 
-The partition's abstract was left as it is, since any change to it lays out
-the top again. Compared with its routed DEF the same way, its partial metal
-matches on every pin, but ``clk`` has no total gate area (0.7254 um2 of gates)
-and the nine inputs with an antenna diode give no total diffusion.
+Until release 1.2 the partition's abstract had no total gate area on ``clk``
+(0.7254 um2 of gates) and no total diffusion on the nine inputs with an
+antenna diode. From commit c7d4301 it carries both, and ``make views-lef``
+holds its pins to the partition's routed DEF as well (the record Views against
+sign-off, Antenna areas of the abstracts).
+
+The top's inputs from release 1.3
+---------------------------------
+
+The router's repair leaves an input without diffusion just under the tight
+ratio, and the chip's own wire to the port adds metal over the same gate area.
+The top's antenna guard therefore puts a diode beside each input port whose
+net has none yet, before the global route, and ``make antenna-ports``
+(``flow/antenna/port_ratios.py``) reads every input of the top's abstract. It
+takes the writer's largest cumulative area ratio (``ANTENNAMAXAREACAR``) and
+fails on a port above 90% of the deck's limit for its net: 180 without
+diffusion, 18,000 with more than 0.16 um2 of it (and 18 or 450 on the via
+ratio). It also fails on an input without a total gate area or without a
+ratio, and on a missing abstract.
+
+=====================================  ======  ============  ========  ===========================
+Layout                                 Inputs  With a diode  Over 180  Highest without a diode
+=====================================  ======  ============  ========  ===========================
+release 1.2                            183     52            10        195.7 (``dm3_byte_data[2]``)
+top laid out again at commit 31e09f6   183     183           0         none
+=====================================  ======  ============  ========  ===========================
+
+The guard placed 183 diodes at the ports beside its 449 at the partition
+edges, and the router then inserted no diode of its own (release 1.2: 34 at
+global route and 18 at detailed route). The highest ratio on a port with its
+diode is 796.7 (``scan_in[8]``). ``make antenna-ports-check-tests`` sees the
+check fail on a copy of the abstract in which ``apb_paddr[4]`` is as release
+1.2 routed it (``tests/cases/antenna_port_over_ratio.sed``: no diffusion,
+ratio 195.4) and on a missing abstract::
+
+    FAIL rsd_top: input apb_paddr[4] at ratio 195.4, above 180 without a diode
+
+The layout run that placed the diodes ended with the same routing results as
+release 1.2 (0 detailed-route violations, 0 antenna violations), but its
+routing-stage setup repair strung 16 buffers on the ``test_mode`` reset tree,
+which left the layout's worst setup slack at +0.273 ns (recovery at
+``u_regs.g_config[1].line_cfg2_q[15]``, slow corner, the flow's own
+extraction) against +0.829 ns in release 1.2. The placement was the same in
+both runs. Sign-off did not run on this layout, and the kit's antenna deck
+was not run again.
 
 drc with the extra rules
 ------------------------
@@ -155,7 +196,7 @@ was read.
 Not checked
 -----------
 
-The deck ran on release 1.1's layouts only. The partition's abstract keeps the
-gaps named above. The deck's ratios near the tight limit were read from the
+This record's deck runs are on release 1.1's layouts. The deck was not run on
+the layout with the diodes at the top's inputs. The deck's ratios near the tight limit were read from the
 markers of the bad inputs and from the abstracts' figures, since the deck
 reports no ratio on a net that passes.

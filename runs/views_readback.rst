@@ -183,6 +183,49 @@ LEF report, taps               ``views_taps_shifted.toml``, one VDD source 32 um
 GDS check, extent              the partition's GDS against the top's die                               the bounding box of rsd_line is (0,0;1618.56,1020.6), not the die
 =============================  ======================================================================  =================================================================
 
+Antenna areas of the abstracts
+------------------------------
+
+``make views-lef`` holds each pin's total gate and diffusion areas and its
+partial metal by layer to the routed DEF, at both levels from release 1.3 (the
+top's LEF had this read-back from commit 383785d). The partition's abstract
+left out two totals. It skipped the clock net, whose net type is not a signal,
+and it took the pin of each antenna diode for a gate without gate area. It now
+sums both totals over every pin of a net, as the top's abstract does.
+
+==========  ====================================  ===========  ======================  ================
+Level       Layout                                Pins held    Gate, diffusion areas   Partial metal
+==========  ====================================  ===========  ======================  ================
+rsd_line    release 1.2, old abstract             106          11 faults               177 match
+rsd_line    release 1.2, commit c7d4301           106          76 and 39, all match    177 match
+rsd_top     top laid out again at commit 31e09f6  308          183 and 308, all match  499 match
+==========  ====================================  ===========  ======================  ================
+
+The eleven faults of the old abstract were ``clk`` without its 0.7254 um2 of
+gate area and the nine inputs with a diode without their 2.0154 um2 of
+diffusion (``cfg_parity[2]`` to ``[4]``, ``scan_in[0]`` to ``[3]``,
+``vd_symbol[4]``, ``vd_valid``)::
+
+    FAULT rsd_line: input pin clk has no gate area
+    FAULT rsd_line: pin scan_in[0] has diffusion area 0 um2, the routed layout 2.0154
+
+``make views-lef-check-tests`` (run by ``views-check-tests``) sees the
+read-back fail on four abstracts with one area removed:
+
+===========================  ===================================================  ==========================================================
+Level                        Bad input in ``tests/cases/``                        Message
+===========================  ===================================================  ==========================================================
+rsd_top                      ``views_lef_no_gate_area.sed``                       input pin apb_paddr[0] has no gate area
+rsd_top                      ``views_lef_no_partial_metal.sed``                   pin apb_paddr[0] has 0 um2 of partial metal on Metal3
+rsd_line                     ``views_lef_line_no_clock_gate.sed``                 input pin clk has no gate area
+rsd_line                     ``views_lef_line_no_diode_diffusion.sed``            pin scan_in[0] has diffusion area 0 um2, the routed layout
+                                                                                  2.0154
+===========================  ===================================================  ==========================================================
+
+The read-back of the timing views (``views-readback``) was not run again on
+branch ``r13-antenna``, since the abstracts' text changed and their timing
+did not.
+
 What was not checked
 --------------------
 
