@@ -58,6 +58,25 @@ fill-check-tests: top-fill
 	$(call fill_expect_fault,fill_no_boundary,no boundary on 189/0)
 	@echo "fill: all six faults failed the fill check, as they must"
 
+# Global Activ of the filled top, each partition counted once and multiplied. Activ stood 0.2 points
+# over the deck's 35% minimum in release 1.2, which is the floor held here.
+ACTIV_MINIMUM ?= 35.2
+ACTIV_DENSITY = $(PYTHON) flow/fill/activ_density.py --gds $(TOP_FILL_GDS) --top rsd_top --block rsd_line
+.PHONY: activ-density activ-density-check-tests
+activ-density: top-fill
+	$(ACTIV_DENSITY) --minimum $(ACTIV_MINIMUM)
+
+# The filled top without the top's Activ fill, and a missing layout
+activ-density-check-tests: top-fill
+	@mkdir -p $(FILL_TESTS)
+	if $(ACTIV_DENSITY) --minimum $(ACTIV_MINIMUM) --drop-fill rsd_top > $(FILL_TESTS)/activ_no_fill.log 2>&1; then \
+	  echo "fill: activ_no_fill passed a bad input"; exit 1; fi
+	grep -m1 -e "FAIL global Activ .* below $(ACTIV_MINIMUM)%" $(FILL_TESTS)/activ_no_fill.log
+	if $(PYTHON) flow/fill/activ_density.py --gds $(FILL_TESTS)/absent.gds --top rsd_top \
+	    > $(FILL_TESTS)/activ_missing.log 2>&1; then echo "fill: activ_missing passed a bad input"; exit 1; fi
+	grep -m1 -e "FAIL cannot read" $(FILL_TESTS)/activ_missing.log
+	@echo "fill: both bad inputs failed the Activ check, as they must"
+
 # Density of both levels, the kit's deck and each layer's windows. The routed 1.1 layouts are read
 # with DENSITY_LINE_GDS=$(LINE_FINAL)/6_final.gds DENSITY_TOP_GDS=$(VIEWS_BUILD)/rsd_top.gds.
 DENSITY_OUT ?= $(FILL_OUT)/density

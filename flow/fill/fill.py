@@ -11,13 +11,14 @@ import klayout.db as db
 # along the layer's routing direction. The first metal pass leaves 59% of open ground filled, under the
 # 60% global and 75% window maximums; the narrow strips after it go between the routed wires. Metal
 # fill keeps 0.5 um from drawn metal, more than the kit's 0.42 um, to keep the coupling to the wires
-# small. Metal2 and Metal3, which the memories and the routing leave short of the global minimum, and
-# Activ take the kit's narrowest spacing and a denser first pass. TopMetal2 fill keeps the 5 um of the
-# wide-line rule from every TopMetal2 shape.
+# small. Metal2 and Metal3, which the memories and the routing leave short of the global minimum, take
+# the kit's narrowest spacing and a denser first pass. Activ, which stands close to its 35% global
+# minimum, starts with strips at the kit's largest width of 5 um and ends with its smallest shape of
+# 1 um. TopMetal2 fill keeps the 5 um of the wide-line rule from every TopMetal2 shape.
 METAL_PASSES = [(4.0, 4.0, 1.2), (5.0, 1.6, 0.6), (3.0, 1.0, 0.6), (1.6, 1.0, 0.5)]
 DENSE_PASSES = [(5.0, 5.0, 1.0), (5.0, 1.6, 0.5), (3.0, 1.0, 0.5), (1.6, 1.0, 0.45)]
 SHAPES = {
-    "Activ": (1, 1.1, [(5.0, 5.0, 1.0), (3.0, 1.2, 1.0)]),
+    "Activ": (1, 0.42, [(10.0, 5.0, 1.0), (5.0, 5.0, 1.0), (3.0, 1.2, 1.0), (1.6, 1.0, 1.0), (1.0, 1.0, 1.0)]),
     "GatPoly": (5, 1.1, [(5.0, 1.4, 3.6), (3.0, 0.8, 1.0)]),
     "Metal1": (8, 0.5, METAL_PASSES),
     "Metal2": (10, 0.45, DENSE_PASSES),
@@ -35,6 +36,10 @@ FRONT_END = ("Activ", "GatPoly")
 # NWell, nBuLay, ThickGateOx and PWell:block
 FRONT_END_LAYERS = (1, 5, 6, 7, 14, 26, 28, 31, 32, 44, 46)
 FRONT_END_SPACE = 1.1
+
+# Activ fill keeps the kit's own spaces to the drawn front end, and 1.0 um from the implant, salicide
+# block and thick oxide layers, for which the kit gives none
+ACTIV_SPACES = {0.42: (1,), 1.0: (7, 14, 26, 28, 31, 32, 44), 1.1: (5, 6), 1.5: (46,)}
 
 # Layers that the kit's memories use, which no fill enters
 MEMORY_LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4")
@@ -162,14 +167,27 @@ def fillable(name):
     return region
 
 
-# Collect the front-end shapes once for both front-end layers
+# Collect the front-end shapes once for both front-end layers. GatPoly fill stays off every cell
+# instance. Activ fill goes up to the cells' own shapes, between cells and along the rows' ends.
 front_end = db.Region()
+activ_front_end = db.Region()
 wanted = args.layers.split(",")
 if any(layer in FRONT_END for layer in wanted):
     within = fillable("Activ").sized(um(FRONT_END_SPACE))
     for number in FRONT_END_LAYERS:
         front_end += drawn(number, within)
     front_end = front_end.merged().sized(um(FRONT_END_SPACE)) + cells.sized(um(FRONT_END_SPACE))
+
+    # Read the cells' shapes only along the edges of the rows and macros, since no Activ fill shape
+    # fits inside a cell. Spacing each layer over whole rows took gigabytes and many minutes.
+    interior = cells.sized(-um(2 * max(ACTIV_SPACES)))
+    edges = (fillable("Activ") - interior).sized(um(max(ACTIV_SPACES)))
+    activ_front_end = interior
+    for space, numbers in ACTIV_SPACES.items():
+        group = db.Region()
+        for number in numbers:
+            group += drawn(number, edges)
+        activ_front_end += group.merged().sized(um(space))
 
 
 # Place fill shapes in rows and columns inside the free region, pass by pass, each pass in what the
@@ -212,13 +230,19 @@ for name in wanted:
     layer_started = time.time()
     free = fillable(name)
     blocked = drawn(number, free.sized(um(space))).merged().sized(um(space))
-    if name in FRONT_END:
+    if name == "Activ":
+        blocked += activ_front_end
+    elif name in FRONT_END:
         blocked += front_end
     if name == "GatPoly" and "Activ" in placed:
         blocked += db.Region(placed["Activ"]).sized(um(FRONT_END_SPACE))
     if name in MEMORY_LAYERS:
-        blocked += memories.sized(um(space))
+        blocked += memories.sized(um(max(space, FRONT_END_SPACE) if name in FRONT_END else space))
     free -= blocked
+
+    # Drop the slivers that no Activ fill shape fits, before the passes look at them
+    if name == "Activ":
+        free = free.sized(-um(0.5)).sized(um(0.5))
     boxes = fill_boxes(free, passes, name in VERTICAL)
     placed[name] = boxes
     target = layout.layer(number, FILL_DATATYPE)
