@@ -10,8 +10,10 @@ REPORTS := $(BUILD)/reports
 SIGNOFF_SCRIPTS := gate flat-timing grid shift-power views views-readback worst-paths fill-timing density-windows
 SIGNOFF_TESTS := gate-check-tests flat-check-tests grid-check-tests shift-power-check-tests views-check-tests \
 	density-windows-check-tests
-LAYOUT_CHECKS := top-tm2-final top-floorplan-check line-floorplan-check clock-gating antenna-deck antenna-ports fill-check
-LAYOUT_TESTS := line-check-tests top-check-tests antenna-check-tests antenna-ports-check-tests fill-check-tests
+LAYOUT_CHECKS := top-tm2-final top-floorplan-check line-floorplan-check clock-gating antenna-deck antenna-ports fill-check \
+	activ-density
+LAYOUT_TESTS := line-check-tests top-check-tests antenna-check-tests antenna-ports-check-tests fill-check-tests \
+	activ-density-check-tests
 
 # Every level from its sources to GDS, the sign-off command at each, then the own scripts.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
