@@ -243,6 +243,73 @@ filled GDS black-boxed after the partition's own run passed on it.
 layers, the L on 189/0, 9,026,914 um2), and ``make fill-check-tests`` saw all
 six bad inputs fail it.
 
+Activ from release 1.3
+----------------------
+
+Release 1.3 removes hold cells and moves registers, and Activ stood 0.2 points
+above its 35% minimum. ``flow/fill/activ_density.py`` (``make activ-density``)
+measures the filled top's global Activ as the deck counts it (Activ, its mask
+and fill datatypes, merged, over the L on 189/0), counting the partition once
+and multiplying it by its four copies. On release 1.2's filled top it gives
+35.16%, the deck's 35.2%.
+
+It can also swap cells of a given master for filler cells of the same width
+before it measures. The filler cells are not empty: ``sg13g2_fill_8`` holds
+5.33 um2 of Activ (rails and a strip below its dummy GatPoly), 36.7% of its
+area, so a hold cell that gives way to fillers changes Activ little:
+
+=============================================  ========================  =======
+Layout, filled                                 Cells swapped for         Global
+                                               fillers                   Activ
+=============================================  ========================  =======
+release 1.2                                    none                      35.16%
+release 1.2                                    1,000 at the top, 130 in  35.14%
+                                               each partition
+top laid out at 31e09f6, fill of f59b579       none                      36.24%
+top laid out at 31e09f6, fill of f59b579       as above                  36.22%
+=============================================  ========================  =======
+
+The swapped cells were 700 ``sg13g2_buf_1`` and 300 ``sg13g2_dlygate4sd3_1``
+at the top and 100 and 30 in the partition, the masters of most hold cells.
+
+The fill now raises Activ in three ways, each within the kit's rules for
+Activ fill. Its space to the cells' front end follows the kit (0.42 um to
+Activ, 1.1 um to GatPoly and Cont, 1.0 um to NWell, nBuLay and TRANS, 1.5 um
+to PWell:block, and 1.0 um to the implant, salicide block and thick oxide
+layers, for which the kit gives none) in place of 1.1 um to every layer and
+to each cell's box. Strips of 10 x 5 um go in ahead of the 5 x 5 um squares
+(5 um is the largest width), and shapes of 1.6 x 1 and 1 x 1 um after the
+others (1 um is the smallest). The fill's gap stays 1.0 um. GatPoly fill still
+keeps off every cell. Each change measured on its own, as fill area (partition
+of release 1.2, top laid out at commit 31e09f6, with the diodes at its inputs):
+
+===========================  ==============  ==============  ===============
+Change                       Partition, um2  Top own, um2    Global Activ
+===========================  ==============  ==============  ===============
+fill of release 1.2          27,072          278,526         (base)
+kit's spaces                 +4,986          +37,404         +0.64 points
+1.6 x 1 and 1 x 1 shapes     +1,881          +8,164          +0.17 points
+10 x 5 strips                +1,721          +17,224         +0.27 points
+===========================  ==============  ==============  ===============
+
+The partition's Activ fill went from 1.64% to 2.16% of its outline, and the
+top's own from 3.08% to 3.78% of the L (release 1.2's fill log, and the fill
+log of the new layout). ``make activ-density`` on
+the filled top gave 36.24%, and it fails below 35.2%.
+``make activ-density-check-tests`` sees it fail on the filled top without the
+top's Activ fill (32.46%) and on a missing layout. ``make fill-check`` passed
+on the new fill (655,009 shapes on nine layers).
+
+GatPoly, whose fill keeps 1.1 um from the Activ fill, went from 22.0% to
+21.95% global (a one-off count of GatPoly and its fill over the L on the new
+filled top, as for Activ), against its 15% minimum. The metal fill did not
+change. The kit's density deck was started on the new filled top (three
+threads). It had worked through its global rules and the Activ window rules, and was
+on the Metal2 windows, when it was stopped to keep to the session's time. The
+deck writes its markers only when it ends, so it gives no figure here, and no
+window of the new fill was judged. ``make density-windows`` reads sign-off's
+density run, and sign-off did not run on this layout.
+
 What was not checked
 --------------------
 
