@@ -302,10 +302,12 @@ on the new fill (655,009 shapes on nine layers).
 
 GatPoly, whose fill keeps 1.1 um from the Activ fill, went from 22.0% to
 21.95% global (a one-off count of GatPoly and its fill over the L on the new
-filled top, as for Activ), against its 15% minimum. The metal fill did not
-change. The kit's density deck was started on the new filled top (three
-threads). It had worked through its global rules and the Activ window rules, and was
-on the Metal2 windows, when it was stopped to keep to the session's time. The
+filled top, as for Activ), against its 15% minimum. The metal fill's settings
+did not change. ``make fill-check-tests`` saw all six bad inputs fail on the
+new fill. The kit's density deck was started on the new filled top (three
+threads). It had worked through its global rules and the Activ window rules,
+and was on the Metal2 windows, when it was stopped to keep to the session's
+time. The
 deck writes its markers only when it ends, so it gives no figure here, and no
 window of the new fill was judged. ``make density-windows`` reads sign-off's
 density run, and sign-off did not run on this layout.
