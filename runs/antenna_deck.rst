@@ -165,8 +165,10 @@ routing-stage setup repair strung 16 buffers on the ``test_mode`` reset tree,
 which left the layout's worst setup slack at +0.273 ns (recovery at
 ``u_regs.g_config[1].line_cfg2_q[15]``, slow corner, the flow's own
 extraction) against +0.829 ns in release 1.2. The placement was the same in
-both runs. Sign-off did not run on this layout, and the kit's antenna deck
-was not run again.
+both runs. Sign-off did not run on this layout. ``make antenna-deck-top`` on
+its hand-off GDS with the new fill (commit 08bea42, three threads) found 0
+markers in 31 rules in 1,126.1 s. The partition's layout did not change, and
+its deck was not run again.
 
 drc with the extra rules
 ------------------------
@@ -196,7 +198,7 @@ was read.
 Not checked
 -----------
 
-This record's deck runs are on release 1.1's layouts. The deck was not run on
-the layout with the diodes at the top's inputs. The deck's ratios near the tight limit were read from the
+Apart from the top's run above, this record's deck runs are on release 1.1's
+layouts. The deck's ratios near the tight limit were read from the
 markers of the bad inputs and from the abstracts' figures, since the deck
 reports no ratio on a net that passes.
