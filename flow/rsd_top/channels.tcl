@@ -49,3 +49,30 @@ foreach upper [$block getInsts] {
   $blockage setSoft
   puts [format "channels: soft keep-out %s" [lmap value $box {format %.2f [expr {double($value) / $dbu}]}]]
 }
+
+# Keep logic out of the channel above the notch
+# The channel between the notch and u_line2 is a dead end, open only at the notch's inner corner.
+# Logic placed in it reaches the rest of the top through that corner, which the line pins' nets
+# already fill.
+set die [$block getDieArea]
+set notch {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set notch $box
+  }
+}
+if {$notch eq {}} {
+  error "channels: no placement blockage over the notch"
+}
+set channel_top {}
+foreach partition [$block getInsts] {
+  set box [$partition getBBox]
+  if {[[$partition getMaster] getName] eq "rsd_line" && [$box xMin] == [$notch xMin]
+      && [$box yMin] >= [$notch yMax] && ($channel_top eq {} || [$box yMin] < $channel_top)} {
+    set channel_top [$box yMin]
+  }
+}
+set box [list [$notch xMin] [$notch yMax] [[$block getCoreArea] xMax] $channel_top]
+odb::dbBlockage_create $block {*}$box
+puts [format "channels: keep-out above the notch %s" [lmap value $box {format %.2f [expr {double($value) / $dbu}]}]]
