@@ -43,10 +43,11 @@ Fix
   notch's inner corner to the east core edge and up to ``u_line2``
   (1,693.44, 1,031.52 to 3,312.00, 1,071.84 um). The hook that sets the
   channel keep-outs finds it from the notch's blockage and the partitions.
-* Global placement aims its routing demand at 0.8 of capacity
-  (``-routability_target_rc_metric 0.8``, default 1.0), because the full
+* Global placement aims its routing demand at 0.85 of capacity
+  (``-routability_target_rc_metric 0.85``, default 1.0), because the full
   Metal3 and Metal5 capacity that the router sees is more than detailed
-  routing fills.
+  routing fills. Of the targets tried, 0.85 is the one that keeps the
+  release's setup goal (see Trials).
 
 The keep-out alone moved the peak to the channel above ``u_line3`` (131%),
 where the displaced cells' nets ran west. The lower target spreads the
@@ -64,18 +65,20 @@ Figure                                6e543d8                  after
 ====================================  =======================  =======================
 edges over, full route                8 (one track each)       0
 edges over, after the repairs         1 (one track)            0
-tightest area                         128%, (1684.8, 1036.8)   117%, (561.6, 1267.2)
-die above 100%                        0.4%                     0.4%
+tightest area                         128%, (1684.8, 1036.8)   119%, (1324.8, 2102.4)
+die above 100%                        0.4%                     0.6%
 detailed route violations             0                        0
-hold cells                            464 + 41 + 2             376 + 34 + 6
-setup at placement, worst group       +1.123 ns                +0.392 ns (``pclk``)
+hold cells                            464 + 41 + 2             359 + 173 + 2
+setup at placement, worst group       +1.123 ns                +0.701 ns (``pclk``)
 top-floorplan-check                   PASS                     PASS
 ====================================  =======================  =======================
 
-The tightest area is now the west mouth of the capture channel between the
-macros of ``u_detect3`` and ``u_detect2``. There Metal3 and Metal5 carry 13
-to 15 wires a gcell along the channel, the read data of both macros, as they
-turn west towards the detectors. The target of 100% is not met.
+The tightest area is now at the east end of the channel between the top core
+and ``u_line0``, beside the macro column. With the target at 0.8 it was the
+west mouth of the capture channel between the macros of ``u_detect3`` and
+``u_detect2`` (117%), where Metal3 and Metal5 carry 13 to 15 wires a gcell,
+the read data of both macros turning west towards the detectors. The target
+of 100% is not met.
 
 Trials
 ------
@@ -88,6 +91,8 @@ keep-out alone                                        131% at (1310.4, 1008.0),
 keep-out, detector logic fenced east of the column    794%, route not finished
 keep-out, register file fenced west of the column     866%, setup -0.985 ns
 target 0.8 without the keep-out                       130% at the corner, 3 edges
+keep-out, target 0.8                                  117%, 0 edges, ECO 6 cells,
+                                                      setup +1.198 ns (sign-off)
 keep-out, target 0.7                                  117%, 0 edges, ECO 109 cells
 Metal3 and Metal5 cut 15 to 90% over the channel      125 to 127%, 228 to 1,524
 above ``u_line3`` (global route only)                 edges over
@@ -108,12 +113,14 @@ Timing
 
 ``signoff run signoff/rsd_top.toml --only slack`` on the after layout passed
 93 of 93 items (slack group alone). Its worst setup at the slow corner is
-+1.198 ns in ``func`` and ``bist``, from ``u_ingress2.u_byte_skid.in_ready``
-to ``u_ingress2.u_byte_skid.out_data[11]``, 2 ps short of the release's
-+1.2 ns goal. Hold at the fast corner is +0.031 ns in every mode, on
-``u_detect3.mem_addr[5]`` into its macro. Scan shift and capture setup at the
-slow corner are +2.518 ns. The ECO's 6 hold cells are within its limit of
-100. Main was not timed by sign-off in this worktree.
++1.260 ns in ``func`` and ``bist``, on the read data of
+``u_detect2.u_ref.u_macro/A_DOUT[47]`` into ``u_detect2.u_ref.rdata[47]``.
+Hold at the fast corner is +0.046 ns in every mode, from ``scan_in[17]`` to
+``u_detect3.vd_tag[4]``. Scan shift and capture setup at the slow corner are
++2.698 ns. The ECO's 2 hold cells are within its limit of 100. With the
+target at 0.8 the same check gave +1.198 ns on
+``u_ingress2.u_byte_skid.in_ready`` to ``out_data[11]``, 2 ps short of the
++1.2 ns goal.
 
 Not run
 -------

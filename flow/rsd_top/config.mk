@@ -59,9 +59,9 @@ export MACRO_PLACE_HALO = 2 2
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-# The placer aims routing demand at 0.8 of capacity, not 1.0. The router keeps every Metal3 and
+# The placer aims routing demand at 0.85 of capacity, not 1.0. The router keeps every Metal3 and
 # Metal5 track for the capture channels, so full capacity is more than detailed routing can fill.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/rsd_top/channels.tcl
 
 # Routing
