@@ -74,6 +74,9 @@ line   tree leaves at 0.2 ns     9d94566  sign-off      +1.053   0         +0.04
        (clock_tree_power)                                                                              at typ in the workload (43.78)
 top    tree leaves at 0.2 ns     9d94566  sign-off      +1.039   0         +0.104     1         n/r    timing, power only; own
        (clock_tree_power)                                                                              19.94 mW (20.76), 1,332 hold
+top    notch channel keep-out,   8bee7cb  sign-off      +1.260   0         +0.046     0         0      slack only; tightest area
+       placement at 0.85                                                                               119% (main 128%, 8 edges)
+       (top_congestion)
 =====  ========================  =======  ============  =======  ========  =========  ========  =====  =============================
 
 Sign-off function runs

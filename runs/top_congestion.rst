@@ -4,20 +4,17 @@ Global route congestion of the top
 Cause
 -----
 
-On main (6e543d8) the top's global route (stage 5_1) ends its full route with
-8 gcell edges one track over and its tightest area at the notch's inner
-corner:
+On main (6e543d8) the top's global route (stage 5_1) ended its full route
+with 8 gcell edges one track over, and the router's summary put its tightest
+area of 28.8 um at the notch's inner corner, (1,684.8, 1,036.8) to
+(1,713.6, 1,065.6) um, at 128% of what detailed routing can fill. After the
+stage's repairs 1 edge stayed one track over.
 
-.. code-block:: text
-
-   [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1684.8, 1036.8) (1713.6, 1065.6) um: 128% of what detailed routing can fill; 0.4% of the die is above 100%.
-
-The layout tool's help has no entry for GRT-9011. The message itself gives
-the figure as demand against what detailed routing can fill, which is not the
-adjusted capacity that GRT-9010 counts against. Since Metal3 and Metal5 keep
-every track for the capture channels, a route can have no edge over and still
-pass 100% wherever it fills those layers.
+The layout tool's help has no entry for the tightest-area figure. Its message
+gives it as demand against what detailed routing can fill, which is not the
+adjusted capacity that the edges over are counted against. Since Metal3 and
+Metal5 keep every track for the capture channels, a route can have no edge
+over and still pass 100% wherever it fills those layers.
 
 The window lies at the west mouth of the channel between the notch and
 ``u_line2``. That channel is a dead end, closed by the notch, the partition
@@ -57,7 +54,8 @@ Results
 -------
 
 Both columns are builds of ``make top-route`` in this worktree with the
-partition unchanged. The hold cells are the clock tree stage's, the global
+partition unchanged, the sign-off rows from ``signoff run --only slack`` on
+each (slack group alone). The hold cells are the clock tree stage's, the global
 route stage's and the ECO's.
 
 ====================================  =======================  =======================
@@ -70,6 +68,9 @@ die above 100%                        0.4%                     0.6%
 detailed route violations             0                        0
 hold cells                            464 + 41 + 2             359 + 173 + 2
 setup at placement, worst group       +1.123 ns                +0.701 ns (``pclk``)
+sign-off setup, slow, ``func``        +1.252 ns                +1.260 ns
+sign-off setup, slow, ``shift``       +2.141 ns                +2.698 ns
+sign-off hold, fast, every mode       +0.017 ns                +0.046 ns
 top-floorplan-check                   PASS                     PASS
 ====================================  =======================  =======================
 
@@ -100,7 +101,6 @@ gcells cut by the notch and partition edges, 30% and  130% and 135%
 50% (global route only)
 chosen placement, Metal3 and Metal5 adjusted 5% and   118% and 117%, 18 and 92
 10% (global route only)                               edges over
-chosen placement, ``-keep_to_tracks``                 117%
 ====================================================  ============================
 
 Fences that move the detectors or the register file across the macro column
@@ -120,7 +120,8 @@ Hold at the fast corner is +0.046 ns in every mode, from ``scan_in[17]`` to
 +2.698 ns. The ECO's 2 hold cells are within its limit of 100. With the
 target at 0.8 the same check gave +1.198 ns on
 ``u_ingress2.u_byte_skid.in_ready`` to ``out_data[11]``, 2 ps short of the
-+1.2 ns goal.
++1.2 ns goal. The global route stage's hold repair adds 173 cells against
+41 on main, so the top's hold cells rise from 507 to 534.
 
 Not run
 -------
