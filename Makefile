@@ -79,7 +79,7 @@ line-floorplan: line-synth
 line-place: line-floorplan
 	$(call when_changed,$(LINE_BUILD)/place.stamp,$(LINE_NETLIST) $(LINE_FLOORPLAN) $(LINE_CONSTRAINTS) $(LINE_FLOW_SCRIPTS) \
 	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
-	  $(MAKE) --no-print-directory line-flow, $(RC_RULES) $(RC_SCALES))
+	  $(MAKE) --no-print-directory line-flow, $(RC_RULES) $(RC_SCALES) threads=$(THREADS))
 
 .PHONY: line-flow
 line-flow:
@@ -104,7 +104,7 @@ LINE_ROUTED := $(LINE_FINAL)/6_final.def
 line-route: line-place
 	$(call when_changed,$(LINE_BUILD)/route.stamp,$(LINE_PLACED) $(LINE_FLOW_SCRIPTS) $(LINE_CONSTRAINTS) \
 	    $(HOLD_ECO_INPUTS) constraints/rsd_line/capture.sdc, \
-	  $(MAKE) --no-print-directory line-route-flow, $(RC_RULES) $(RC_SCALES))
+	  $(MAKE) --no-print-directory line-route-flow, $(RC_RULES) $(RC_SCALES) threads=$(THREADS))
 
 .PHONY: line-route-flow
 line-route-flow:

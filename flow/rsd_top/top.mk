@@ -66,7 +66,7 @@ top-floorplan:
 top-place: top-synth top-floorplan
 	$(call when_changed,$(TOP_BUILD)/place.stamp,$(TOP_NETLIST) $(TOP_BUILD)/floorplan.tcl $(TOP_CONSTRAINTS) $(TOP_FLOW_SCRIPTS) \
 	    $(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW_LIB) $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
-	  $(MAKE) --no-print-directory top-flow, $(RC_RULES) $(RC_SCALES))
+	  $(MAKE) --no-print-directory top-flow, $(RC_RULES) $(RC_SCALES) threads=$(THREADS))
 
 top-flow:
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/place
@@ -90,7 +90,7 @@ TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsd_top/base
 top-route: top-place
 	$(call when_changed,$(TOP_BUILD)/route.stamp,$(TOP_PLACED) $(TOP_FLOW_SCRIPTS) $(TOP_CONSTRAINTS) \
 	    $(PARTITION_VIEWS)/rsd_line.gds $(HOLD_ECO_INPUTS) constraints/rsd_top/capture.sdc, \
-	  $(MAKE) --no-print-directory top-route-flow, $(RC_RULES) $(RC_SCALES))
+	  $(MAKE) --no-print-directory top-route-flow, $(RC_RULES) $(RC_SCALES) threads=$(THREADS))
 
 top-route-flow:
 	rm -rf $(TOP_FINAL)
