@@ -10,32 +10,28 @@ resets and test pins. Ports, registers and their behaviour are in the
 Bowhead-RSD interface document, and the design behind them is in the
 Bowhead-RSD specification.
 
-The block as described here is release 1.2, commit 23545c5. It keeps the
-RTL, outline, floorplan and routed layouts of release 1.1 (f4153db) and adds
-metal fill, the kit's antenna deck, a scan capture mode, gate simulation with
-delays and the power in scan shift, each in its own section below. From a
-clean checkout of commit 4c2727f, ``make signoff`` built both levels to GDS
-with their fill, ran the sign-off command on the partition and then on the
-top, and ran the project's own scripts, in 118 minutes. Commit 23545c5 adds
-only six rows to ``signoff/pending`` and ``make density-windows``, and changes
-no layout input, so its runs reuse that build.
+The block as described here is release 1.3. It keeps the RTL, outline,
+floorplan, pins and supply taps of release 1.2 and lays out both levels again
+to recover area, margin and power. The last hold repair of each level is an ECO
+on sign-off's parasitics, the SRAM read data registers sit at the macros'
+pins, the clock trees are built with buffers only and aim their leaves at a
+slower slew, every input of the top carries an antenna diode, and the Activ
+fill reaches closer to the cells. Each change is described in its section
+below.
 
-The partition is signed off, with SIGNOFF PASS from ``make signoff`` and from
-``signoff run --release``. The top is not signed off yet. It passes every
-check but ``drc``, where the kit's density deck flags the 12 windows of 800 um
-that cross the notch (40 markers under AFil.g2 and M1Fil.h to M5Fil.h). The
-deck counts the part of such a window outside the L as empty, and inside the L
-these windows measure 30.1 to 53.9%, above their 25% minimum. The six rules
-stand in ``signoff/pending`` as tool rows, and ``make density-windows`` stands
-in for them (see Density across the notch). These tool rows are the top's
-only open items.
+In the release 1.3 build the partition's sign-off passed every check. The top's
+sign-off there ran its bench, size, placement, routing, power and slack
+checks, and they passed. The only rows in ``signoff/pending`` are still the
+top's six tool rows for
+the density windows that cross the notch (see Density across the notch), for
+which ``make density-windows`` stands in. The run records of the repository
+(Release 1.3) give the verdicts of ``make signoff`` and ``signoff run
+--release`` at both levels, their main figures and durations.
 
-The fill lies in the GDS alone, so the routed layouts, the LEF, Liberty,
-netlist and SPEF views and every sign-off figure of release 1.1 are unchanged,
-and the release 1.2 runs gave them again. Every figure below comes from
-``make signoff`` of release 1.2 unless the text names another run. The run
-records of the repository (Release 1.2) give its verdicts, main figures and
-durations.
+The fill lies in the GDS alone, so the LEF, Liberty, netlist and SPEF views
+and every sign-off figure are those of the routed layouts without fill. The
+timing figures below come from the sign-off reports of the release 1.3 build,
+and the other figures from the run that the text names.
 
 
 Outline and placement
@@ -45,7 +41,7 @@ The block is an L. Its bounding box is 3,322.00 x 3,223.00 um with the origin
 at the southwest corner, and the FFT engine owns the notch at the southeast
 corner. The figures below are read from the routed top
 (``build/rsd_top/final/6_final.def``, written by ``make top-route`` inside
-``make signoff``), which is that of release 1.1.
+``make signoff``) of the release 1.3 build.
 
 ===========================  ==============================================
 Item                         Value
@@ -80,6 +76,12 @@ um west of its west edge. The line pins sit in these margins close to the
 notch's inner corner, so the demapper's wires stay short if you drive them
 from near that corner. The channels between the partitions are 39.84 and 39.90
 um wide (``make top-floorplan-check``).
+
+From release 1.3 a placement keep-out covers the channel between the notch and
+``u_line2``, from (1,693.44, 1,031.52) to (3,312.00, 1,071.84) um. The channel
+is closed at its east end, so every wire in it leaves at the notch's inner
+corner beside the line pins' nets, and the cells placed there in release 1.2
+crowded that corner. The keep-out holds the top's logic out of the channel.
 
 
 Pins
@@ -130,28 +132,26 @@ from y = 3,193 um to the north edge at y = 3,223 um, centred at the x given
 below. The positions are those of the routed top and of the top's sign-off
 configuration.
 
-The currents are those of the grid report of release 1.1 (``make grid``) at
-1.25 times the peak workload's power, the power at which the drop and
-current density limits apply. The workload draws more at the fast corner
-(246.4 mW, against 196.2 mW at the typical corner), so the grid is solved at
-1.25 times the fast corner's power, 308.0 mW, drawn from the nominal 1.20 V.
+====  ========  =========  ===========
+Net   x (um)    Layer      Size (um)
+====  ========  =========  ===========
+VDD   168       TopMetal2  30 x 30
+VSS   500       TopMetal2  30 x 30
+VDD   832       TopMetal2  30 x 30
+VSS   1,164     TopMetal2  30 x 30
+VDD   1,496     TopMetal2  30 x 30
+VSS   1,828     TopMetal2  30 x 30
+VDD   2,160     TopMetal2  30 x 30
+VSS   2,492     TopMetal2  30 x 30
+VDD   2,824     TopMetal2  30 x 30
+VSS   3,156     TopMetal2  30 x 30
+====  ========  =========  ===========
 
-====  ========  =========  ===========  ============  ============
-Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
-====  ========  =========  ===========  ============  ============
-VDD   168       TopMetal2  30 x 30      32.1          25.7
-VSS   500       TopMetal2  30 x 30      59.3          47.5
-VDD   832       TopMetal2  30 x 30      59.5          47.6
-VSS   1,164     TopMetal2  30 x 30      64.1          51.3
-VDD   1,496     TopMetal2  30 x 30      55.4          44.3
-VSS   1,828     TopMetal2  30 x 30      45.0          36.0
-VDD   2,160     TopMetal2  30 x 30      44.9          35.9
-VSS   2,492     TopMetal2  30 x 30      49.0          39.2
-VDD   2,824     TopMetal2  30 x 30      64.8          51.8
-VSS   3,156     TopMetal2  30 x 30      39.3          31.4
-VDD   sum                               256.7         205.4
-VSS   sum                               256.7         205.4
-====  ========  =========  ===========  ============  ============
+The drop and current density limits apply at 1.25 times the peak workload's
+power. The workload draws more at the fast corner than at the typical one, so
+``make grid`` solves the grid at 1.25 times the fast corner's power, drawn
+from the nominal 1.20 V, and reports the current of every tap at that power
+and at the peak.
 
 Drop and current density
 ------------------------
@@ -160,23 +160,14 @@ The block's drop limit of 2% per rail at 1.25 times the peak power counts from
 the taps, so your grid's drop to the taps is not part of it and must be
 budgeted at chip level. Inside the block the limit is shared as 0.75% in a
 partition and 1.25% from the taps to the partition pins and the top's cells.
+The current density limit is 70%.
 
-=====  ======================  ======================  ======================
-Rail   Partition (of 0.75%)    Top (of 1.25%)          Total (of 2%)
-=====  ======================  ======================  ======================
-VDD    1.67 mV, 0.139%         11.95 mV, 0.996%        13.57 mV, 1.131%
-VSS    2.01 mV, 0.168%         13.94 mV, 1.162%        15.83 mV, 1.319%
-=====  ======================  ======================  ======================
-
-The worst total is on VSS, in the region of the tap at x = 1,164 um, which
-feeds ``u_line0`` and ``u_line3``. The highest current density is 45% of the
-70% limit, in a Metal1 rail of the top's VSS. The grid report takes each
-memory's power from the Liberty energy of its counted accesses in the workload
-window, which gives about three times the sign-off command's power for the
-same run (43.8 against 12.7 mW for a partition at the typical corner), so its
-drops are on the safe side. ``make signoff`` of release 1.2 gave the same
-worst total, 1.319% on VSS. Sign-off's own static drop at the workload's power
-is 0.25 mV in a partition and 2.97 mV (0.247%) at the top.
+The grid report gives the drop of each rail in a partition, at the top and in
+total, and the highest current density. It takes each memory's power from the
+Liberty energy of its counted accesses in the workload window, which gives
+about three times the sign-off command's power for the same run, so its drops
+are on the safe side. Release 1.3 lowers the peak workload's power, mostly in
+the clock trees (see Clocks and resets).
 
 Power in scan shift
 -------------------
@@ -185,25 +176,11 @@ In scan shift every clock gate is open and the chains carry whatever you load,
 so the block can draw more than in the peak workload. ``make shift-power``
 shifts random bits into all 20 chains of the routed netlists, with both clocks
 at 40 ns, and takes each level's power at the fast corner from the activity of
-one full load of the longest chain. ``make signoff`` of release 1.2 runs it,
-and gave the block's 175.47 mW and the worst drop at that power, 0.748%, as
-the record Power in scan shift did. The share of each part and the other
-drops below are from that record (commit f447bf7), on the same layouts.
-
-==================  ==================  ==================
-Part                Shift, fast corner  Grid's load
-==================  ==================  ==================
-each partition      30.1 to 31.7 mW     68.7 to 69.0 mW
-top's own logic     51.2 mW             32.6 mW
-block               175.5 mW            308.0 mW
-==================  ==================  ==================
-
-The block draws 57% of the grid's load in shift. The top's own cells and
-macros draw 1.57 times their share, with all 209 clock gates open, so the grid
-was solved again with each level at its shift power. Every drop stays below
-the same drop at the grid's load, 0.654% on VDD and 0.748% on VSS in total
-against 1.131% and 1.319%, and the highest current density is 20.4% of the
-70% limit.
+one full load of the longest chain. The grid is then solved again with each
+level at its shift power. The block draws less than the grid's load in shift,
+but the top's own cells and macros draw more than their share, with all 209
+clock gates open, and every drop at the shift power stays below the same drop
+at the grid's load.
 
 You need nothing beyond the shift mode as specified. All 20 chains can shift
 at once at 25 MHz on both clocks. The margin does not allow a faster shift
@@ -211,8 +188,8 @@ clock, because sign-off times shift at 40 ns only. The run has no delays, so
 glitch power is not in the figures, and the capture cycle's peak current is
 not analysed, since the grid report is static. The macros' Liberty charges
 the accesses of both their ports, though a macro performs only those of the
-port that its BIST select picks. Those accesses come to 29.7 mW, so the
-macros' share is high by up to about half of that.
+port that its BIST select picks, so the macros' share of the shift power is
+high.
 
 
 Metal layers
@@ -237,13 +214,23 @@ TopMetal2   not used                         trunks of 24 um at a pitch of 90.72
 ==========  ===============================  ===============================================
 
 Signal routing is held to Metal2 to Metal5 at both levels. Sign-off's routing
-figures of release 1.1 give no signal wire on Metal1, TopMetal1 or TopMetal2,
-with 2.178 m of signal wire in the top and 1.302 m in each partition. The TopMetal2
+figures of the release 1.3 build give no signal wire on Metal1, TopMetal1 or
+TopMetal2, with 2.401 m of signal wire in the top and 1.299 m in each
+partition. The TopMetal2
 trunks leave gaps of 66.72 um. Your wiring in those gaps has not been checked
 against the kit's rule for lines beside wide TopMetal2 (TM2.bR, 5 um beside a
 line over 5 um wide for more than 50 um), so treat the whole L as blocked on
 TopMetal2 unless your own DRC covers it. Inside the block, ``make
 top-tm2-final`` found no TopMetal2 spacing fault on the routed top.
+
+The top's global route keeps every track of Metal3 and Metal5, which carry the
+SRAM read data out of the channels between the macros (see Port budgets),
+and a quarter of Metal2 back. Global placement aims its routing demand at 0.85
+of capacity. In the release 1.3 build the global route ends with no gcell edge
+over its capacity, and its tightest area, at (576.0, 1,857.6) um, is at 110% of
+what detailed routing can fill, against a goal of 100%. Detailed routing ended
+with no violation. An ECO that adds wiring in the top core therefore still has
+little room there.
 
 
 Metal fill and density
@@ -251,11 +238,10 @@ Metal fill and density
 
 The block carries its own fill on every layer from Activ to TopMetal2, and
 its density is judged on the whole L at the top, with the four partitions
-merged in. Each layer is filled at one level only. ``make signoff`` of
-release 1.2 filled both levels and ran the kit's density deck in the top's
-``drc``. The fill counts and the global densities in this section are from the
-record Fill and density (commit 6e5823a), made with the fill stages of commit
-cc0fd14 on the same layouts.
+merged in. Each layer is filled at one level only. ``make signoff`` fills
+both levels and runs the kit's density deck in the top's ``drc``. Release 1.3
+changes only the Activ fill, which now reaches closer to the cells (see
+Activ).
 
 Where the fill lies
 -------------------
@@ -263,7 +249,9 @@ Where the fill lies
 =====================  ==================================  ================================================
 Layers                 Filled by                           Where
 =====================  ==================================  ================================================
-Activ, GatPoly         partition in its own GDS, top in    macro halos, channels and margins, off every
+Activ                  partition in its own GDS, top in    macro halos, channels and margins, at the
+                       its core and channels               kit's spaces to the cells' front-end layers
+GatPoly                partition in its own GDS, top in    macro halos, channels and margins, off every
                        its core and channels               cell instance, filler cells included
 Metal1 to Metal5       partition in its own GDS, top in    all free ground, but no fill inside a kit
                        its core and channels               memory on Metal1 to Metal4
@@ -279,7 +267,7 @@ apart from a band of 5 um along its edge that is left to the pins, so inside
 a partition those layers are filled by the partition alone. The partition leaves TopMetal1 to
 the top, because the top's TopVia2 stacks draw TopMetal1 plates 24 um wide
 across the partition straps. ``make fill-check`` checks these keep-outs on the
-filled top, and passed with 647,185 fill shapes on nine layers.
+filled top.
 
 The top's GDS draws the L on layer 189/0 (9,026,914 um2), which the kit's
 density rules take as the chip area. Without it they take the bounding box
@@ -294,10 +282,12 @@ timing and the hand-off SPEF and Liberty views do not see it.
 Density
 -------
 
-The global figures are over the L. Each is the layer's area from the kit's
-density deck on release 1.1 plus the fill area that the fill stages logged,
-since the fill keeps off drawn shapes and off other fill. The partition's
-column is its own outline with its own fill.
+The global figures below are those of release 1.2, over the L. Each is the
+layer's area from the kit's density deck on release 1.1 plus the fill area that
+the fill stages logged, since the fill keeps off drawn shapes and off other
+fill. The partition's column is its own outline with its own fill. Release 1.3
+moves cells and removes hold cells but keeps the metal fill's settings, and
+its Activ is given under Activ.
 
 ==========  ===========  ============  ===========  ============
 Layer       1.1, over    With fill,    Partition,   Global
@@ -315,14 +305,31 @@ TopMetal2   51.2%        56.9%         0.0%         25 to 70%
 ==========  ===========  ============  ===========  ============
 
 Every global figure lies inside its limits, and the kit's deck in the top's
-``drc`` of release 1.2 passed every global rule. Activ has the least room, 0.2
-points above its 35% minimum, because the front-end filler stays off every
-cell instance and about a third of the partition is filler cells. The same
-run judged the rules on 800 um windows (25 to 65% on Activ, 25 to 75% on
-Metal1 to Metal5), and every window that lies inside the L passed. The
-partition's own sign-off leaves density off, because the partition has no
-TopMetal2 and cannot meet that layer's global minimum. Its density is read
-from the top's windows over the four copies.
+``drc`` of release 1.2 passed every global rule. The same run judged the rules
+on 800 um windows (25 to 65% on Activ, 25 to 75% on Metal1 to Metal5), and
+every window that lies inside the L passed. The partition's own sign-off
+leaves density off, because the partition has no TopMetal2 and cannot meet
+that layer's global minimum. Its density is read from the top's windows over
+the four copies.
+
+Activ
+-----
+
+In release 1.2 Activ had the least room, 0.2 points above its 35% minimum,
+because the front-end fill kept 1.1 um from every cell's box and about a third
+of the partition is filler cells. Release 1.3 removes hold cells and moves
+registers, so the Activ fill now keeps the kit's own spaces to the cells'
+front-end layers (0.42 um to Activ, 1.1 um to GatPoly and Cont, 1.0 um to the
+wells and implants, 1.5 um to PWell:block) in place of the cell's box. It also
+places strips of 10 x 5 um ahead of the squares of 5 x 5 um, and shapes of 1.6
+x 1 and 1 x 1 um after them. GatPoly fill still keeps off every cell, and the
+metal fill is unchanged.
+
+``make activ-density`` measures the filled top's global Activ as the deck
+counts it, with the partition counted four times, and fails below 35.2%, the
+figure of release 1.2. On the top laid out at commit 31e09f6 with the new
+fill it gave 36.24%, against 35.16% on release 1.2, and GatPoly fell from
+22.0% to 21.95% against its 15% minimum (the record Fill and density).
 
 Density across the notch
 ------------------------
@@ -342,9 +349,9 @@ inside the L for every window rule, minimum and maximum, and fails on any such
 window out of its limits and on any marker on a window that lies inside the
 L. It also fails on a marker moved inside the L, a cut report, a missing
 outline and a window without Metal5 (``make density-windows-check-tests``).
-The lowest and highest windows across the notch, inside the L, are these
-(``make density-windows`` on a separate ``drc`` run of the top on the same
-fill):
+The lowest and highest windows across the notch, inside the L, were these
+on release 1.2's fill (``make density-windows`` on a separate ``drc`` run of
+the top on that fill):
 
 ==========  ===========  ============
 Layer       Lowest       Highest
@@ -368,25 +375,15 @@ Timing with the fill
 ``make fill-timing`` puts each level's fill into a copy of its routed DEF as
 one special net tied to ground, and extracts it as sign-off does. Grounded fill
 couples more than floating fill, so the figures bound the change from above.
-The fill raises the total net capacitance at the slow corner by 9.5% in the
-partition and by 9.8% at the top. The worst slacks in ns, before and after
-the fill, from ``make fill-timing`` with the flat timing of the top with its
-partitions and the partition timed alone:
+The figures are the worst setup slack at the slow corner and the worst hold
+slack at the fast corner, before and after the fill, in ``func`` and ``shift``,
+from the flat timing of the top with its partitions and from the partition
+timed alone. The ``bist`` mode gives the figures of ``func``.
 
-==========  =====  ============  ============  ===========  ===========
-Level       Mode   Setup, slow,  Setup, slow,  Hold, fast,  Hold, fast,
-                   before        after         before       after
-==========  =====  ============  ============  ===========  ===========
-flat        func   +0.877        +0.880        +0.033       +0.065
-flat        shift  +3.826        +3.744        +0.033       +0.065
-partition   func   +1.131        +1.084        +0.033       +0.065
-partition   shift  +28.157       +27.873       +0.033       +0.065
-==========  =====  ============  ============  ===========  ===========
-
-Setup and hold stay closed at both levels. Hold slack grows with the fill,
-because the added load slows the data paths more than the clock tree. The
-``bist`` mode gives the figures of ``func``. This extraction leaves out the
-top's TopMetal1 and TopMetal2 fill over the partitions' own wires.
+Setup and hold stay closed at both levels with the fill. Hold slack grows with
+the fill, because the added load slows the data paths more than the clock
+tree. This extraction leaves out the top's TopMetal1 and TopMetal2 fill over
+the partitions' own wires.
 
 What you must not do
 --------------------
@@ -401,10 +398,10 @@ across the notch unless the notch is filled (see Density across the notch).
 Antenna
 =======
 
-The router repairs antennas against the technology LEF's rules. The top
-places a diode beside every input port and on every net at a partition edge.
-The flow's antenna check and sign-off's ``antenna`` check read those rules and
-pass at both levels.
+The router repairs antennas against the technology LEF's rules. From release
+1.3 the top places a diode beside each of its 183 input ports, as well as on
+every net at a partition edge, before its global route. The flow's antenna
+check and sign-off's ``antenna`` check read the LEF's rules at both levels.
 
 The kit's antenna deck
 ----------------------
@@ -413,56 +410,31 @@ The kit's antenna deck
 does not run, on the partition's GDS (the file that its sign-off reads) and on
 the top's hand-off GDS with the partitions merged in. The check fails on any
 marker, on a report that is missing, cut short or without one of the deck's
-31 rules, on a crash and on a time-out. In ``make signoff`` of release 1.2 it
-found 0 markers on the filled GDS of both levels, in 498.5 s (partition) and
-1,085.5 s (top), side by side and beside the top's sign-off. The record The
-kit's antenna deck ran it on release 1.1's layouts without fill, with these
-times and memory:
-
-==========  =======  ===============  ==================  ===========
-Level       Markers  Run time, three  Run time, one       Peak memory
-                     threads at       thread at 602696e   at 7b71446
-                     7b71446
-==========  =======  ===============  ==================  ===========
-rsd_line    0        422.9 s          422.8 s             2.64 GB
-rsd_top     0        964.7 s          835.0 s             4.94 GB
-==========  =======  ===============  ==================  ===========
-
-The deck found no fault, so no layout stage changed. The deck does not read
-the fill's datatype, and a floating shape reaches no gate, so the fill cannot
-change this result, and the release 1.2 run on the filled GDS found no marker
-either.
+31 rules, on a crash and on a time-out. It found 0 markers at both levels on
+the layouts of releases 1.1 and 1.2. On the top laid out with the diodes at
+its inputs (commit 31e09f6) and the Activ fill of release 1.3, it found 0
+markers in 1,126.1 s on three threads. The deck does not read the fill's datatype, and a
+floating shape reaches no gate, so the fill cannot change its result.
 
 The deck holds a net with any source or drain diffusion, a driver's as well as
-a diode's, to its loose limits. The nets held to its tight limit of 200 (metal
-area over gate area, summed up to each metal) are therefore the block's inputs
-without an antenna diode, the pins where your wires land. The router's repair
-stops just under the same ratio of 200, so the margin there is small:
-
-==========  ======================  ========  ==========================
-Level       Inputs without a diode  Over 180  Highest ratio
-==========  ======================  ========  ==========================
-rsd_line    67                      13        198.5 (``in_data[6]``)
-rsd_top     131                     10        195.7
-==========  ======================  ========  ==========================
-
-These ratios come from the abstracts' areas (``ANTENNAMAXAREACAR``), since the
-deck gives no ratio on a net that passes. The metal that your wire adds to an
-input counts against the same gate area, so from release 1.3 the top places an
-antenna diode beside each of its 183 input ports, and the deck holds every
-port to its loose limits. ``make antenna-ports`` reads the top's LEF and fails
-on an input above 90% of its limit, 180 without diffusion on the net and
-18,000 with it. On the layout of branch ``r13-antenna`` (commit 31e09f6) every
-input carries 2.0154 um2 of diffusion and the highest ratio is 796.7
-(``scan_in[8]``), so no input is held to the tight limit any more.
+a diode's, to its loose limits. Only inputs without an antenna diode are held
+to its tight limit of 200 (metal area over gate area, summed up to each
+metal), and the router's repair stops just under that ratio. In release 1.2,
+10 of the top's 131 inputs without a diode stood above 180, the highest at
+195.7, and the metal of your wire to such a pin counts against the same gate
+area. With a diode at every input of the top, the deck holds every pin where
+your wires land to its loose limits. ``make antenna-ports`` reads the top's
+LEF and fails on an input above 90% of its limit, 180 without diffusion on the
+net and 18,000 with it. It takes each input's ratio from the abstract's
+``ANTENNAMAXAREACAR``, since the deck gives no ratio on a net that passes.
 
 The partitions' inputs need no diode from you, and the block places no second
 one. Inside the block a cell of the top drives every partition input, and the
-top's diode at the partition edge sits on 296 of the 301 nets that reach a
-partition input (commit 31e09f6). The other five are the four partition clock
-nets, which the clock tree drives, and one ``scan_en`` net, which a fanout
-buffer added after the diodes drives. The tight limit at the partition's own
-pins matters only if you place the partition alone.
+top's diode at the partition edge sits on each net that reaches a partition
+input, apart from the four partition clock nets, which the clock tree drives,
+and the ``scan_en`` nets that fanout buffers drive (one net on the layout of
+commit 31e09f6). The tight limit at the partition's own inputs matters only if
+you place the partition alone.
 
 Antenna areas in the LEF
 ------------------------
@@ -485,18 +457,17 @@ Statement                     Area                                          Read
 
 ``make views-lef`` reads the LEF back through OpenROAD, lists each pin's areas
 and holds them to the routed DEF. Each input must carry a gate area and each
-output a diffusion area. ``make signoff`` of release 1.2 runs this read-back,
-and it passed. On the same layout at commit 383785d all 308 pins' totals and
-all 513 partial metal areas matched. The partial metal is smaller than the
+output a diffusion area. ``make signoff`` runs this read-back. The partial
+metal is smaller than the
 net's whole metal where the route climbs before it reaches a gate.
-``apb_paddr[0]``, for instance, carries 0.024 um2 on Metal3 and 18.034 um2 on
-Metal4, where its net has about 8.0 and 18.0 um2 in all.
+On the layout of release 1.1, ``apb_paddr[0]``, for instance, carried 0.024
+um2 on Metal3 and 18.034 um2 on Metal4, where its net had about 8.0 and 18.0
+um2 in all.
 
-The partition's abstract carries the same totals from release 1.3, ``clk``'s
-gate area (0.7254 um2) and the diffusion of the nine inputs with an antenna
-diode included, and ``make views-lef`` holds it to the partition's routed DEF
-in the same way. On the layout of commit 31e09f6 all 106 pins match (76 gate
-areas, 39 diffusion areas and 177 partial metal areas).
+From release 1.3 the partition's abstract carries the same totals. Release 1.2
+gave ``clk`` no total gate area and the nine inputs with an antenna diode no
+total diffusion. ``make views-lef`` holds the partition's abstract to its
+routed DEF in the same way.
 
 DRC with the kit's extra rules
 ------------------------------
@@ -540,11 +511,16 @@ The clocks are asynchronous to each other in ``func`` and ``bist``. In
 ``shift`` you drive them together. In capture you pulse only one of them in
 each capture cycle (see Scan capture).
 
-Inside the block, ``clk`` reaches the registers 2.16 to 2.70 ns after its port
-at the slow corner and 0.93 to 1.22 ns after it at the fast corner, the
-partitions' registers at the early end (flat timing of the top with its
-partitions, ``make flat-timing``). ``pclk`` reaches the top's registers at a
-mean of 1.46 ns at the slow corner (sign-off). The top's Liberty views carry
+The clock trees of both levels are built of buffers only (``sg13g2_buf_1`` to
+``sg13g2_buf_16``), and from release 1.3 they aim the slew at their leaves at
+0.2 ns, not the libraries' 84 ps. Most leaves are then driven by smaller
+buffers, which is where the release saves most of its power at the peak
+workload. The slower leaves cost the partition some clock skew but no timing
+target.
+
+Inside the block, ``clk`` reaches the partitions' registers earlier than the
+top's own (flat timing of the top with its partitions, ``make flat-timing``),
+and ``pclk`` reaches only the top's registers. The top's Liberty views carry
 the insertion delays that you balance your clock tree against.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
@@ -605,37 +581,94 @@ and removal checked at every reset pin. The mode pins (``test_mode``,
 ``scan_en``, ``mbist_en``) are held constant by case analysis in each mode, so
 their budget matters only while they change.
 
-Sign-off met every budget in every mode at the slow and fast corners. The
-worst slacks of the block are these:
+Sign-off met every budget in every mode at the slow, typical and fast corners
+at both levels. The worst slacks of the block are these:
 
-=====================  ===================  ===================  ====================
-Check                  Top (sign-off)       Partition            Flat
-                                            (sign-off)           (``make flat-timing``)
-=====================  ===================  ===================  ====================
-setup, slow corner     +0.878 ns            +1.131 ns            +0.877 ns
-hold, fast corner      +0.106 ns            +0.033 ns            +0.033 ns
-shift setup, slow      +3.827 ns            +28.155 ns           +3.826 ns
-capture setup, slow    +3.827 ns            +29.555 ns           +3.826 ns
-capture hold, fast     +0.073 ns            +0.014 ns            +0.033 ns
-=====================  ===================  ===================  ====================
+==========================  ===================  ===================
+Check                       Top (sign-off)       Partition
+                                                 (sign-off)
+==========================  ===================  ===================
+setup, slow corner          +1.232 ns            +1.328 ns
+hold, fast corner           +0.038 ns            +0.028 ns
+shift setup, slow           +3.147 ns            +29.001 ns
+capture setup, slow         +3.147 ns            +30.320 ns
+capture hold, fast          +0.038 ns            +0.028 ns
+capture removal, fast       +0.053 ns            +0.069 ns
+==========================  ===================  ===================
 
-Every row comes from ``make signoff`` of release 1.2, which timed ``func``,
-``shift``, ``capture`` and ``bist`` at both levels and ran
-``make flat-timing``. It gave the figures of release 1.1 and of the record
-Scan capture timing again. Capture's hold is set by the removal checks that it
-adds, at the partition's reset synchronizer (``u_rst_sync.meta``, with the
-partition's own budget for ``rst_n``) and at the top's
-``u_pclk_rst_sync.held``. Through the top's wiring, flat timing gives
-``rst_n`` a worst removal of +0.158 ns and ``presetn`` +0.073 ns.
+The figures come from the sign-off reports of the release 1.3 build, which
+timed ``func``, ``shift``, ``capture`` and ``bist`` at the slow, typical and
+fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
+path in every mode is the write data of ``u_detect1.mem_wdata[57]`` into its
+reference macro, and its worst removal is that of ``rst_n`` at
+``u_clk_rst_sync.meta``. The shift and capture setup of the top is set by the
+8.4 ns bound between the clocks, from ``u_regs.snap_clear`` to a line
+counter. In release 1.2 the top's worst setup was +0.878 ns and its capture
+hold +0.073 ns, removal of ``presetn`` at ``u_pclk_rst_sync``.
+
+The partition's worst setup path is the read of ``u_tag.u_store.u_macro``
+into ``u_tag.u_store.rdata[60]``, and its worst hold path in every mode the
+BIST address ``u_mbist.out_addr[8]`` into ``u_dil.u_bank0``. Its capture
+setup is the recovery of ``rst_n``, and its worst removal that of ``rst_n`` at
+its own reset synchronizer (``u_rst_sync.meta``, with the partition's own
+budget for ``rst_n``). In release 1.2 its worst setup was +1.131 ns and its
+capture hold +0.014 ns, at the same synchronizer.
 
 The top's sign-off times the partitions by their Liberty views, so its figures
-leave out the paths inside them. Flat timing reads both levels on sign-off's
-parasitics. Its worst setup path is the top's own reference-macro read
-(``u_detect2.u_ref.rdata[45]``) and its worst hold path the partition's BIST
-address into ``u_dil.u_bank0``. Across the partition boundary the worst slacks
-at the slow corner are +4.642 ns setup and +1.087 ns hold into the partitions
-and +3.855 and +0.641 ns out of them, and hold at the fast corner is +0.315 ns
-in and +0.258 ns out.
+leave out the paths inside them. Flat timing (``make flat-timing``) reads both
+levels on sign-off's parasitics, in every mode, and gives the worst slacks
+across the partition boundary, into and out of the partitions, and the
+removal of ``rst_n`` and ``presetn`` through the top's wiring.
+
+SRAM read paths
+---------------
+
+An SRAM read takes 6.8 ns of the 8.695 ns period at the slow corner, so the
+read data registers of every macro lie beside its output pins at both levels.
+Each group of four registers has a fence of two rows beside the macro's
+keep-out, and the layout reads the macro's timing from the kit's own Liberty.
+``make capture-check`` fails on any buffer or inverter between a read data pin
+and its register and on a register more than 150 um from its pin. In release
+1.2 every read net of the top carried a buffer, and the worst path ran from
+``u_detect2.u_ref.u_macro/A_DOUT[45]`` through a buffer driving 54 fF to its
+register. The top's worst setup path now runs straight from
+``u_detect1.u_ref.u_macro/A_DOUT[12]`` into ``u_detect1.u_ref.rdata[12]``, on
+a net of 12.8 fF.
+
+At the top, the registers of two facing macros share the channel between
+them. A soft keep-out holds other logic out of each such channel, and the
+detectors' read data leaves it at its west end.
+
+Hold repair
+-----------
+
+The last hold repair of each level is an ECO after detailed routing. Each pass
+extracts the routed layout as sign-off does, with the capacitance scaled to
+0.88 at the fast corner, and times hold at the fast corner in the functional
+mode and in capture, whose removal checks at every reset pin the layout's
+own constraints waive. Every endpoint below the margin of 0.02 ns gets the
+smallest buffer or delay cell in front of its own pin that lifts it past the
+margin while its setup stays at or above the level's worst. No other load of
+the net sees the cell, so no cell goes on a path that already meets the
+margin. The
+changed nets are routed again, and the next pass extracts and times again.
+The repairs at the clock tree and at global route now keep margins of 0 and
+-0.01 ns on the layout's estimates and leave the rest to the ECO.
+
+The hold cells of release 1.2 and of the release 1.3 build, as buffers added
+plus cells resized:
+
+==============  ================  ================  ================  ================
+Repair          Partition, 1.2    Partition, 1.3    Top, 1.2          Top, 1.3
+==============  ================  ================  ================  ================
+clock tree      194 + 11          161 + 2           685 + 31          457 + 49
+global route    51 + 43           0 + 0             269 + 170         173 + 53
+ECO             none              4 (2 passes)      982 + 79          1 (1 pass)
+cells added     245               165               1,936             631
+==============  ================  ================  ================  ================
+
+The ECO's cells are counted as cells added. The counts of release 1.2 are from
+the record Hold repair on sign-off's parasitics.
 
 
 Test
@@ -714,14 +747,14 @@ capture they are timed as inputs against ``clk`` and ``pclk`` with a budget of
 them over the capture pulse.
 
 Sign-off times capture at both levels with setup at the slow corner and hold
-at the fast one. In ``make signoff`` of release 1.2 the top met both with setup
-+3.827 ns, set by the 8.4 ns bound between the clocks, and hold +0.073 ns,
-removal of ``presetn`` at its synchronizer. The top's sign-off reads the
-partitions' timing view, which is written with ``test_mode`` at 0, so the
-test-mode paths across the partition boundary are covered by flat timing of
-the top with its partitions in ``shift`` and capture. Flat timing in the same
-run gave capture setup +3.826 ns at slow and hold +0.033 ns at fast, and
-boundary hold of +0.315 ns into and +0.258 ns out of the partitions at fast.
+at the fast one. In the release 1.3 build the top met both with setup
++3.147 ns, set by the 8.4 ns bound between the clocks, and hold +0.038 ns.
+Its removal checks at the reset synchronizers, which capture adds, end at
++0.053 ns for ``rst_n`` and +0.174 ns for ``presetn``, above the hold ECO's
+margin. The top's sign-off reads the partitions' timing view, which is
+written with ``test_mode`` at 0, so the test-mode paths across the partition
+boundary are covered by flat timing of the top with its partitions in
+``shift`` and capture.
 
 Capture runs at 25 MHz only. At-speed capture at 115 MHz needs an on-chip
 clock controller, which the block does not have, so delay faults are not
@@ -777,8 +810,9 @@ compares every unloaded bit with the same sequence on the same netlist without
 delays, and fails unless the capturing clock pulsed once and the held clock
 not at all.
 
-The results are those of ``make gate`` in ``make signoff`` of release 1.2,
-the same as in the record Gate-level simulation with delays.
+The results below are those of ``make gate`` in ``make signoff`` of release
+1.2, on its layouts, the same as in the record Gate-level simulation with
+delays.
 
 ==========================  ==============================  ==========================
 Run                         Slow corner                     Fast corner
@@ -802,8 +836,9 @@ the captures. The chains hold the BIST controller's enable ``u_mbist.out_en``,
 so each load switches the macros between their BIST and functional clock
 pins, and what they hold after a load depends on the skew between those pins.
 
-At the slow corner, in shift, the D pin of ``u_regs.apply_capture[0][42]``
-misses its setup limit by 0.071 ns wherever its data changes. The data comes
+In release 1.2, at the slow corner in shift, the D pin of
+``u_regs.apply_capture[0][42]`` missed its setup limit by 0.071 ns wherever its
+data changed. The data comes
 from ``u_regs.apply_data`` in the ``pclk`` domain, which pulses with ``clk``
 in shift, and the flop then takes its scan input, so the chains shift
 unchanged. The runs count apart each setup or hold violation at a scan flop's
@@ -866,17 +901,12 @@ as ``min_clock_tree_path`` and ``max_clock_tree_path``, and which your clock
 tree must balance. ``make views-readback`` times the top's LEF and Liberty in a
 wrapper, with the budgets moved to the mean arrival that sign-off reports, and
 compares each port group with the top's sign-off in the functional, shift and
-capture modes. In the functional and shift modes no port group of the views is
-more than 0.024 ns more optimistic than sign-off at setup or 0.005 ns at hold,
-and outputs read up to 0.10 ns pessimistic, because sign-off's clock
-reconvergence credit at an output cannot be carried in one Liberty arc. In
-capture no port group of the views is more than 0.017 ns more optimistic than
-sign-off (setup at ``fr_ready``), and outputs read up to 0.103 ns pessimistic.
-In capture the read-back also compares the resets, whose views agree with
-sign-off's recovery and removal within 0.016 ns. ``make signoff`` of release
-1.2 wrote every view and read them back, and its read-back tables are those of
-release 1.1 and of the record Scan capture timing. The typical-corner views
-were written but not read back.
+capture modes. In capture the read-back also compares the resets' recovery and
+removal. Outputs read pessimistic in the views, because sign-off's clock
+reconvergence credit at an output cannot be carried in one Liberty arc. The
+read-back gives, for each mode, how much more optimistic than sign-off any
+port group of the views is at setup and at hold. The typical-corner views are
+written but not read back.
 
 ============  ================================================================
 Corner        Libraries
@@ -921,18 +951,15 @@ Known weaknesses and what was not checked
 
 These are not fixed. The list that the project keeps is in the README.
 
-* The top's global route closes with little room. Its tightest gcell is at
-  107% of what detailed routing can fill, and one Metal4 gcell edge stays one
-  track over its adjusted capacity (the top's global routing log of release
-  1.1), so an ECO that adds wiring in the top core may overflow.
-* The top's hold repair added 982 hold buffers and resized 79 cells for 9
-  endpoints under its 0.1 ns margin on the flow's extraction, and overshoots
-  that margin.
+* The top's global route ends with no gcell edge over its capacity, but its
+  tightest area, at (576.0, 1,857.6) um, is at 110% of what detailed routing
+  can fill, against a goal of 100% (release 1.3 build). An ECO that adds
+  wiring in the top core may overflow there.
 * The grid report uses the flow's single extraction, not a minimum and a
   maximum RC. Flat timing reads each level's sign-off parasitics at each corner.
 * The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
-  clock-pin slew to 150 ps at the typical corner, and the top's worst is
-  65.8 ps.
+  clock-pin slew to 150 ps at the typical corner, and the clock trees now aim
+  their leaves at 0.2 ns at the slow corner.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.
 * ``out_ready`` is not registered at the partition's pin.
@@ -942,12 +969,17 @@ These are not fixed. The list that the project keeps is in the README.
 * Scan capture is timed at 25 MHz, one clock domain a pulse. At-speed capture
   needs an on-chip clock controller that the block does not have, and no
   stuck-at coverage was measured, since no ATPG tool is installed.
-* Activ's global density is 35.2% against the kit's minimum of 35%.
+* Activ's global density has little room above the kit's minimum of 35%,
+  since GatPoly fill keeps off every cell. ``make activ-density`` holds it at
+  or above release 1.2's 35.2%.
+* 288 of each partition's 2,810 flops take the ungated clock. Gating the
+  configuration, derived and BIST registers among them would save about
+  0.7 mW a partition at the peak workload, but needs an RTL change.
 * The kit's density deck flags the 12 windows across the notch, and the top's
   sign-off stays open on six tool rows. ``make density-windows`` measures
   those windows in its place, and its table of lowest and highest windows
-  comes from a separate ``drc`` run on the same fill, not from the release
-  build. No own script measured every window of the whole filled top.
+  comes from a separate ``drc`` run on release 1.2's fill. No own script
+  measured every window of the whole filled top.
 * The timing with the fill models the fill as grounded and leaves out the
   top's TopMetal1 and TopMetal2 fill over the partitions' own wires.
 * The top's sign-off times the partitions by a view written with
