@@ -5,8 +5,9 @@ Bowhead-RSD design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R8 come
 from that review and cases S1 to S5 from a second review of the plan. Findings
-H1 and H2 come from reading the records of release 1.0, and findings H3 onward
-from reading those of release 1.1 before release 1.2. Each row gives the
+H1 and H2 come from reading the records of release 1.0, findings H3 to H14
+from reading those of release 1.1 before release 1.2, and findings H15 onward
+from the measurements of the release 1.2 layouts before release 1.3. Each row gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -361,3 +362,107 @@ in both columns and orientations.
      - The release record names the ``make signoff`` runs, whose ``drc``
        runs the main and the extra rules at both levels, with their times.
      - ``make signoff`` of release 1.2; Release 1.2
+   * - H15
+     - The top's hold ECO of release 1.2 added 982 buffers and resized 79
+       cells for 9 endpoints under its 0.1 ns margin. From its sixth round no
+       endpoint was under the margin, but the repair went on padding
+       endpoints that met it narrowly, in the register file's counters and
+       snapshots (946 endpoints in all).
+     - medium
+     - The last hold repair of each level is an ECO after detailed routing
+       that gives one cell to each endpoint under its margin, on that
+       endpoint's own pin, and to no other. The flow's repairs after the
+       clock tree and at global route keep 0 and -0.01 ns.
+     - Hold cells counted in every layout run (``final/hold_cells.txt``);
+       ``make recovery``; Release 1.3, Hold repair
+   * - H16
+     - The flow repaired hold on estimated wires (partition) or on the layout
+       tool's own extraction without sign-off's capacitance scale (top), so
+       a 0.1 ns margin padded endpoints that sign-off found well clear, and
+       could still leave others short.
+     - medium
+     - Each pass of the ECO writes the routed DEF, extracts it as sign-off
+       does (the kit's rules, the technology LEF's cut resistances, C x1.12,
+       x1 and x0.88) and times hold at the fast corner on that. Its margin,
+       0.02 ns with 5 ps of padding, comes from the measured difference
+       between its timing and sign-off's.
+     - ``make hold-eco-check-tests`` (a margin the ECO cannot reach);
+       sign-off ``slack`` at both levels; Release 1.3, Hold repair
+   * - H17
+     - The capture mode's reset removal checks (+0.014 ns at the partition's
+       ``u_rst_sync``, +0.073 ns at ``u_pclk_rst_sync``) were timed only by
+       sign-off, since the flow's constraints waive them, so no repair
+       looked at them.
+     - medium
+     - The ECO loads the capture constraints as a second mode and repairs
+       hold over both modes.
+     - sign-off ``slack`` in ``capture`` at both levels; Release 1.3, Hold
+       repair
+   * - H18
+     - The layout read the single-port macro's timing from a copy of its
+       Liberty whose read pins carry a capacitance limit of 6.4e-14 in a
+       library counted in picofarads, so every read net got a buffer, and
+       the capture registers drifted up to 276 um (top) and 724 um
+       (partition) from their pins. The top's worst path ran through such a
+       buffer.
+     - high
+     - Both levels take the macro's timing from the kit. Each group of four
+       read registers has an exclusive fence beside the macro's pins, and
+       the channels between facing macros are held for their fences.
+     - ``make capture-check`` (every read pin drives its register directly,
+       within 150 um) and ``make capture-check-tests`` (four bad layouts);
+       Release 1.3, SRAM read paths
+   * - H19
+     - The partition's abstract gave ``clk`` no total gate area and its nine
+       inputs with a diode no total diffusion area, so the chip's antenna
+       check could not see them.
+     - medium
+     - The abstract writes both, and the views' read-back holds every pin's
+       totals to the routed DEF.
+     - ``make views-lef`` and ``views-lef-check-tests``; Release 1.3,
+       Hand-off views
+   * - H20
+     - Ten of the top's inputs, where the chip's wires land, had an antenna
+       ratio over 180 of the tight limit of 200 (highest 195.7), with no
+       diode at the pin.
+     - medium
+     - The antenna guard places a diode at every input port of the top. The
+       partitions' inputs keep the diode that the top puts at every
+       partition edge net.
+     - ``make antenna-ports`` and its bad input, ``make antenna-deck``;
+       Release 1.3, Antennas
+   * - H21
+     - Fewer cells leave more area to filler cells, and the front-end fill
+       kept off every cell instance, so global Activ (35.2% against a
+       minimum of 35%) had no room for a layout with fewer cells.
+     - medium
+     - The Activ fill reaches up to the cells' own shapes at the kit's
+       spacings, in smaller shapes and strips.
+     - ``make activ-density`` (fails below 35.2%) and its bad inputs, sign-off
+       ``drc`` with density; Release 1.3, Fill and density
+   * - H22
+     - The clock trees aimed their leaves at the libraries' 84 ps and drove
+       most of them with ``sg13g2_buf_8``, which cost power at the peak
+       workload without a timing need.
+     - low
+     - The tree builder aims the leaves at 0.2 ns and uses buffers only.
+     - ``make grid`` and sign-off ``power``; Release 1.3, Power
+   * - H23
+     - The top's global route ended with one gcell edge a track over its
+       capacity and its tightest area at 107% of what detailed routing can
+       fill. The placer had filled the dead-end channel above the notch with
+       318 cells, whose nets left through the corner where the line pins do.
+     - medium
+     - A hard keep-out covers that channel, global placement aims at 0.85 of
+       the routing capacity, and Metal2 keeps a quarter of its tracks back
+       in the global route. No edge is over. The tightest area is 110%, above
+       the goal of 100%, and stays open.
+     - The top's global routing log in every layout run; Release 1.3,
+       Congestion
+   * - H24
+     - The comment at the head of the top's antenna guard said that the
+       partition's abstract carries no antenna areas, which has not been true
+       since release 1.2.
+     - low
+     - The comment now gives the guard's reason as it stands.
+     - Reading ``flow/rsd_top/antenna_guard.tcl``

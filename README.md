@@ -19,45 +19,48 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Release 1.2 is commit 23545c5. From a clean checkout of 4c2727f, `make
-signoff` built both levels to GDS with their fill, ran the sign-off command on
-the partition and then on the top, and ran the project's own scripts, and
-`signoff run --release` followed at both levels (`runs/release_1_2.rst`).
-Commit 23545c5 adds only the top's six density rows to `signoff/pending` and
-the check that stands in for them, so its runs reuse that build. The partition
+Release 1.3 is commit 60db6b3. From a clean checkout of it, `make signoff`
+built both levels to GDS with their fill, ran the sign-off command on the
+partition and then on the top, and ran the project's own scripts, and `signoff
+run --release` followed at both levels (`runs/release_1_3.rst`). The partition
 is signed off: SIGNOFF PASS from `make signoff` and from `--release`. The top
-is not. It passes every check but `drc`, where the kit's density deck flags the
-800 um windows that cross the notch, because it counts their part outside the
-L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, `make
-density-windows` measures the windows inside the L in their place, and the
-top's whole run at 23545c5 is SIGNOFF OPEN. Its `--release` run fails on
-the same `drc` items, since a release run allows no open row. Every own script
-passes. The
-figures below come from those runs unless a row names another. The commits
-after 23545c5 add the run records and this file.
+is not. It passes every check but `drc`, where the kit's density deck flags
+the 800 um windows that cross the notch, because it counts their part outside
+the L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, as
+in release 1.2, `make density-windows` measures the windows inside the L in
+their place, and the top's run in `make signoff` is SIGNOFF OPEN. @@TOPRELEASE
+The figures below come from those runs unless a row names another. The
+commits after 60db6b3 add the run records and this file.
 
-Release 1.2 keeps the RTL, outline and routed layouts of release 1.1
-(f4153db) and adds metal fill, the kit's antenna deck, a scan capture mode,
-gate simulation with delays, and the block's power in scan shift.
+Release 1.3 keeps the RTL, outline and floorplan of release 1.2 and lays both
+levels out again to recover area, hold margin and power: the last hold repair
+of each level is an ECO on sign-off's parasitics, the SRAM capture registers
+are fenced at the macro pins, the clock trees aim their leaves at a 0.2 ns
+slew, every input of the top has an antenna diode, the partition's abstract
+gives every pin its antenna totals, and the fill keeps global Activ clear of
+its minimum.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.131 ns, top +0.878 ns (top timed on the partition's views), TNS 0, every mode; flat +0.877 ns | sign-off `slack`, `make flat-timing` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.033 ns, top +0.106 ns; flat +0.033 ns (`func`, `shift`, `bist`; capture's reset removal is lower, see Scan capture) | sign-off `slack`, `make flat-timing` |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.328 ns, top +1.232 ns (top timed on the partition's views; an SRAM read straight into its register at both), TNS 0, every mode; flat +1.231 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.028 ns, top +0.038 ns, flat +0.028 ns, in every mode; capture's reset removal +0.069 ns (partition) and +0.053 ns (top) | sign-off `slack`, `make flat-timing` |
+| Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 631 cells (1.2: 1,936), of which the ECO after routing added 1; partition 165 (1.2: 245) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
+| SRAM read paths | release 1.3: no buffer between a macro's read pin and its capture register | every read pin drives its register directly, within 150 um, at both levels | `make capture-check` (`runs/capture_fences.rst`) |
+| Peak workload power | release 1.3: no rise, savings as listed | 190.28 mW at typical (1.2: 196.22 mW) and 239.13 mW at fast (246.42 mW) by the grid report's count; sign-off's `power` 11.87 mW a partition, 60.09 mW the top with its partitions | `make grid`, sign-off `power` (`runs/release_1_3.rst`) |
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
-| Scan shift | 25 MHz | met at both levels and flat (top +3.827 ns, flat +3.826 ns at slow) | sign-off `slack`, `make flat-timing` |
-| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +29.555 / +0.014 ns, top +3.827 / +0.073 ns, flat +3.826 / +0.033 ns; hold set by the resets' removal at the synchronizers | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
+| Scan shift | 25 MHz | met at both levels and flat (top +3.147 ns, flat +3.145 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +3.147 / +0.038 ns, flat +3.145 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
 | Power in scan shift | at most the grid's load, 308.0 mW (1.25 x peak, fast corner) | 175.5 mW at fast, 57% of the load; the top's own logic 51.2 mW, 1.57 x its share; grid solved at shift power, worst total drop 0.748% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
 | Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.024 ns setup and +0.005 ns hold (top `func` and `shift`, partition `func`); top `capture` at most +0.017 ns, resets within 0.016 ns | `make views-readback` (`runs/capture_timing.rst`) |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
-| Top cells | planned 11,000 own logic, limit 22,000 | 16,411 synthesized (6,495 registers) | sign-off `size` |
+| Top cells | planned 11,000 own logic, limit 22,000 | 16,452 synthesized (6,495 registers) | sign-off `size` |
 | Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2 | sign-off `goals` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Routing | no overflow, no violation | 0 detailed-route violations at both levels; global route without overflow in the partition, and at the top one gcell edge one track over its adjusted capacity, with free tracks | flow logs |
-| DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but the 40 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
+| Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route with no gcell edge over, its tightest area at 110% of what detailed routing can fill (goal 100%, open); the partition's global route one gcell edge one track over, cleared by detailed routing | flow logs (`runs/top_congestion.rst`) |
+| DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 33 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
 | Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 35.2%, GatPoly 22.0%, Metal1 to Metal5 36.2 to 43.2%, TopMetal1 33.5%, TopMetal2 56.9%, from the fill's areas); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 30.1 to 53.9% inside the L (Activ at least 30.1%, Metal1 to Metal5 at least 35.8%) (six `tool:` rows); fill keep-outs pass (647,185 shapes on nine layers) | sign-off `drc` with density, `make density-windows`, `make fill-check` (`runs/fill_density.rst`) |
 | Timing with the fill | setup and hold stay closed | worst setup at slow from +0.877 to +0.880 ns flat and from +1.131 to +1.084 ns in the partition; worst hold at fast from +0.033 to +0.065 ns at both; net capacitance at slow +9.5% (partition) and +9.8% (top) | `make fill-timing` (`runs/fill_density.rst`) |
 | Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of the top's LEF | 0 markers in 31 rules, filled partition 498.5 s, top with the partitions merged 1,085.5 s; the top's LEF pins match the routed DEF in 308 totals and 513 partial metal areas | `make antenna-deck`, `make views-lef` (`runs/antenna_deck.rst`) |
@@ -117,20 +120,29 @@ by the sign-off tool, and are not fixed:
   and resets are not checked by that step.
 * The partition is 14% and the top's own logic 49% over their planned cell
   counts, within the limits (size table per module in the specification).
-* The top's global route closes with little room: the tightest gcell is at
-  107%, and one gcell edge stays one track over its adjusted capacity (as in
-  release 1.0).
-* The top's hold ECO added 982 hold buffers and resized 79 cells for 9
-  failing endpoints. The repair overshoots its 0.1 ns margin: most buffers
-  went in while two endpoints (`apb_prdata[12]` and `u_detect0.vd_tag[3]`)
-  stayed between 0.12 and 0.14 ns. It times the routed wires on the flow's
-  extraction, not on sign-off's scaled capacitance.
-* The hold repair of both levels times with the layout constraints, which give
-  the resets a bound and no hold check, so it cannot see the removal checks
-  that capture adds at every reset pin. In capture the partition's hold is
-  +0.014 ns, removal of `rst_n` at its own reset synchronizer, and the top's
-  +0.073 ns, removal of `presetn` at `u_pclk_rst_sync`
-  (`runs/capture_timing.rst`).
+* The top's global route ends with no gcell edge over its capacity, but its
+  tightest area is 110% of what detailed routing can fill, at (576.0,
+  1,857.6) um, against the goal of 100%. Metal3 and Metal5 keep every track
+  for the read data that leaves the capture channels, so the router fills
+  them close to their tracks there. Fences that moved the detectors or the
+  register file, and less capacity over the channels, made it worse in
+  trials (`runs/top_congestion.rst`). The partition's global route ends with
+  one gcell edge one track over, and detailed routing clears it at both
+  levels.
+* The hold ECO's margin is 0.02 ns, with 5 ps of padding, on the parasitics
+  that sign-off extracts. Fill moved single endpoints by 1 ps in its trials.
+  The flow's repair at global route keeps -0.01 ns and repairs outright
+  misses only, so hold in the final layout rests on the ECO
+  (`runs/hold_eco.rst`).
+* The top's signal wire grew from 2.18 to 2.40 m with the capture fences,
+  since the placer now puts the detectors west of the macro column and the
+  register file east of it. The APB read paths from `apb_paddr` to
+  `u_regs.prdata` cross the column (worst +1.944 ns at slow, against a
+  period of 20 ns).
+* 288 of the partition's 2,810 flops take the ungated clock. 166 of them
+  (configuration registers, constants derived from them, and the BIST
+  controller) could be gated for about 0.7 mW a partition, but that needs an
+  RTL change, which release 1.3 does not make (`runs/clock_tree_power.rst`).
 * The top level's drop at 1.25 times the peak is 1.16% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
@@ -154,21 +166,11 @@ by the sign-off tool, and are not fixed:
   sign-off does not search a mode that only shifts chains for them, so the
   reason why `shift` has no live path between the clocks is a comment beside
   the capture entry of the top's configuration, not an entry.
-* The flow's global-route check cannot see the partition's gates, so the
-  partition abstract carries the pins' antenna areas and the top places a
-  diode at every partition edge net. The comment at the head of the top's
-  antenna guard hook (`flow/rsd_top/antenna_guard.tcl`) still says that the
-  abstract carries no antenna areas. It is left as it is, since any change to
-  the hook's file lays out the top again.
-* The kit's antenna deck passes at both levels, but the router's antenna
-  repair stops just under the ratio of 200 that is also the deck's tight
-  limit. Of the partition's 67 inputs without a diode, 13 are over 180 and
-  `in_data[6]` is at 198.5, and of the top's 131, 10 are over 180, the
-  highest at 195.7. The deck gives no ratio on a net that passes, so these
-  figures come from the abstracts (`runs/antenna_deck.rst`).
-* The partition's abstract is left as it is, since any change to it lays out
-  the top again. `clk` has no total gate area (0.7254 um2 of gates), and the
-  nine inputs with an antenna diode give no total diffusion.
+* The router's antenna repair stops just under the ratio of 200 that is also
+  the kit deck's tight limit. Of the partition's 67 inputs without a diode, 13
+  are over 180 and `in_data[6]` is at 198.5. Inside the chip every one of them
+  sits on a net that carries the top's diode at the partition edge, and every
+  input of the top has a diode at its pin (`runs/antenna_deck.rst`).
 * The kit's 512x64 SRAM layout holds 795 Metal1 pin shapes off the 5 nm grid.
   Sign-off takes the kit's macros as black boxes, so this shows only when the
   top is checked with a partition's GDS inside it (`runs/first_pass.rst`).
