@@ -18,6 +18,7 @@ with open(args.cases, "rb") as stream:
 pin = case["pin"]
 layer = case["layer"]
 length = case["length_um"]
+width = case.get("width_um")
 
 # Read the layout
 layout = db.Layout()
@@ -69,9 +70,24 @@ strips = {
     "north": db.Box(pin_box.left, pin_box.bottom, pin_box.right, pin_box.top + reach),
 }
 strip = strips[edge]
+
+# Widen the strip where it has left the cell, centred on the pin, where the case asks for it
+plate = None
+if width is not None:
+    half = round(width / layout.dbu / 2)
+    across = (pin_box.bottom + pin_box.top) // 2 if edge in ("west", "east") else (pin_box.left + pin_box.right) // 2
+    plates = {
+        "west": db.Box(strip.left, across - half, extent.left, across + half),
+        "east": db.Box(extent.right, across - half, strip.right, across + half),
+        "south": db.Box(across - half, strip.bottom, across + half, extent.bottom),
+        "north": db.Box(across - half, extent.top, across + half, strip.top),
+    }
+    plate = plates[edge]
+    top.shapes(drawing).insert(plate)
+
 top.shapes(drawing).insert(strip)
-area = strip.area() * layout.dbu ** 2
+area = (strip.area() + (plate.area() if plate is not None else 0)) * layout.dbu ** 2
 print(f"antenna: strip of {area:.1f} um2 on layer {layer}/0 from pin {pin} at {pin_box.to_dtype(layout.dbu)} "
-      f"out of the {edge} edge, {length:g} um long")
+      f"out of the {edge} edge, {length:g} um long, {width or 0:g} um wide outside the cell")
 layout.write(args.out)
 print(f"antenna: wrote {args.out}")
