@@ -19,19 +19,19 @@ slower slew, every input of the top carries an antenna diode, and the Activ
 fill reaches closer to the cells. Each change is described in its section
 below.
 
-In the release 1.3 build the partition's sign-off passed every check. The top's
-sign-off there ran its bench, size, placement, routing, power and slack
-checks, and they passed. The only rows in ``signoff/pending`` are still the
-top's six tool rows for
-the density windows that cross the notch (see Density across the notch), for
-which ``make density-windows`` stands in. The run records of the repository
-(Release 1.3) give the verdicts of ``make signoff`` and ``signoff run
---release`` at both levels, their main figures and durations.
+The release 1.3 build is ``make signoff`` of commit 60db6b3 from a clean
+checkout. Its partition sign-off passed every check. The top's sign-off passed
+30 checks and stays open on ``drc``, where the kit's density deck flags the
+windows that cross the notch with 33 markers under six rules. These six rules
+are still the only rows in ``signoff/pending``, and ``make density-windows``
+stands in for them (see Density across the notch). The run records of the
+repository (Release 1.3) give the verdicts of ``make signoff`` and ``signoff
+run --release`` at both levels, their main figures and durations.
 
 The fill lies in the GDS alone, so the LEF, Liberty, netlist and SPEF views
-and every sign-off figure are those of the routed layouts without fill. The
-timing figures below come from the sign-off reports of the release 1.3 build,
-and the other figures from the run that the text names.
+and every sign-off figure are those of the routed layouts without fill. Every
+figure below comes from ``make signoff`` of 60db6b3 (release 1.3) unless the
+text names another run.
 
 
 Outline and placement
@@ -132,26 +132,28 @@ from y = 3,193 um to the north edge at y = 3,223 um, centred at the x given
 below. The positions are those of the routed top and of the top's sign-off
 configuration.
 
-====  ========  =========  ===========
-Net   x (um)    Layer      Size (um)
-====  ========  =========  ===========
-VDD   168       TopMetal2  30 x 30
-VSS   500       TopMetal2  30 x 30
-VDD   832       TopMetal2  30 x 30
-VSS   1,164     TopMetal2  30 x 30
-VDD   1,496     TopMetal2  30 x 30
-VSS   1,828     TopMetal2  30 x 30
-VDD   2,160     TopMetal2  30 x 30
-VSS   2,492     TopMetal2  30 x 30
-VDD   2,824     TopMetal2  30 x 30
-VSS   3,156     TopMetal2  30 x 30
-====  ========  =========  ===========
-
 The drop and current density limits apply at 1.25 times the peak workload's
-power. The workload draws more at the fast corner than at the typical one, so
-``make grid`` solves the grid at 1.25 times the fast corner's power, drawn
-from the nominal 1.20 V, and reports the current of every tap at that power
-and at the peak.
+power. The workload draws more at the fast corner (239.1 mW, against
+190.3 mW at the typical corner), so ``make grid`` solves the grid at 1.25
+times the fast corner's power, 298.9 mW, drawn from the nominal 1.20 V. The
+currents below are those of its grid report.
+
+====  ========  =========  ===========  ============  ============
+Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
+====  ========  =========  ===========  ============  ============
+VDD   168       TopMetal2  30 x 30      36.1          28.9
+VSS   500       TopMetal2  30 x 30      64.4          51.5
+VDD   832       TopMetal2  30 x 30      59.5          47.6
+VSS   1,164     TopMetal2  30 x 30      58.3          46.7
+VDD   1,496     TopMetal2  30 x 30      47.5          38.0
+VSS   1,828     TopMetal2  30 x 30      40.4          32.3
+VDD   2,160     TopMetal2  30 x 30      44.0          35.2
+VSS   2,492     TopMetal2  30 x 30      49.5          39.6
+VDD   2,824     TopMetal2  30 x 30      62.0          49.6
+VSS   3,156     TopMetal2  30 x 30      36.5          29.2
+VDD   sum                               249.1         199.3
+VSS   sum                               249.1         199.3
+====  ========  =========  ===========  ============  ============
 
 Drop and current density
 ------------------------
@@ -162,12 +164,22 @@ budgeted at chip level. Inside the block the limit is shared as 0.75% in a
 partition and 1.25% from the taps to the partition pins and the top's cells.
 The current density limit is 70%.
 
-The grid report gives the drop of each rail in a partition, at the top and in
-total, and the highest current density. It takes each memory's power from the
-Liberty energy of its counted accesses in the workload window, which gives
-about three times the sign-off command's power for the same run, so its drops
-are on the safe side. Release 1.3 lowers the peak workload's power, mostly in
-the clock trees (see Clocks and resets).
+=====  ======================  ======================  ======================
+Rail   Partition (of 0.75%)    Top (of 1.25%)          Total (of 2%)
+=====  ======================  ======================  ======================
+VDD    1.731 mV, 0.144%        10.346 mV, 0.862%       12.046 mV, 1.004%
+VSS    1.860 mV, 0.155%        12.345 mV, 1.029%       14.165 mV, 1.180%
+=====  ======================  ======================  ======================
+
+The worst total is on VSS, in the region of the tap at x = 500 um, which
+feeds ``u_line0`` and ``u_line3``. The highest current density is 36.1% of the
+70% limit, in a Metal1 rail of a partition's VSS. The grid report takes each
+memory's power from the Liberty energy of its counted accesses in the workload
+window, which gives a partition 42.6 mW at the typical corner against the
+sign-off command's 11.87 mW for the same run, so its drops are on the safe
+side. Sign-off's own static drop at the workload's power is 0.315 mV (0.026%)
+in a partition and 2.47 mV (0.206%) at the top. Release 1.3 lowers the peak
+workload's power, mostly in the clock trees (see Clocks and resets).
 
 Power in scan shift
 -------------------
@@ -176,11 +188,22 @@ In scan shift every clock gate is open and the chains carry whatever you load,
 so the block can draw more than in the peak workload. ``make shift-power``
 shifts random bits into all 20 chains of the routed netlists, with both clocks
 at 40 ns, and takes each level's power at the fast corner from the activity of
-one full load of the longest chain. The grid is then solved again with each
-level at its shift power. The block draws less than the grid's load in shift,
-but the top's own cells and macros draw more than their share, with all 209
-clock gates open, and every drop at the shift power stays below the same drop
-at the grid's load.
+one full load of the longest chain.
+
+==================  ==================  ==================
+Part                Shift, fast corner  Grid's load
+==================  ==================  ==================
+each partition      29.9 to 31.2 mW     66.9 to 67.2 mW
+top's own logic     49.9 mW             30.9 mW
+block               171.4 mW            298.9 mW
+==================  ==================  ==================
+
+The block draws 57% of the grid's load in shift. The top's own cells and
+macros draw 1.62 times their share, with all 209 clock gates open, so the grid
+is solved again with each level at its shift power. Every drop stays below
+the same drop at the grid's load, 0.629% on VDD and 0.724% on VSS in total
+against 1.004% and 1.180%, and the highest current density is 22.1% of the
+70% limit.
 
 You need nothing beyond the shift mode as specified. All 20 chains can shift
 at once at 25 MHz on both clocks. The margin does not allow a faster shift
@@ -188,8 +211,8 @@ clock, because sign-off times shift at 40 ns only. The run has no delays, so
 glitch power is not in the figures, and the capture cycle's peak current is
 not analysed, since the grid report is static. The macros' Liberty charges
 the accesses of both their ports, though a macro performs only those of the
-port that its BIST select picks, so the macros' share of the shift power is
-high.
+port that its BIST select picks, so the macros' share of the shift power,
+103.3 of the 171.4 mW, is high.
 
 
 Metal layers
