@@ -290,7 +290,7 @@ apart from a band of 5 um along its edge that is left to the pins, so inside
 a partition those layers are filled by the partition alone. The partition leaves TopMetal1 to
 the top, because the top's TopVia2 stacks draw TopMetal1 plates 24 um wide
 across the partition straps. ``make fill-check`` checks these keep-outs on the
-filled top.
+filled top, and passed with 652,105 fill shapes on nine layers.
 
 The top's GDS draws the L on layer 189/0 (9,026,914 um2), which the kit's
 density rules take as the chip area. Without it they take the bounding box
@@ -305,32 +305,32 @@ timing and the hand-off SPEF and Liberty views do not see it.
 Density
 -------
 
-The global figures below are those of release 1.2, over the L. Each is the
-layer's area from the kit's density deck on release 1.1 plus the fill area that
-the fill stages logged, since the fill keeps off drawn shapes and off other
-fill. The partition's column is its own outline with its own fill. Release 1.3
-moves cells and removes hold cells but keeps the metal fill's settings, and
-its Activ is given under Activ.
+The global figures of release 1.3 are those of the kit's density deck in the
+top's ``drc``, over the L. Release 1.3 moves cells and removes hold cells but
+keeps the metal fill's settings. The figures of release 1.2 are the layer's
+area from the deck on release 1.1 plus the fill area that the fill stages
+logged, since the fill keeps off drawn shapes and off other fill. The
+partition's column is its own outline with its own fill, in release 1.2.
 
-==========  ===========  ============  ===========  ============
-Layer       1.1, over    With fill,    Partition,   Global
-            the L        over the L    with fill    limits
-==========  ===========  ============  ===========  ============
-Activ       30.9%        35.2%         34.3%        35 to 55%
-GatPoly     21.9%        22.0%         23.5%        at least 15%
-Metal1      25.7%        39.8%         39.2%        35 to 60%
-Metal2      15.9%        36.2%         35.1%        35 to 60%
-Metal3      18.5%        37.8%         36.9%        35 to 60%
-Metal4      18.6%        39.3%         38.9%        35 to 60%
-Metal5      10.5%        43.2%         42.6%        35 to 60%
-TopMetal1   16.4%        33.5%         14.2%        25 to 70%
-TopMetal2   51.2%        56.9%         0.0%         25 to 70%
-==========  ===========  ============  ===========  ============
+==========  ===========  ============  ============  ===========  ============
+Layer       1.1, over    1.2, with     1.3, with     Partition,   Global
+            the L        fill          fill          1.2          limits
+==========  ===========  ============  ============  ===========  ============
+Activ       30.9%        35.2%         36.37%        34.3%        35 to 55%
+GatPoly     21.9%        22.0%         21.81%        23.5%        at least 15%
+Metal1      25.7%        39.8%         39.79%        39.2%        35 to 60%
+Metal2      15.9%        36.2%         36.39%        35.1%        35 to 60%
+Metal3      18.5%        37.8%         37.65%        36.9%        35 to 60%
+Metal4      18.6%        39.3%         39.42%        38.9%        35 to 60%
+Metal5      10.5%        43.2%         42.89%        42.6%        35 to 60%
+TopMetal1   16.4%        33.5%         33.53%        14.2%        25 to 70%
+TopMetal2   51.2%        56.9%         56.88%        0.0%         25 to 70%
+==========  ===========  ============  ============  ===========  ============
 
-Every global figure lies inside its limits, and the kit's deck in the top's
-``drc`` of release 1.2 passed every global rule. The same run judged the rules
-on 800 um windows (25 to 65% on Activ, 25 to 75% on Metal1 to Metal5), and
-every window that lies inside the L passed. The partition's own sign-off
+Every global figure lies inside its limits, and the kit's deck passed every
+global rule in both releases. The same runs judged the rules on 800 um windows
+(25 to 65% on Activ, 25 to 75% on Metal1 to Metal5), and every window that
+lies inside the L passed. The partition's own sign-off
 leaves density off, because the partition has no TopMetal2 and cannot meet
 that layer's global minimum. Its density is read from the top's windows over
 the four copies.
@@ -352,7 +352,8 @@ metal fill is unchanged.
 counts it, with the partition counted four times, and fails below 35.2%, the
 figure of release 1.2. On the top laid out at commit 31e09f6 with the new
 fill it gave 36.24%, against 35.16% on release 1.2, and GatPoly fell from
-22.0% to 21.95% against its 15% minimum (the record Fill and density).
+22.0% to 21.95% against its 15% minimum (the record Fill and density). On the
+release 1.3 layouts it gave 36.36%.
 
 Density across the notch
 ------------------------
@@ -360,8 +361,8 @@ Density across the notch
 The kit's deck places its windows on the bounding box of the outline, stepped
 by 400 um, and counts the part of a window outside the L as empty (KLayout
 issue 809). The 12 windows that cross the notch therefore read too low, and
-the top's ``drc`` of release 1.2 flagged them with 40 markers under six rules,
-AFil.g2 and M1Fil.h to M5Fil.h. The deck's own marker text, clipped to the L,
+the top's ``drc`` flagged them with 33 markers under six rules, AFil.g2 and
+M1Fil.h to M5Fil.h (40 markers in release 1.2). The deck's own marker text, clipped to the L,
 gives 30.1 to 53.9% against the 25% minimum. No fill may go into the notch,
 so these six rules stand in ``signoff/pending`` as tool rows, and the top is
 not signed off while they stand.
@@ -398,14 +399,27 @@ Timing with the fill
 ``make fill-timing`` puts each level's fill into a copy of its routed DEF as
 one special net tied to ground, and extracts it as sign-off does. Grounded fill
 couples more than floating fill, so the figures bound the change from above.
-The figures are the worst setup slack at the slow corner and the worst hold
-slack at the fast corner, before and after the fill, in ``func`` and ``shift``,
-from the flat timing of the top with its partitions and from the partition
-timed alone. The ``bist`` mode gives the figures of ``func``.
+The fill raises the total net capacitance at the slow corner by 9.5% in the
+partition (212.1 to 232.2 pF) and by 9.3% at the top (417.7 to 456.7 pF), as
+summed over the nets of sign-off's parasitics and of the extraction with the
+fill. The worst slacks in ns, before and after the fill, come from the flat
+timing of the top with its partitions and from the partition timed alone:
 
-Setup and hold stay closed at both levels with the fill. Hold slack grows with
-the fill, because the added load slows the data paths more than the clock
-tree. This extraction leaves out the top's TopMetal1 and TopMetal2 fill over
+==========  =====  ============  ============  ===========  ===========
+Level       Mode   Setup, slow,  Setup, slow,  Hold, fast,  Hold, fast,
+                   before        after         before       after
+==========  =====  ============  ============  ===========  ===========
+flat        func   +1.231        +1.208        +0.028       +0.029
+flat        shift  +3.145        +2.826        +0.028       +0.029
+partition   func   +1.327        +1.273        +0.028       +0.036
+partition   shift  +29.040       +28.727       +0.028       +0.036
+==========  =====  ============  ============  ===========  ===========
+
+Setup and hold stay closed at both levels with the fill. The ``bist`` mode
+gives the figures of ``func``, and capture those of ``shift``. Hold slack at
+the fast corner grows with the fill, because the added load slows the data
+paths more than the clock tree. At the slow corner the worst hold falls by
+0.023 ns (flat) and 0.013 ns (partition) and stays at or above +0.110 ns. This extraction leaves out the top's TopMetal1 and TopMetal2 fill over
 the partitions' own wires.
 
 What you must not do
