@@ -419,8 +419,9 @@ Setup and hold stay closed at both levels with the fill. The ``bist`` mode
 gives the figures of ``func``, and capture those of ``shift``. Hold slack at
 the fast corner grows with the fill, because the added load slows the data
 paths more than the clock tree. At the slow corner the worst hold falls by
-0.023 ns (flat) and 0.013 ns (partition) and stays at or above +0.110 ns. This extraction leaves out the top's TopMetal1 and TopMetal2 fill over
-the partitions' own wires.
+0.023 ns (flat) and 0.013 ns (partition) and stays at or above +0.110 ns.
+This extraction leaves out the top's TopMetal1 and TopMetal2 fill over the
+partitions' own wires.
 
 What you must not do
 --------------------
