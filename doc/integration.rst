@@ -449,10 +449,10 @@ does not run, on the partition's GDS (the file that its sign-off reads) and on
 the top's hand-off GDS with the partitions merged in. The check fails on any
 marker, on a report that is missing, cut short or without one of the deck's
 31 rules, on a crash and on a time-out. It found 0 markers at both levels on
-the layouts of releases 1.1 and 1.2. On the top laid out with the diodes at
-its inputs (commit 31e09f6) and the Activ fill of release 1.3, it found 0
-markers in 1,126.1 s on three threads. The deck does not read the fill's datatype, and a
-floating shape reaches no gate, so the fill cannot change its result.
+the layouts of releases 1.1 and 1.2. On the filled layouts of release 1.3 it
+found 0 markers in 587.4 s (partition) and 1,182.1 s (top), each on three
+threads. The deck does not read the fill's datatype, and a floating shape
+reaches no gate, so the fill cannot change its result.
 
 The deck holds a net with any source or drain diffusion, a driver's as well as
 a diode's, to its loose limits. Only inputs without an antenna diode are held
@@ -464,7 +464,9 @@ area. With a diode at every input of the top, the deck holds every pin where
 your wires land to its loose limits. ``make antenna-ports`` reads the top's
 LEF and fails on an input above 90% of its limit, 180 without diffusion on the
 net and 18,000 with it. It takes each input's ratio from the abstract's
-``ANTENNAMAXAREACAR``, since the deck gives no ratio on a net that passes.
+``ANTENNAMAXAREACAR``, since the deck gives no ratio on a net that passes. In
+release 1.3 all 183 inputs carry 2.0154 um2 of diffusion, and the highest
+ratio is 1,469.5 (``scan_in[18]``), so no input is held to the tight limit.
 
 The partitions' inputs need no diode from you, and the block places no second
 one. Inside the block a cell of the top drives every partition input, and the
@@ -495,9 +497,11 @@ Statement                     Area                                          Read
 
 ``make views-lef`` reads the LEF back through OpenROAD, lists each pin's areas
 and holds them to the routed DEF. Each input must carry a gate area and each
-output a diffusion area. ``make signoff`` runs this read-back. The partial
-metal is smaller than the
-net's whole metal where the route climbs before it reaches a gate.
+output a diffusion area. ``make signoff`` runs this read-back, and on the
+release 1.3 layouts it held all 308 pins of the top to the routed DEF (183 gate
+areas, 308 diffusion areas and 537 partial metal areas). The partial metal is
+smaller than the net's whole metal where the route climbs before it reaches a
+gate.
 On the layout of release 1.1, ``apb_paddr[0]``, for instance, carried 0.024
 um2 on Metal3 and 18.034 um2 on Metal4, where its net had about 8.0 and 18.0
 um2 in all.
@@ -505,7 +509,8 @@ um2 in all.
 From release 1.3 the partition's abstract carries the same totals. Release 1.2
 gave ``clk`` no total gate area and the nine inputs with an antenna diode no
 total diffusion. ``make views-lef`` holds the partition's abstract to its
-routed DEF in the same way.
+routed DEF in the same way, and on the release 1.3 layout it held all 106
+pins (76 gate areas, 40 diffusion areas and 153 partial metal areas).
 
 DRC with the kit's extra rules
 ------------------------------
@@ -556,10 +561,12 @@ buffers, which is where the release saves most of its power at the peak
 workload. The slower leaves cost the partition some clock skew but no timing
 target.
 
-Inside the block, ``clk`` reaches the partitions' registers earlier than the
-top's own (flat timing of the top with its partitions, ``make flat-timing``),
-and ``pclk`` reaches only the top's registers. The top's Liberty views carry
-the insertion delays that you balance your clock tree against.
+Inside the block, ``clk`` reaches the registers 1.96 to 2.69 ns after its port
+at the slow corner and 0.90 to 1.21 ns after it at the fast corner, the
+partitions' registers at the early end (flat timing of the top with its
+partitions, ``make flat-timing``). ``pclk`` reaches only the top's registers,
+at a mean of 1.82 ns at the slow corner (sign-off). The top's Liberty views
+carry the insertion delays that you balance your clock tree against.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer, and
@@ -622,21 +629,22 @@ their budget matters only while they change.
 Sign-off met every budget in every mode at the slow, typical and fast corners
 at both levels. The worst slacks of the block are these:
 
-==========================  ===================  ===================
-Check                       Top (sign-off)       Partition
-                                                 (sign-off)
-==========================  ===================  ===================
-setup, slow corner          +1.232 ns            +1.328 ns
-hold, fast corner           +0.038 ns            +0.028 ns
-shift setup, slow           +3.147 ns            +29.001 ns
-capture setup, slow         +3.147 ns            +30.320 ns
-capture hold, fast          +0.038 ns            +0.028 ns
-capture removal, fast       +0.053 ns            +0.069 ns
-==========================  ===================  ===================
+==========================  ===================  ===================  ======================
+Check                       Top (sign-off)       Partition            Flat
+                                                 (sign-off)           (``make flat-timing``)
+==========================  ===================  ===================  ======================
+setup, slow corner          +1.232 ns            +1.328 ns            +1.231 ns
+hold, fast corner           +0.038 ns            +0.028 ns            +0.028 ns
+shift setup, slow           +3.147 ns            +29.001 ns           +3.145 ns
+capture setup, slow         +3.147 ns            +30.320 ns           +3.145 ns
+capture hold, fast          +0.038 ns            +0.028 ns            +0.028 ns
+capture removal, fast       +0.053 ns            +0.069 ns            +0.053 ns
+==========================  ===================  ===================  ======================
 
-The figures come from the sign-off reports of the release 1.3 build, which
-timed ``func``, ``shift``, ``capture`` and ``bist`` at the slow, typical and
-fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
+The figures come from the sign-off reports and from ``make flat-timing`` of
+the release 1.3 build. Sign-off timed ``func``, ``shift``, ``capture`` and
+``bist`` at the slow, typical and fast corners, and flat timing at the slow
+and fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
 path in every mode is the write data of ``u_detect1.mem_wdata[57]`` into its
 reference macro, and its worst removal is that of ``rst_n`` at
 ``u_clk_rst_sync.meta``. The shift and capture setup of the top is set by the
@@ -654,9 +662,12 @@ capture hold +0.014 ns, at the same synchronizer.
 
 The top's sign-off times the partitions by their Liberty views, so its figures
 leave out the paths inside them. Flat timing (``make flat-timing``) reads both
-levels on sign-off's parasitics, in every mode, and gives the worst slacks
-across the partition boundary, into and out of the partitions, and the
-removal of ``rst_n`` and ``presetn`` through the top's wiring.
+levels on sign-off's parasitics, in every mode. Across the partition boundary
+the worst slacks at the slow corner are +3.789 ns setup and +0.742 ns hold into
+the partitions and +3.216 and +0.589 ns out of them, and hold at the fast
+corner is +0.249 ns in and +0.172 ns out. Through the top's wiring, flat
+timing gives ``rst_n`` a worst removal of +0.053 ns and ``presetn`` +0.174 ns,
+both at the fast corner in capture.
 
 SRAM read paths
 ---------------
@@ -792,7 +803,9 @@ Its removal checks at the reset synchronizers, which capture adds, end at
 margin. The top's sign-off reads the partitions' timing view, which is
 written with ``test_mode`` at 0, so the test-mode paths across the partition
 boundary are covered by flat timing of the top with its partitions in
-``shift`` and capture.
+``shift`` and capture. Flat timing gave capture setup +3.145 ns at slow and
+hold +0.028 ns at fast, and boundary hold of +0.249 ns into and +0.172 ns out
+of the partitions at fast.
 
 Capture runs at 25 MHz only. At-speed capture at 115 MHz needs an on-chip
 clock controller, which the block does not have, so delay faults are not
