@@ -956,8 +956,21 @@ capture modes. In capture the read-back also compares the resets' recovery and
 removal. Outputs read pessimistic in the views, because sign-off's clock
 reconvergence credit at an output cannot be carried in one Liberty arc. The
 read-back gives, for each mode, how much more optimistic than sign-off any
-port group of the views is at setup and at hold. The typical-corner views are
-written but not read back.
+port group of the views is at setup and at hold, and fails above 0.05 ns.
+
+============  ========================  ========================  ========================
+Mode          Setup, most optimistic    Hold, most optimistic     Outputs, most
+                                                                  pessimistic
+============  ========================  ========================  ========================
+``func``      0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+``shift``     0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+capture       0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+============  ========================  ========================  ========================
+
+In capture the resets' views agree with sign-off's recovery and removal
+within 0.004 ns. The partition's views, read back in ``func``, are at most
+0.004 ns more optimistic than its sign-off at setup and 0.016 ns at hold
+(``scan_in``). The typical-corner views are written but not read back.
 
 ============  ================================================================
 Corner        Libraries
