@@ -765,7 +765,9 @@ cycles, 66.5 us at 25 MHz. To shift:
 3. Set ``scan_en`` = 1 and clock ``clk`` and ``pclk`` together at 40 ns.
 
 All 20 chains shifted a pattern through unchanged, without delays and with
-the delays of the slow and fast corners (see Gate simulation with delays).
+the delays of the slow corner (see Gate simulation with delays). The run with
+delays failed on setup violations in the register file, and the fast corner's
+run was not made on the release 1.3 layouts.
 The netlists with scan from
 ``make views`` are stitched, and the chains can be traced from each
 ``scan_in`` through the scan inputs of the flip-flops, as the gate-level check
@@ -834,10 +836,11 @@ BIST runs March C- on all 20 macros at once, through their BIST ports, at
 ``make gate-mbist`` ran this on the routed netlists, with both resets released
 at their minimum lengths. ``mbist_done`` rose at edge 5,132 with
 ``mbist_fail`` at 0, and every word of all 20 macros was written and read with
-no wrong read. The runs with delays gave the same at both corners. The
-testbench's ``mbist_faults`` run holds one read bit stuck in one macro of each
-kind in turn (bank 0 of ``u_line1``, the codeword buffer of ``u_line2`` and the
-reference macro of ``u_detect3``), and ``mbist_fail`` rose at edges 5,131,
+no wrong read. On the release 1.3 netlists the run with the slow corner's
+delays gave the same, and the fast corner's run was not made (in release 1.2
+both corners gave the same). The testbench's ``mbist_faults`` run holds one
+read bit stuck in one macro of each kind in turn (bank 0 of ``u_line1``, the
+codeword buffer of ``u_line2`` and the reference macro of ``u_detect3``), and ``mbist_fail`` rose at edges 5,131,
 5,131 and 5,132 on the RTL and on both netlists (sign-off ``bench`` and
 ``gatesim``).
 
@@ -861,9 +864,36 @@ compares every unloaded bit with the same sequence on the same netlist without
 delays, and fails unless the capturing clock pulsed once and the held clock
 not at all.
 
-The results below are those of ``make gate`` in ``make signoff`` of release
-1.2, on its layouts, the same as in the record Gate-level simulation with
-delays.
+In ``make signoff`` of 60db6b3, ``make gate`` ran memory BIST and scan shift
+with the slow corner's delays and stopped there, because the scan shift run
+failed. The fast corner's runs and the capture test were not run on the
+release 1.3 layouts.
+
+==========================  ==============================  ==========================
+Run, release 1.3            Slow corner                     Fast corner
+==========================  ==============================  ==========================
+memory BIST                 ``mbist_done`` at edge 5,132,   not run
+                            ``mbist_fail`` 0, every word
+                            of all 20 macros written and
+                            read, 0 violations
+scan shift                  20 chains unchanged, 6,768      not run
+                            setup violations, 4,621 of
+                            them at D pins in shift, FAIL
+scan capture                not run                         not run
+==========================  ==============================  ==========================
+
+Both runs applied every SDF entry (481,593 IOPATH, 301,327 INTERCONNECT and
+326,367 TIMINGCHECK entries) and named every cell with timing. The 6,768
+violations of the shift run are all setup checks at 223 flops of the register
+file. 6,715 of them are at the apply capture registers
+``u_regs.apply_capture``, short by up to 105 ps, and 53 at the request
+synchronizers ``u_regs.u_apply_req_sync.meta`` and
+``u_regs.u_snap_req_sync.meta``. The run counts 4,621 apart as violations at
+a scan flop's D pin while ``scan_en`` is high and fails on the other 2,147.
+This failure is open in release 1.3.
+
+The results of release 1.2, on its layouts, were these (the record Gate-level
+simulation with delays):
 
 ==========================  ==============================  ==========================
 Run                         Slow corner                     Fast corner
@@ -1022,14 +1052,19 @@ These are not fixed. The list that the project keeps is in the README.
 * The grid report uses the flow's single extraction, not a minimum and a
   maximum RC. Flat timing reads each level's sign-off parasitics at each corner.
 * The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
-  clock-pin slew to 150 ps at the typical corner, and the clock trees now aim
-  their leaves at 0.2 ns at the slow corner.
+  clock-pin slew to 150 ps at the typical corner, and the top's worst is
+  128.3 ps (105.3 ps in the partition). The clock trees now aim their leaves
+  at 0.2 ns at the slow corner.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.
 * ``out_ready`` is not registered at the partition's pin.
 * Four of the top's 30 drawn mutants survive, within the sign-off bar of 26
   caught. Two change no output while ``test_mode`` is 0, and two are lost
   resets that no legal reset shows at a port.
+* The scan shift with the slow corner's delays fails on the release 1.3
+  netlists, with 2,147 setup violations in the register file beyond those at
+  scan flops' D pins in shift. The fast corner's runs and the timed capture
+  test were not run on these netlists (see Gate simulation with delays).
 * Scan capture is timed at 25 MHz, one clock domain a pulse. At-speed capture
   needs an on-chip clock controller that the block does not have, and no
   stuck-at coverage was measured, since no ATPG tool is installed.
