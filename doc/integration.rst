@@ -362,10 +362,11 @@ The kit's deck places its windows on the bounding box of the outline, stepped
 by 400 um, and counts the part of a window outside the L as empty (KLayout
 issue 809). The 12 windows that cross the notch therefore read too low, and
 the top's ``drc`` flagged them with 33 markers under six rules, AFil.g2 and
-M1Fil.h to M5Fil.h (40 markers in release 1.2). The deck's own marker text, clipped to the L,
-gives 30.1 to 53.9% against the 25% minimum. No fill may go into the notch,
-so these six rules stand in ``signoff/pending`` as tool rows, and the top is
-not signed off while they stand.
+M1Fil.h to M5Fil.h (40 markers in release 1.2). In release 1.2 the deck's own
+marker text, clipped to the L, gave 30.1 to 53.9% against the 25% minimum.
+No fill may go into the notch, so these six rules stand in
+``signoff/pending`` as tool rows, and the top is not signed off while they
+stand.
 
 ``make density-windows`` stands in for them. It reads the top's GDS and the
 markers of sign-off's density run, measures each window that the L cuts
@@ -536,7 +537,9 @@ least that much to each ``drc`` check. In ``make signoff`` of release 1.2, on
 the filled layouts, the partition's ``drc`` with the extra rules passed in
 980 s. The top's took 3,188 s with the extra rules and the density deck, and
 failed only on the six density rules of the windows across the notch (see
-Density across the notch).
+Density across the notch). In ``make signoff`` of release 1.3 the partition's
+``drc`` passed in 1,066.6 s, and the top's took 3,175.4 s and again failed
+only on those six rules.
 
 
 Clocks and resets
