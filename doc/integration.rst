@@ -843,9 +843,9 @@ no wrong read. On the release 1.3 netlists the run with the slow corner's
 delays gave the same, and the fast corner's run was not made (in release 1.2
 both corners gave the same). The testbench's ``mbist_faults`` run holds one
 read bit stuck in one macro of each kind in turn (bank 0 of ``u_line1``, the
-codeword buffer of ``u_line2`` and the reference macro of ``u_detect3``), and ``mbist_fail`` rose at edges 5,131,
-5,131 and 5,132 on the RTL and on both netlists (sign-off ``bench`` and
-``gatesim``).
+codeword buffer of ``u_line2`` and the reference macro of ``u_detect3``), and
+``mbist_fail`` rose at edges 5,131, 5,131 and 5,132 on the RTL and on both
+netlists (sign-off ``bench`` and ``gatesim``).
 
 Gate simulation with delays
 ---------------------------
