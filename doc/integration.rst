@@ -374,20 +374,22 @@ inside the L for every window rule, minimum and maximum, and fails on any such
 window out of its limits and on any marker on a window that lies inside the
 L. It also fails on a marker moved inside the L, a cut report, a missing
 outline and a window without Metal5 (``make density-windows-check-tests``).
-The lowest and highest windows across the notch, inside the L, were these
-on release 1.2's fill (``make density-windows`` on a separate ``drc`` run of
-the top on that fill):
+In ``make signoff`` of release 1.3 it passed. All 12 windows across the
+notch lie within every window limit inside the L, and all 33 markers lie on
+those windows. The lowest and highest of them, inside the L, are these, beside
+those of release 1.2's fill (``make density-windows`` on a separate ``drc``
+run of the top on that fill):
 
-==========  ===========  ============
-Layer       Lowest       Highest
-==========  ===========  ============
-Activ       30.1%        42.4%
-Metal1      38.9%        45.3%
-Metal2      35.8%        53.9%
-Metal3      37.1%        53.5%
-Metal4      39.3%        49.9%
-Metal5      42.3%        52.6%
-==========  ===========  ============
+==========  ===========  ============  ===========  ============
+Layer       Lowest, 1.3  Highest, 1.3  Lowest, 1.2  Highest, 1.2
+==========  ===========  ============  ===========  ============
+Activ       35.4%        41.5%         30.1%        42.4%
+Metal1      38.9%        45.3%         38.9%        45.3%
+Metal2      35.6%        53.7%         35.8%        53.9%
+Metal3      37.1%        53.3%         37.1%        53.5%
+Metal4      39.1%        50.0%         39.3%        49.9%
+Metal5      41.6%        52.6%         42.3%        52.6%
+==========  ===========  ============  ===========  ============
 
 Your own density run of the chip will flag the same windows across the notch
 unless you fill the notch or cover it with your own layout before the run.
@@ -1079,9 +1081,8 @@ These are not fixed. The list that the project keeps is in the README.
   0.7 mW a partition at the peak workload, but needs an RTL change.
 * The kit's density deck flags the 12 windows across the notch, and the top's
   sign-off stays open on six tool rows. ``make density-windows`` measures
-  those windows in its place, and its table of lowest and highest windows
-  comes from a separate ``drc`` run on release 1.2's fill. No own script
-  measured every window of the whole filled top.
+  those windows in its place, and passed in ``make signoff`` of release 1.3.
+  No own script measured every window of the whole filled top.
 * The timing with the fill models the fill as grounded and leaves out the
   top's TopMetal1 and TopMetal2 fill over the partitions' own wires.
 * The top's sign-off times the partitions by a view written with
