@@ -454,7 +454,10 @@ marker, on a report that is missing, cut short or without one of the deck's
 31 rules, on a crash and on a time-out. It found 0 markers at both levels on
 the layouts of releases 1.1 and 1.2. On the filled layouts of release 1.3 it
 found 0 markers in 587.4 s (partition) and 1,182.1 s (top), each on three
-threads. The deck does not read the fill's datatype, and a floating shape
+threads. Its own test, ``make antenna-check-tests``, failed in the same run,
+because the bad input of each level (a strip of 400 um on ``in_data[6]`` of
+the partition and on ``apb_penable`` of the top) passed the deck. The pass on
+the release 1.3 layouts is therefore not backed by a bad input that fails. The deck does not read the fill's datatype, and a floating shape
 reaches no gate, so the fill cannot change its result.
 
 The deck holds a net with any source or drain diffusion, a driver's as well as
@@ -1070,6 +1073,9 @@ These are not fixed. The list that the project keeps is in the README.
   netlists, with 2,147 setup violations in the register file beyond those at
   scan flops' D pins in shift. The fast corner's runs and the timed capture
   test were not run on these netlists (see Gate simulation with delays).
+* The antenna deck's bad inputs passed the deck on the release 1.3 layouts,
+  so ``make antenna-check-tests`` fails and the deck's pass there has no
+  failing bad input behind it.
 * Scan capture is timed at 25 MHz, one clock domain a pulse. At-speed capture
   needs an on-chip clock controller that the block does not have, and no
   stuck-at coverage was measured, since no ATPG tool is installed.
