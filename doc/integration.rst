@@ -1081,7 +1081,7 @@ These are not fixed. The list that the project keeps is in the README.
   stuck-at coverage was measured, since no ATPG tool is installed.
 * Activ's global density has little room above the kit's minimum of 35%,
   since GatPoly fill keeps off every cell. ``make activ-density`` holds it at
-  or above release 1.2's 35.2%.
+  or above release 1.2's 35.2%, and gave 36.36% in release 1.3.
 * 288 of each partition's 2,810 flops take the ungated clock. Gating the
   configuration, derived and BIST registers among them would save about
   0.7 mW a partition at the peak workload, but needs an RTL change.
