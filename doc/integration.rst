@@ -19,19 +19,19 @@ slower slew, every input of the top carries an antenna diode, and the Activ
 fill reaches closer to the cells. Each change is described in its section
 below.
 
-In the release 1.3 build the partition's sign-off passed every check. The top's
-sign-off there ran its bench, size, placement, routing, power and slack
-checks, and they passed. The only rows in ``signoff/pending`` are still the
-top's six tool rows for
-the density windows that cross the notch (see Density across the notch), for
-which ``make density-windows`` stands in. The run records of the repository
-(Release 1.3) give the verdicts of ``make signoff`` and ``signoff run
---release`` at both levels, their main figures and durations.
+The release 1.3 build is ``make signoff`` of commit 60db6b3 from a clean
+checkout. Its partition sign-off passed every check. The top's sign-off passed
+30 checks and stays open on ``drc``, where the kit's density deck flags the
+windows that cross the notch with 33 markers under six rules. These six rules
+are still the only rows in ``signoff/pending``, and ``make density-windows``
+stands in for them (see Density across the notch). The run records of the
+repository (Release 1.3) give the verdicts of ``make signoff`` and ``signoff
+run --release`` at both levels, their main figures and durations.
 
 The fill lies in the GDS alone, so the LEF, Liberty, netlist and SPEF views
-and every sign-off figure are those of the routed layouts without fill. The
-timing figures below come from the sign-off reports of the release 1.3 build,
-and the other figures from the run that the text names.
+and every sign-off figure are those of the routed layouts without fill. Every
+figure below comes from ``make signoff`` of 60db6b3 (release 1.3) unless the
+text names another run.
 
 
 Outline and placement
@@ -132,26 +132,28 @@ from y = 3,193 um to the north edge at y = 3,223 um, centred at the x given
 below. The positions are those of the routed top and of the top's sign-off
 configuration.
 
-====  ========  =========  ===========
-Net   x (um)    Layer      Size (um)
-====  ========  =========  ===========
-VDD   168       TopMetal2  30 x 30
-VSS   500       TopMetal2  30 x 30
-VDD   832       TopMetal2  30 x 30
-VSS   1,164     TopMetal2  30 x 30
-VDD   1,496     TopMetal2  30 x 30
-VSS   1,828     TopMetal2  30 x 30
-VDD   2,160     TopMetal2  30 x 30
-VSS   2,492     TopMetal2  30 x 30
-VDD   2,824     TopMetal2  30 x 30
-VSS   3,156     TopMetal2  30 x 30
-====  ========  =========  ===========
-
 The drop and current density limits apply at 1.25 times the peak workload's
-power. The workload draws more at the fast corner than at the typical one, so
-``make grid`` solves the grid at 1.25 times the fast corner's power, drawn
-from the nominal 1.20 V, and reports the current of every tap at that power
-and at the peak.
+power. The workload draws more at the fast corner (239.1 mW, against
+190.3 mW at the typical corner), so ``make grid`` solves the grid at 1.25
+times the fast corner's power, 298.9 mW, drawn from the nominal 1.20 V. The
+currents below are those of its grid report.
+
+====  ========  =========  ===========  ============  ============
+Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
+====  ========  =========  ===========  ============  ============
+VDD   168       TopMetal2  30 x 30      36.1          28.9
+VSS   500       TopMetal2  30 x 30      64.4          51.5
+VDD   832       TopMetal2  30 x 30      59.5          47.6
+VSS   1,164     TopMetal2  30 x 30      58.3          46.7
+VDD   1,496     TopMetal2  30 x 30      47.5          38.0
+VSS   1,828     TopMetal2  30 x 30      40.4          32.3
+VDD   2,160     TopMetal2  30 x 30      44.0          35.2
+VSS   2,492     TopMetal2  30 x 30      49.5          39.6
+VDD   2,824     TopMetal2  30 x 30      62.0          49.6
+VSS   3,156     TopMetal2  30 x 30      36.5          29.2
+VDD   sum                               249.1         199.3
+VSS   sum                               249.1         199.3
+====  ========  =========  ===========  ============  ============
 
 Drop and current density
 ------------------------
@@ -162,12 +164,22 @@ budgeted at chip level. Inside the block the limit is shared as 0.75% in a
 partition and 1.25% from the taps to the partition pins and the top's cells.
 The current density limit is 70%.
 
-The grid report gives the drop of each rail in a partition, at the top and in
-total, and the highest current density. It takes each memory's power from the
-Liberty energy of its counted accesses in the workload window, which gives
-about three times the sign-off command's power for the same run, so its drops
-are on the safe side. Release 1.3 lowers the peak workload's power, mostly in
-the clock trees (see Clocks and resets).
+=====  ======================  ======================  ======================
+Rail   Partition (of 0.75%)    Top (of 1.25%)          Total (of 2%)
+=====  ======================  ======================  ======================
+VDD    1.731 mV, 0.144%        10.346 mV, 0.862%       12.046 mV, 1.004%
+VSS    1.860 mV, 0.155%        12.345 mV, 1.029%       14.165 mV, 1.180%
+=====  ======================  ======================  ======================
+
+The worst total is on VSS, in the region of the tap at x = 500 um, which
+feeds ``u_line0`` and ``u_line3``. The highest current density is 36.1% of the
+70% limit, in a Metal1 rail of a partition's VSS. The grid report takes each
+memory's power from the Liberty energy of its counted accesses in the workload
+window, which gives a partition 42.6 mW at the typical corner against the
+sign-off command's 11.87 mW for the same run, so its drops are on the safe
+side. Sign-off's own static drop at the workload's power is 0.315 mV (0.026%)
+in a partition and 2.47 mV (0.206%) at the top. Release 1.3 lowers the peak
+workload's power, mostly in the clock trees (see Clocks and resets).
 
 Power in scan shift
 -------------------
@@ -176,11 +188,22 @@ In scan shift every clock gate is open and the chains carry whatever you load,
 so the block can draw more than in the peak workload. ``make shift-power``
 shifts random bits into all 20 chains of the routed netlists, with both clocks
 at 40 ns, and takes each level's power at the fast corner from the activity of
-one full load of the longest chain. The grid is then solved again with each
-level at its shift power. The block draws less than the grid's load in shift,
-but the top's own cells and macros draw more than their share, with all 209
-clock gates open, and every drop at the shift power stays below the same drop
-at the grid's load.
+one full load of the longest chain.
+
+==================  ==================  ==================
+Part                Shift, fast corner  Grid's load
+==================  ==================  ==================
+each partition      29.9 to 31.2 mW     66.9 to 67.2 mW
+top's own logic     49.9 mW             30.9 mW
+block               171.4 mW            298.9 mW
+==================  ==================  ==================
+
+The block draws 57% of the grid's load in shift. The top's own cells and
+macros draw 1.62 times their share, with all 209 clock gates open, so the grid
+is solved again with each level at its shift power. Every drop stays below
+the same drop at the grid's load, 0.629% on VDD and 0.724% on VSS in total
+against 1.004% and 1.180%, and the highest current density is 22.1% of the
+70% limit.
 
 You need nothing beyond the shift mode as specified. All 20 chains can shift
 at once at 25 MHz on both clocks. The margin does not allow a faster shift
@@ -188,8 +211,8 @@ clock, because sign-off times shift at 40 ns only. The run has no delays, so
 glitch power is not in the figures, and the capture cycle's peak current is
 not analysed, since the grid report is static. The macros' Liberty charges
 the accesses of both their ports, though a macro performs only those of the
-port that its BIST select picks, so the macros' share of the shift power is
-high.
+port that its BIST select picks, so the macros' share of the shift power,
+103.3 of the 171.4 mW, is high.
 
 
 Metal layers
@@ -267,7 +290,7 @@ apart from a band of 5 um along its edge that is left to the pins, so inside
 a partition those layers are filled by the partition alone. The partition leaves TopMetal1 to
 the top, because the top's TopVia2 stacks draw TopMetal1 plates 24 um wide
 across the partition straps. ``make fill-check`` checks these keep-outs on the
-filled top.
+filled top, and passed with 652,105 fill shapes on nine layers.
 
 The top's GDS draws the L on layer 189/0 (9,026,914 um2), which the kit's
 density rules take as the chip area. Without it they take the bounding box
@@ -282,32 +305,32 @@ timing and the hand-off SPEF and Liberty views do not see it.
 Density
 -------
 
-The global figures below are those of release 1.2, over the L. Each is the
-layer's area from the kit's density deck on release 1.1 plus the fill area that
-the fill stages logged, since the fill keeps off drawn shapes and off other
-fill. The partition's column is its own outline with its own fill. Release 1.3
-moves cells and removes hold cells but keeps the metal fill's settings, and
-its Activ is given under Activ.
+The global figures of release 1.3 are those of the kit's density deck in the
+top's ``drc``, over the L. Release 1.3 moves cells and removes hold cells but
+keeps the metal fill's settings. The figures of release 1.2 are the layer's
+area from the deck on release 1.1 plus the fill area that the fill stages
+logged, since the fill keeps off drawn shapes and off other fill. The
+partition's column is its own outline with its own fill, in release 1.2.
 
-==========  ===========  ============  ===========  ============
-Layer       1.1, over    With fill,    Partition,   Global
-            the L        over the L    with fill    limits
-==========  ===========  ============  ===========  ============
-Activ       30.9%        35.2%         34.3%        35 to 55%
-GatPoly     21.9%        22.0%         23.5%        at least 15%
-Metal1      25.7%        39.8%         39.2%        35 to 60%
-Metal2      15.9%        36.2%         35.1%        35 to 60%
-Metal3      18.5%        37.8%         36.9%        35 to 60%
-Metal4      18.6%        39.3%         38.9%        35 to 60%
-Metal5      10.5%        43.2%         42.6%        35 to 60%
-TopMetal1   16.4%        33.5%         14.2%        25 to 70%
-TopMetal2   51.2%        56.9%         0.0%         25 to 70%
-==========  ===========  ============  ===========  ============
+==========  ===========  ============  ============  ===========  ============
+Layer       1.1, over    1.2, with     1.3, with     Partition,   Global
+            the L        fill          fill          1.2          limits
+==========  ===========  ============  ============  ===========  ============
+Activ       30.9%        35.2%         36.37%        34.3%        35 to 55%
+GatPoly     21.9%        22.0%         21.81%        23.5%        at least 15%
+Metal1      25.7%        39.8%         39.79%        39.2%        35 to 60%
+Metal2      15.9%        36.2%         36.39%        35.1%        35 to 60%
+Metal3      18.5%        37.8%         37.65%        36.9%        35 to 60%
+Metal4      18.6%        39.3%         39.42%        38.9%        35 to 60%
+Metal5      10.5%        43.2%         42.89%        42.6%        35 to 60%
+TopMetal1   16.4%        33.5%         33.53%        14.2%        25 to 70%
+TopMetal2   51.2%        56.9%         56.88%        0.0%         25 to 70%
+==========  ===========  ============  ============  ===========  ============
 
-Every global figure lies inside its limits, and the kit's deck in the top's
-``drc`` of release 1.2 passed every global rule. The same run judged the rules
-on 800 um windows (25 to 65% on Activ, 25 to 75% on Metal1 to Metal5), and
-every window that lies inside the L passed. The partition's own sign-off
+Every global figure lies inside its limits, and the kit's deck passed every
+global rule in both releases. The same runs judged the rules on 800 um windows
+(25 to 65% on Activ, 25 to 75% on Metal1 to Metal5), and every window that
+lies inside the L passed. The partition's own sign-off
 leaves density off, because the partition has no TopMetal2 and cannot meet
 that layer's global minimum. Its density is read from the top's windows over
 the four copies.
@@ -329,7 +352,8 @@ metal fill is unchanged.
 counts it, with the partition counted four times, and fails below 35.2%, the
 figure of release 1.2. On the top laid out at commit 31e09f6 with the new
 fill it gave 36.24%, against 35.16% on release 1.2, and GatPoly fell from
-22.0% to 21.95% against its 15% minimum (the record Fill and density).
+22.0% to 21.95% against its 15% minimum (the record Fill and density). On the
+release 1.3 layouts it gave 36.36%.
 
 Density across the notch
 ------------------------
@@ -337,11 +361,12 @@ Density across the notch
 The kit's deck places its windows on the bounding box of the outline, stepped
 by 400 um, and counts the part of a window outside the L as empty (KLayout
 issue 809). The 12 windows that cross the notch therefore read too low, and
-the top's ``drc`` of release 1.2 flagged them with 40 markers under six rules,
-AFil.g2 and M1Fil.h to M5Fil.h. The deck's own marker text, clipped to the L,
-gives 30.1 to 53.9% against the 25% minimum. No fill may go into the notch,
-so these six rules stand in ``signoff/pending`` as tool rows, and the top is
-not signed off while they stand.
+the top's ``drc`` flagged them with 33 markers under six rules, AFil.g2 and
+M1Fil.h to M5Fil.h (40 markers in release 1.2). In release 1.2 the deck's own
+marker text, clipped to the L, gave 30.1 to 53.9% against the 25% minimum.
+No fill may go into the notch, so these six rules stand in
+``signoff/pending`` as tool rows, and the top is not signed off while they
+stand.
 
 ``make density-windows`` stands in for them. It reads the top's GDS and the
 markers of sign-off's density run, measures each window that the L cuts
@@ -349,20 +374,22 @@ inside the L for every window rule, minimum and maximum, and fails on any such
 window out of its limits and on any marker on a window that lies inside the
 L. It also fails on a marker moved inside the L, a cut report, a missing
 outline and a window without Metal5 (``make density-windows-check-tests``).
-The lowest and highest windows across the notch, inside the L, were these
-on release 1.2's fill (``make density-windows`` on a separate ``drc`` run of
-the top on that fill):
+In ``make signoff`` of release 1.3 it passed. All 12 windows across the
+notch lie within every window limit inside the L, and all 33 markers lie on
+those windows. The lowest and highest of them, inside the L, are these, beside
+those of release 1.2's fill (``make density-windows`` on a separate ``drc``
+run of the top on that fill):
 
-==========  ===========  ============
-Layer       Lowest       Highest
-==========  ===========  ============
-Activ       30.1%        42.4%
-Metal1      38.9%        45.3%
-Metal2      35.8%        53.9%
-Metal3      37.1%        53.5%
-Metal4      39.3%        49.9%
-Metal5      42.3%        52.6%
-==========  ===========  ============
+==========  ===========  ============  ===========  ============
+Layer       Lowest, 1.3  Highest, 1.3  Lowest, 1.2  Highest, 1.2
+==========  ===========  ============  ===========  ============
+Activ       35.4%        41.5%         30.1%        42.4%
+Metal1      38.9%        45.3%         38.9%        45.3%
+Metal2      35.6%        53.7%         35.8%        53.9%
+Metal3      37.1%        53.3%         37.1%        53.5%
+Metal4      39.1%        50.0%         39.3%        49.9%
+Metal5      41.6%        52.6%         42.3%        52.6%
+==========  ===========  ============  ===========  ============
 
 Your own density run of the chip will flag the same windows across the notch
 unless you fill the notch or cover it with your own layout before the run.
@@ -375,15 +402,29 @@ Timing with the fill
 ``make fill-timing`` puts each level's fill into a copy of its routed DEF as
 one special net tied to ground, and extracts it as sign-off does. Grounded fill
 couples more than floating fill, so the figures bound the change from above.
-The figures are the worst setup slack at the slow corner and the worst hold
-slack at the fast corner, before and after the fill, in ``func`` and ``shift``,
-from the flat timing of the top with its partitions and from the partition
-timed alone. The ``bist`` mode gives the figures of ``func``.
+The fill raises the total net capacitance at the slow corner by 9.5% in the
+partition (212.1 to 232.2 pF) and by 9.3% at the top (417.7 to 456.7 pF), as
+summed over the nets of sign-off's parasitics and of the extraction with the
+fill. The worst slacks in ns, before and after the fill, come from the flat
+timing of the top with its partitions and from the partition timed alone:
 
-Setup and hold stay closed at both levels with the fill. Hold slack grows with
-the fill, because the added load slows the data paths more than the clock
-tree. This extraction leaves out the top's TopMetal1 and TopMetal2 fill over
-the partitions' own wires.
+==========  =====  ============  ============  ===========  ===========
+Level       Mode   Setup, slow,  Setup, slow,  Hold, fast,  Hold, fast,
+                   before        after         before       after
+==========  =====  ============  ============  ===========  ===========
+flat        func   +1.231        +1.208        +0.028       +0.029
+flat        shift  +3.145        +2.826        +0.028       +0.029
+partition   func   +1.327        +1.273        +0.028       +0.036
+partition   shift  +29.040       +28.727       +0.028       +0.036
+==========  =====  ============  ============  ===========  ===========
+
+Setup and hold stay closed at both levels with the fill. The ``bist`` mode
+gives the figures of ``func``, and capture those of ``shift``. Hold slack at
+the fast corner grows with the fill, because the added load slows the data
+paths more than the clock tree. At the slow corner the worst hold falls by
+0.023 ns (flat) and 0.013 ns (partition) and stays at or above +0.110 ns.
+This extraction leaves out the top's TopMetal1 and TopMetal2 fill over the
+partitions' own wires.
 
 What you must not do
 --------------------
@@ -411,10 +452,13 @@ does not run, on the partition's GDS (the file that its sign-off reads) and on
 the top's hand-off GDS with the partitions merged in. The check fails on any
 marker, on a report that is missing, cut short or without one of the deck's
 31 rules, on a crash and on a time-out. It found 0 markers at both levels on
-the layouts of releases 1.1 and 1.2. On the top laid out with the diodes at
-its inputs (commit 31e09f6) and the Activ fill of release 1.3, it found 0
-markers in 1,126.1 s on three threads. The deck does not read the fill's datatype, and a
-floating shape reaches no gate, so the fill cannot change its result.
+the layouts of releases 1.1 and 1.2. On the filled layouts of release 1.3 it
+found 0 markers in 587.4 s (partition) and 1,182.1 s (top), each on three
+threads. Its own test, ``make antenna-check-tests``, failed in the same run,
+because the bad input of each level (a strip of 400 um on ``in_data[6]`` of
+the partition and on ``apb_penable`` of the top) passed the deck. The pass on
+the release 1.3 layouts is therefore not backed by a bad input that fails. The deck does not read the fill's datatype, and a floating shape
+reaches no gate, so the fill cannot change its result.
 
 The deck holds a net with any source or drain diffusion, a driver's as well as
 a diode's, to its loose limits. Only inputs without an antenna diode are held
@@ -426,7 +470,9 @@ area. With a diode at every input of the top, the deck holds every pin where
 your wires land to its loose limits. ``make antenna-ports`` reads the top's
 LEF and fails on an input above 90% of its limit, 180 without diffusion on the
 net and 18,000 with it. It takes each input's ratio from the abstract's
-``ANTENNAMAXAREACAR``, since the deck gives no ratio on a net that passes.
+``ANTENNAMAXAREACAR``, since the deck gives no ratio on a net that passes. In
+release 1.3 all 183 inputs carry 2.0154 um2 of diffusion, and the highest
+ratio is 1,469.5 (``scan_in[18]``), so no input is held to the tight limit.
 
 The partitions' inputs need no diode from you, and the block places no second
 one. Inside the block a cell of the top drives every partition input, and the
@@ -457,9 +503,11 @@ Statement                     Area                                          Read
 
 ``make views-lef`` reads the LEF back through OpenROAD, lists each pin's areas
 and holds them to the routed DEF. Each input must carry a gate area and each
-output a diffusion area. ``make signoff`` runs this read-back. The partial
-metal is smaller than the
-net's whole metal where the route climbs before it reaches a gate.
+output a diffusion area. ``make signoff`` runs this read-back, and on the
+release 1.3 layouts it held all 308 pins of the top to the routed DEF (183 gate
+areas, 308 diffusion areas and 537 partial metal areas). The partial metal is
+smaller than the net's whole metal where the route climbs before it reaches a
+gate.
 On the layout of release 1.1, ``apb_paddr[0]``, for instance, carried 0.024
 um2 on Metal3 and 18.034 um2 on Metal4, where its net had about 8.0 and 18.0
 um2 in all.
@@ -467,7 +515,8 @@ um2 in all.
 From release 1.3 the partition's abstract carries the same totals. Release 1.2
 gave ``clk`` no total gate area and the nine inputs with an antenna diode no
 total diffusion. ``make views-lef`` holds the partition's abstract to its
-routed DEF in the same way.
+routed DEF in the same way, and on the release 1.3 layout it held all 106
+pins (76 gate areas, 40 diffusion areas and 153 partial metal areas).
 
 DRC with the kit's extra rules
 ------------------------------
@@ -493,7 +542,9 @@ least that much to each ``drc`` check. In ``make signoff`` of release 1.2, on
 the filled layouts, the partition's ``drc`` with the extra rules passed in
 980 s. The top's took 3,188 s with the extra rules and the density deck, and
 failed only on the six density rules of the windows across the notch (see
-Density across the notch).
+Density across the notch). In ``make signoff`` of release 1.3 the partition's
+``drc`` passed in 1,066.6 s, and the top's took 3,175.4 s and again failed
+only on those six rules.
 
 
 Clocks and resets
@@ -518,10 +569,12 @@ buffers, which is where the release saves most of its power at the peak
 workload. The slower leaves cost the partition some clock skew but no timing
 target.
 
-Inside the block, ``clk`` reaches the partitions' registers earlier than the
-top's own (flat timing of the top with its partitions, ``make flat-timing``),
-and ``pclk`` reaches only the top's registers. The top's Liberty views carry
-the insertion delays that you balance your clock tree against.
+Inside the block, ``clk`` reaches the registers 1.96 to 2.69 ns after its port
+at the slow corner and 0.90 to 1.21 ns after it at the fast corner, the
+partitions' registers at the early end (flat timing of the top with its
+partitions, ``make flat-timing``). ``pclk`` reaches only the top's registers,
+at a mean of 1.82 ns at the slow corner (sign-off). The top's Liberty views
+carry the insertion delays that you balance your clock tree against.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer, and
@@ -584,21 +637,22 @@ their budget matters only while they change.
 Sign-off met every budget in every mode at the slow, typical and fast corners
 at both levels. The worst slacks of the block are these:
 
-==========================  ===================  ===================
-Check                       Top (sign-off)       Partition
-                                                 (sign-off)
-==========================  ===================  ===================
-setup, slow corner          +1.232 ns            +1.328 ns
-hold, fast corner           +0.038 ns            +0.028 ns
-shift setup, slow           +3.147 ns            +29.001 ns
-capture setup, slow         +3.147 ns            +30.320 ns
-capture hold, fast          +0.038 ns            +0.028 ns
-capture removal, fast       +0.053 ns            +0.069 ns
-==========================  ===================  ===================
+==========================  ===================  ===================  ======================
+Check                       Top (sign-off)       Partition            Flat
+                                                 (sign-off)           (``make flat-timing``)
+==========================  ===================  ===================  ======================
+setup, slow corner          +1.232 ns            +1.328 ns            +1.231 ns
+hold, fast corner           +0.038 ns            +0.028 ns            +0.028 ns
+shift setup, slow           +3.147 ns            +29.001 ns           +3.145 ns
+capture setup, slow         +3.147 ns            +30.320 ns           +3.145 ns
+capture hold, fast          +0.038 ns            +0.028 ns            +0.028 ns
+capture removal, fast       +0.053 ns            +0.069 ns            +0.053 ns
+==========================  ===================  ===================  ======================
 
-The figures come from the sign-off reports of the release 1.3 build, which
-timed ``func``, ``shift``, ``capture`` and ``bist`` at the slow, typical and
-fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
+The figures come from the sign-off reports and from ``make flat-timing`` of
+the release 1.3 build. Sign-off timed ``func``, ``shift``, ``capture`` and
+``bist`` at the slow, typical and fast corners, and flat timing at the slow
+and fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
 path in every mode is the write data of ``u_detect1.mem_wdata[57]`` into its
 reference macro, and its worst removal is that of ``rst_n`` at
 ``u_clk_rst_sync.meta``. The shift and capture setup of the top is set by the
@@ -616,9 +670,12 @@ capture hold +0.014 ns, at the same synchronizer.
 
 The top's sign-off times the partitions by their Liberty views, so its figures
 leave out the paths inside them. Flat timing (``make flat-timing``) reads both
-levels on sign-off's parasitics, in every mode, and gives the worst slacks
-across the partition boundary, into and out of the partitions, and the
-removal of ``rst_n`` and ``presetn`` through the top's wiring.
+levels on sign-off's parasitics, in every mode. Across the partition boundary
+the worst slacks at the slow corner are +3.789 ns setup and +0.742 ns hold into
+the partitions and +3.216 and +0.589 ns out of them, and hold at the fast
+corner is +0.249 ns in and +0.172 ns out. Through the top's wiring, flat
+timing gives ``rst_n`` a worst removal of +0.053 ns and ``presetn`` +0.174 ns,
+both at the fast corner in capture.
 
 SRAM read paths
 ---------------
@@ -716,7 +773,9 @@ cycles, 66.5 us at 25 MHz. To shift:
 3. Set ``scan_en`` = 1 and clock ``clk`` and ``pclk`` together at 40 ns.
 
 All 20 chains shifted a pattern through unchanged, without delays and with
-the delays of the slow and fast corners (see Gate simulation with delays).
+the delays of the slow corner (see Gate simulation with delays). The run with
+delays failed on setup violations in the register file, and the fast corner's
+run was not made on the release 1.3 layouts.
 The netlists with scan from
 ``make views`` are stitched, and the chains can be traced from each
 ``scan_in`` through the scan inputs of the flip-flops, as the gate-level check
@@ -754,7 +813,9 @@ Its removal checks at the reset synchronizers, which capture adds, end at
 margin. The top's sign-off reads the partitions' timing view, which is
 written with ``test_mode`` at 0, so the test-mode paths across the partition
 boundary are covered by flat timing of the top with its partitions in
-``shift`` and capture.
+``shift`` and capture. Flat timing gave capture setup +3.145 ns at slow and
+hold +0.028 ns at fast, and boundary hold of +0.249 ns into and +0.172 ns out
+of the partitions at fast.
 
 Capture runs at 25 MHz only. At-speed capture at 115 MHz needs an on-chip
 clock controller, which the block does not have, so delay faults are not
@@ -783,12 +844,13 @@ BIST runs March C- on all 20 macros at once, through their BIST ports, at
 ``make gate-mbist`` ran this on the routed netlists, with both resets released
 at their minimum lengths. ``mbist_done`` rose at edge 5,132 with
 ``mbist_fail`` at 0, and every word of all 20 macros was written and read with
-no wrong read. The runs with delays gave the same at both corners. The
-testbench's ``mbist_faults`` run holds one read bit stuck in one macro of each
-kind in turn (bank 0 of ``u_line1``, the codeword buffer of ``u_line2`` and the
-reference macro of ``u_detect3``), and ``mbist_fail`` rose at edges 5,131,
-5,131 and 5,132 on the RTL and on both netlists (sign-off ``bench`` and
-``gatesim``).
+no wrong read. On the release 1.3 netlists the run with the slow corner's
+delays gave the same, and the fast corner's run was not made (in release 1.2
+both corners gave the same). The testbench's ``mbist_faults`` run holds one
+read bit stuck in one macro of each kind in turn (bank 0 of ``u_line1``, the
+codeword buffer of ``u_line2`` and the reference macro of ``u_detect3``), and
+``mbist_fail`` rose at edges 5,131, 5,131 and 5,132 on the RTL and on both
+netlists (sign-off ``bench`` and ``gatesim``).
 
 Gate simulation with delays
 ---------------------------
@@ -810,9 +872,36 @@ compares every unloaded bit with the same sequence on the same netlist without
 delays, and fails unless the capturing clock pulsed once and the held clock
 not at all.
 
-The results below are those of ``make gate`` in ``make signoff`` of release
-1.2, on its layouts, the same as in the record Gate-level simulation with
-delays.
+In ``make signoff`` of 60db6b3, ``make gate`` ran memory BIST and scan shift
+with the slow corner's delays and stopped there, because the scan shift run
+failed. The fast corner's runs and the capture test were not run on the
+release 1.3 layouts.
+
+==========================  ==============================  ==========================
+Run, release 1.3            Slow corner                     Fast corner
+==========================  ==============================  ==========================
+memory BIST                 ``mbist_done`` at edge 5,132,   not run
+                            ``mbist_fail`` 0, every word
+                            of all 20 macros written and
+                            read, 0 violations
+scan shift                  20 chains unchanged, 6,768      not run
+                            setup violations, 4,621 of
+                            them at D pins in shift, FAIL
+scan capture                not run                         not run
+==========================  ==============================  ==========================
+
+Both runs applied every SDF entry (481,593 IOPATH, 301,327 INTERCONNECT and
+326,367 TIMINGCHECK entries) and named every cell with timing. The 6,768
+violations of the shift run are all setup checks at 223 flops of the register
+file. 6,715 of them are at the apply capture registers
+``u_regs.apply_capture``, short by up to 105 ps, and 53 at the request
+synchronizers ``u_regs.u_apply_req_sync.meta`` and
+``u_regs.u_snap_req_sync.meta``. The run counts 4,621 apart as violations at
+a scan flop's D pin while ``scan_en`` is high and fails on the other 2,147.
+This failure is open in release 1.3.
+
+The results of release 1.2, on its layouts, were these (the record Gate-level
+simulation with delays):
 
 ==========================  ==============================  ==========================
 Run                         Slow corner                     Fast corner
@@ -905,8 +994,21 @@ capture modes. In capture the read-back also compares the resets' recovery and
 removal. Outputs read pessimistic in the views, because sign-off's clock
 reconvergence credit at an output cannot be carried in one Liberty arc. The
 read-back gives, for each mode, how much more optimistic than sign-off any
-port group of the views is at setup and at hold. The typical-corner views are
-written but not read back.
+port group of the views is at setup and at hold, and fails above 0.05 ns.
+
+============  ========================  ========================  ========================
+Mode          Setup, most optimistic    Hold, most optimistic     Outputs, most
+                                                                  pessimistic
+============  ========================  ========================  ========================
+``func``      0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+``shift``     0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+capture       0.016 ns (``scan_out``)   0.002 ns (``scan_in``)    0.097 ns (``fr_data``)
+============  ========================  ========================  ========================
+
+In capture the resets' views agree with sign-off's recovery and removal
+within 0.004 ns. The partition's views, read back in ``func``, are at most
+0.004 ns more optimistic than its sign-off at setup and 0.016 ns at hold
+(``scan_in``). The typical-corner views are written but not read back.
 
 ============  ================================================================
 Corner        Libraries
@@ -958,28 +1060,35 @@ These are not fixed. The list that the project keeps is in the README.
 * The grid report uses the flow's single extraction, not a minimum and a
   maximum RC. Flat timing reads each level's sign-off parasitics at each corner.
 * The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
-  clock-pin slew to 150 ps at the typical corner, and the clock trees now aim
-  their leaves at 0.2 ns at the slow corner.
+  clock-pin slew to 150 ps at the typical corner, and the top's worst is
+  128.3 ps (105.3 ps in the partition). The clock trees now aim their leaves
+  at 0.2 ns at the slow corner.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.
 * ``out_ready`` is not registered at the partition's pin.
 * Four of the top's 30 drawn mutants survive, within the sign-off bar of 26
   caught. Two change no output while ``test_mode`` is 0, and two are lost
   resets that no legal reset shows at a port.
+* The scan shift with the slow corner's delays fails on the release 1.3
+  netlists, with 2,147 setup violations in the register file beyond those at
+  scan flops' D pins in shift. The fast corner's runs and the timed capture
+  test were not run on these netlists (see Gate simulation with delays).
+* The antenna deck's bad inputs passed the deck on the release 1.3 layouts,
+  so ``make antenna-check-tests`` fails and the deck's pass there has no
+  failing bad input behind it.
 * Scan capture is timed at 25 MHz, one clock domain a pulse. At-speed capture
   needs an on-chip clock controller that the block does not have, and no
   stuck-at coverage was measured, since no ATPG tool is installed.
 * Activ's global density has little room above the kit's minimum of 35%,
   since GatPoly fill keeps off every cell. ``make activ-density`` holds it at
-  or above release 1.2's 35.2%.
+  or above release 1.2's 35.2%, and gave 36.36% in release 1.3.
 * 288 of each partition's 2,810 flops take the ungated clock. Gating the
   configuration, derived and BIST registers among them would save about
   0.7 mW a partition at the peak workload, but needs an RTL change.
 * The kit's density deck flags the 12 windows across the notch, and the top's
   sign-off stays open on six tool rows. ``make density-windows`` measures
-  those windows in its place, and its table of lowest and highest windows
-  comes from a separate ``drc`` run on release 1.2's fill. No own script
-  measured every window of the whole filled top.
+  those windows in its place, and passed in ``make signoff`` of release 1.3.
+  No own script measured every window of the whole filled top.
 * The timing with the fill models the fill as grounded and leaves out the
   top's TopMetal1 and TopMetal2 fill over the partitions' own wires.
 * The top's sign-off times the partitions by a view written with
