@@ -109,4 +109,7 @@ top      4c2727f                  make signoff, clean checkout: SIGNOFF FAIL 30 
 both     4c2727f                  make signoff own scripts and bad inputs all pass, antenna deck 0 markers (498.5 s, 1,085.5 s), 118 minutes in all (release_1_2)
 top      23545c5                  whole run in the release build: SIGNOFF OPEN 30 passed, open drc (six tool rows); make density-windows PASS (release_1_2)
 line     23545c5                  --release SIGNOFF PASS 30 passed (release_1_2)
+line     60db6b3                  make signoff, clean checkout: SIGNOFF PASS 30 passed, drc with the extra rules; --release SIGNOFF PASS 30 passed (release_1_3)
+top      60db6b3                  make signoff, clean checkout: SIGNOFF OPEN 30 passed, open drc (six tool rows, 33 markers on the windows across the notch); make density-windows PASS (release_1_3)
+both     60db6b3                  hold cells 165 (partition) and 631 (top), ECO 4 and 1; setup +1.328 and +1.232 ns, hold +0.028 and +0.038 ns; peak power 190.28 mW typical (release_1_3)
 =======  =======================  ==================================================

@@ -28,7 +28,14 @@ is not. It passes every check but `drc`, where the kit's density deck flags
 the 800 um windows that cross the notch, because it counts their part outside
 the L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, as
 in release 1.2, `make density-windows` measures the windows inside the L in
-their place, and the top's run in `make signoff` is SIGNOFF OPEN. @@TOPRELEASE
+their place, and the top's run in `make signoff` is SIGNOFF OPEN. Its
+`--release` run fails on the same `drc` items, since a release run allows no
+open row. Three of the project's own scripts failed in `make signoff`: the
+gate simulation with delays at the slow corner in scan shift, and the
+bad-input tests of the antenna deck (the partition's case) and of the views'
+read-back, whose bad inputs no longer fail on the new layouts. They are open
+and listed under Known weaknesses. Every other own script passes and fails on
+its bad inputs.
 The figures below come from those runs unless a row names another. The
 commits after 60db6b3 add the run records and this file.
 
@@ -50,9 +57,9 @@ its minimum.
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
 | Scan shift | 25 MHz | met at both levels and flat (top +3.147 ns, flat +3.145 ns at slow) | sign-off `slack`, `make flat-timing` |
 | Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +3.147 / +0.038 ns, flat +3.145 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
-| Power in scan shift | at most the grid's load, 308.0 mW (1.25 x peak, fast corner) | 175.5 mW at fast, 57% of the load; the top's own logic 51.2 mW, 1.57 x its share; grid solved at shift power, worst total drop 0.748% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
+| Power in scan shift | at most the grid's load, 298.9 mW (1.25 x peak, fast corner) | 171.4 mW at fast, 57% of the load; the top's own logic 49.9 mW, 1.62 x its share; grid solved at shift power, worst total drop 0.724% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
-| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.024 ns setup and +0.005 ns hold (top `func` and `shift`, partition `func`); top `capture` at most +0.017 ns, resets within 0.016 ns | `make views-readback` (`runs/capture_timing.rst`) |
+| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.016 ns setup and +0.002 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.004 ns; the bad input `flat_low` no longer fails (open) | `make views-readback`, `make views-check-tests` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
@@ -61,31 +68,35 @@ its minimum.
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
 | Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route with no gcell edge over, its tightest area at 110% of what detailed routing can fill (goal 100%, open); the partition's global route one gcell edge one track over, cleared by detailed routing | flow logs (`runs/top_congestion.rst`) |
 | DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 33 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
-| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 35.2%, GatPoly 22.0%, Metal1 to Metal5 36.2 to 43.2%, TopMetal1 33.5%, TopMetal2 56.9%, from the fill's areas); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 30.1 to 53.9% inside the L (Activ at least 30.1%, Metal1 to Metal5 at least 35.8%) (six `tool:` rows); fill keep-outs pass (647,185 shapes on nine layers) | sign-off `drc` with density, `make density-windows`, `make fill-check` (`runs/fill_density.rst`) |
-| Timing with the fill | setup and hold stay closed | worst setup at slow from +0.877 to +0.880 ns flat and from +1.131 to +1.084 ns in the partition; worst hold at fast from +0.033 to +0.065 ns at both; net capacitance at slow +9.5% (partition) and +9.8% (top) | `make fill-timing` (`runs/fill_density.rst`) |
-| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of the top's LEF | 0 markers in 31 rules, filled partition 498.5 s, top with the partitions merged 1,085.5 s; the top's LEF pins match the routed DEF in 308 totals and 513 partial metal areas | `make antenna-deck`, `make views-lef` (`runs/antenna_deck.rst`) |
-| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.32% (VSS); partition 0.17%, top 1.16%, at 1.25 x the fast corner's 246.4 mW | `make grid` (`runs/grid_report.rst`) |
-| Current density | under 70% of the DC limit | at most 45% of the 70% limit (Metal1 rail of the top's VSS) | `make grid` |
+| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.37%, GatPoly 21.81%, Metal1 to Metal5 36.39 to 42.89%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.4 to 53.7% inside the L (six `tool:` rows, 33 markers); fill keep-outs pass (652,105 shapes on nine layers); global Activ 36.36% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
+| Timing with the fill | setup and hold stay closed | worst setup at slow from +1.231 to +1.208 ns flat and from +1.327 to +1.273 ns in the partition; worst hold at fast from +0.028 to +0.029 ns flat and to +0.036 ns in the partition; net capacitance at slow +9.5% (partition) and +9.3% (top) | `make fill-timing` |
+| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 587.4 s, top with the partitions merged 1,182.1 s; a diode at each of the top's 183 inputs (highest ratio 1,469.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the partition's bad input no longer fails (open) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.18% (VSS, `u_line3`); partition at most 0.155% of its 0.75%, top 1.03% of its 1.25% at `u_line3`'s pins, at 1.25 x the fast corner's 239.1 mW | `make grid` (`runs/grid_report.rst`) |
+| Current density | under 70% of the DC limit | at most 36.1% of the 70% limit (a partition's VSS Metal1 rail) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles (without delays) | `make gate-xstate` |
 | Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132; with one read bit stuck in a macro of each kind, `mbist_fail` set at its stated edge on RTL and both netlists | `make gate-mbist`, testbench `mbist_faults` |
-| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at slow and fast: `mbist_done` at edge 5,132 with `mbist_fail` 0, 20 chains unchanged, 64,304 unloaded bits equal to the run without delays (752 unknown in it and 1,424 from macro reads masked); every SDF entry applied; at slow 18 (shift) and 839 (capture) violations at one scan flop's D pin in shift, counted apart | `make gate` (`runs/gate_timed.rst`) |
+| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | memory BIST passes at slow with 0 violations; scan shift at slow FAILS on 2,147 timing-check violations at the register file's `apply_capture` flops and two request synchronizers (4,621 more at D pins in shift, counted apart), though the chains shift their pattern unchanged; the fast corner and the capture test with delays did not run (open) | `make gate` (`runs/release_1_3.rst`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels with no exclusion; the partition's bench plants a faulty macro as the top's does (`runs/partition_macro_faults.rst`) | sign-off `coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 30 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
 
 Closed: every sign-off check of the partition, and every check of the top
 but the density windows across the notch; timing in every mode and corner at
-both levels and flat, scan capture included; routing, DRC and LVS; fill, the
-kit's antenna deck and the fill's timing; the grid at 1.25 times the peak
-workload and at the shift power; scan, capture and BIST on the routed chip
-with and without delays; coverage, mutants, the frozen outline, and the
-hand-off views with their read-back against sign-off. Open: the six `tool:`
-rows of `signoff/pending` (the top's density windows across the notch), and
-the known weaknesses below. The run table and the records of the runs that
-decided something are in `runs/`, release 1.2 in `runs/release_1_2.rst`, the
-worst paths in `runs/worst_paths.rst`.
+both levels and flat, scan capture included; the hold repair, SRAM read path
+and antenna goals of release 1.3; routing, DRC and LVS; fill, the kit's
+antenna deck and the fill's timing; the grid at 1.25 times the new peak
+workload and at the shift power; scan and BIST on the routed chip without
+delays, and BIST with delays at the slow corner; coverage, mutants, the frozen
+outline, and the hand-off views with their read-back against sign-off. Open:
+the six `tool:` rows of `signoff/pending` (the top's density windows across
+the notch), the gate simulation with delays in scan shift and the runs after
+it, the two bad inputs that no longer fail, the top's tightest global-route
+area (110% against the goal of 100%), and the other known weaknesses below.
+The run table and the records of the runs that decided something are in
+`runs/`, release 1.3 in `runs/release_1_3.rst`, the worst paths in
+`runs/worst_paths.rst`.
 
 ## Hand-off views
 
@@ -106,6 +117,25 @@ team.
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
+* The gate simulation with delays fails at the slow corner in scan shift on
+  the release 1.3 layouts: 6,768 timing-check violations on 223 flops of the
+  register file, 6,715 of them setup at `u_regs.apply_capture` (short by up
+  to 0.105 ns), which takes `apply_data` from the `pclk` domain, and 53 at
+  the two request synchronizers. 4,621 lie at D pins while `scan_en` is high
+  and are counted apart, and the run fails on the other 2,147. The chains
+  shift unchanged and the BIST run with delays passes, but `make gate` stops
+  there, so the fast corner and the capture test with delays did not run.
+  The register file moved east of the macro column in this release, and the
+  cause was not investigated further (`runs/release_1_3.rst`).
+* Two bad-input tests pass their bad inputs on the release 1.3 layouts, so
+  those checks are not seen to fail there. A strip on the partition's
+  `in_data[6]`, 400 um long and widened to 30 um outside the cell, passes the
+  kit's antenna deck; why it reaches no gate in the deck's view was not found.
+  A flat hold slack of 0.1 ns at `fr_ready` passes the views' read-back,
+  likely because another framer output already sets its group's figure.
+* The clock trees' leaves aim at 0.2 ns, and sign-off's `clocks` check holds
+  clock-pin slew to 150 ps at the typical corner: the top reads 128.3 ps and
+  the partition 105.3 ps.
 * Four mutants of the top survive, within the bar (`runs/release_1_1.rst`).
   Two change no output with `test_mode` low, which `make mutant-proofs`
   proves at module scope, but do with it high, when every clock gate is open.
@@ -143,7 +173,7 @@ by the sign-off tool, and are not fixed:
   (configuration registers, constants derived from them, and the BIST
   controller) could be gated for about 0.7 mW a partition, but that needs an
   RTL change, which release 1.3 does not make (`runs/clock_tree_power.rst`).
-* The top level's drop at 1.25 times the peak is 1.16% against its 1.25% share
+* The top level's drop at 1.25 times the peak is 1.03% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
 * The Liberty views' output arcs read up to 0.10 ns pessimistic against
@@ -174,18 +204,17 @@ by the sign-off tool, and are not fixed:
 * The kit's 512x64 SRAM layout holds 795 Metal1 pin shapes off the 5 nm grid.
   Sign-off takes the kit's macros as black boxes, so this shows only when the
   top is checked with a partition's GDS inside it (`runs/first_pass.rst`).
-* Activ reaches its 35% global minimum with little margin, at 35.2% over the
-  L. The front-end filler stays off every cell instance, and about a third of
-  the partition is filler cells, which hold no Activ, so only channels, halos
-  and margins take it (`runs/fill_density.rst`).
+* Global Activ is 36.36% over the L against the 35% minimum, since the Activ
+  fill reaches up to the cells' own shapes at the kit's spacings
+  (`runs/fill_density.rst`). `make activ-density` fails below 35.2%.
 * The kit's density deck places its 800 um windows on the bounding box of the
   outline on 189/0 and counts the part of a window outside the L as empty, so
   it flags the 12 windows that cross the notch (40 markers under AFil.g2 and
   M1Fil.h to M5Fil.h), which stay open as `tool:` rows. `make
   density-windows` measures those windows inside the L. The global figures
   and every window inside the L pass the deck itself.
-* The top's sign-off `drc` took 3,188 s in `make signoff` with density and
-  the extra rules, and the partition's 980 s with the extra rules.
+* The top's sign-off `drc` took 3,175 s in `make signoff` with density and
+  the extra rules, and the partition's 1,067 s with the extra rules.
 * The filled GDS files carry KLayout's write date, so a rerun of a fill stage
   gives a file with other bytes. Sign-off's top run looks for a passing run of
   the partition on the same file, so rerun the partition's drc and lvs after
@@ -198,7 +227,8 @@ by the sign-off tool, and are not fixed:
   high, since the flop then takes its scan input. At the slow corner in shift,
   the D pin of `u_regs.apply_capture[0][42]`, fed from `u_regs.apply_data` in
   the `pclk` domain, misses its setup limit by 0.071 ns wherever its data
-  changes, 18 times in the shift run and 839 times in the capture run. With
+  changes, 18 times in the shift run and 839 times in the capture run of
+  release 1.2. With
   the notifiers acting, the kit's flip-flop model would turn this register
   unknown and break chain 17 (`runs/gate_timed.rst`).
 * The timing checks do not catch a late clock buffer. With
@@ -220,7 +250,8 @@ by the sign-off tool, and are not fixed:
 * In the shift power, the macros' Liberty charges the access energy of the
   functional port and of the BIST port on their own clock pins, though a macro
   performs only the accesses of the port that `A_BIST_EN` selects. The macros'
-  102.4 mW is high by up to about half of the 29.7 mW that both ports'
+  103.3 mW (release 1.3) is high by up to about half of the 29.7 mW (release
+  1.2) that both ports'
   accesses come to, which the comparison keeps as margin. The shift run has no
   delays and so no glitch power, and the capture cycle's peak current is not
   analysed (`runs/shift_power.rst`).
