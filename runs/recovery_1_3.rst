@@ -6,8 +6,9 @@ without changing their targets. This record gives the measurements that the
 recovery starts from. The "before" column is the release 1.2 build (release
 commit 23545c5, layouts built from 4c2727f, partition ``6_final.odb`` of
 2026-12-26 12:34 UTC and top ``6_final.odb`` of 12:44 UTC), measured with the
-scripts of commit 22c7a45 by ``make recovery THREADS=4``. Run the same
-target on the release 1.3 build for the "after" column. It writes
+scripts of commit 22c7a45 by ``make recovery THREADS=4``. The same
+target on the clean build of release 1.3 (commit 60db6b3) gives the "after"
+column, which ``runs/release_1_3.rst`` sets beside these figures. It writes
 ``build/recovery/recovery.json`` and prints each figure as it goes.
 
 ==========================  ==================================================================
