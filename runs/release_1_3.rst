@@ -27,23 +27,23 @@ and not run.
 Verdicts
 --------
 
-==================================  ==============================  ==========================================
-Run                                 ``rsd_line``                    ``rsd_top``
-==================================  ==============================  ==========================================
-``make signoff`` at 60db6b3         SIGNOFF PASS, 30 passed         SIGNOFF OPEN, 30 passed, open ``drc``
-                                                                    (six density rules, 33 markers)
-``signoff run --release``           SIGNOFF PASS, 30 passed,        SIGNOFF FAIL, 30 passed, failed ``drc``
-                                    11 minutes                      (the same six rules), 50 minutes
-own scripts at 60db6b3              every layout check and script   (the own scripts cover both levels)
+==================================  ====================================  ==========================================
+Run                                 ``rsd_line``                          ``rsd_top``
+==================================  ====================================  ==========================================
+``make signoff`` at 60db6b3         SIGNOFF PASS, 30 passed               SIGNOFF OPEN, 30 passed, open ``drc``
+                                                                          (six density rules, 33 markers)
+``signoff run --release``           SIGNOFF PASS, 30 passed,              SIGNOFF FAIL, 30 passed, failed ``drc``
+                                    11 minutes                            (the same six rules), 50 minutes
+own scripts at 60db6b3              every layout check and script         (the own scripts cover both levels)
                                     passed but ``make gate`` (slow
                                     scan shift with delays); every
                                     bad-input test failed as it
                                     must but ``antenna-check-tests``
                                     and ``views-check-tests``
-``make density-windows``            (top only)                      PASS, 12 windows across the notch
-                                                                    within every limit, 33 markers all
-                                                                    on those windows
-==================================  ==============================  ==========================================
+``make density-windows``            (top only)                            PASS, 12 windows across the notch
+                                                                          within every limit, 33 markers all
+                                                                          on those windows
+==================================  ====================================  ==========================================
 
 ``runs/signoff.csv`` was renewed in the release commit from a whole run of the
 partition with ``--record`` (SIGNOFF PASS, 29 passed) and the top's bench,
@@ -177,14 +177,14 @@ endpoints by 1 ps. The flow's repairs keep 0 ns after the clock tree and
 Hold cells, as buffers added plus cells resized by each repair, from each
 layout's ``final/hold_cells.txt``:
 
-==============  ==========  ==========  ==========  ==========
-Repair          line, 1.2   line, 1.3   top, 1.2    top, 1.3
-==============  ==========  ==========  ==========  ==========
-clock tree      194 + 11    161 + 2     685 + 31    457 + 49
-global route    51 + 43     0 + 0       269 + 170   173 + 53
-ECO             none        4, 2 passes 982 + 79    1, 1 pass
-cells added     245         165         1,936       631
-==============  ==========  ==========  ==========  ==========
+==============  ============  ============  ============  ============
+Repair          line, 1.2     line, 1.3     top, 1.2      top, 1.3
+==============  ============  ============  ============  ============
+clock tree      194 + 11      161 + 2       685 + 31      457 + 49
+global route    51 + 43       0 + 0         269 + 170     173 + 53
+ECO             none          4, 2 passes   982 + 79      1, 1 pass
+cells added     245           165           1,936         631
+==============  ============  ============  ============  ============
 
 The top keeps 33% of release 1.2's hold cells and its ECO adds one, against
 the goals of half and 100. The partition keeps 67%: its repair after the
