@@ -298,6 +298,9 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make clock-gating` | share of the flops behind a clock gate at each level |
 | `make views`, `make views-readback` | the hand-off views in `build/views`, and the views of both levels timed in a wrapper against sign-off |
 | `make worst-paths` | the worst setup and hold endpoints of both levels' sign-off runs |
+| `make capture-check` | every SRAM read pin drives its capture register directly, within 150 um, at both levels |
+| `make antenna-ports`, `make activ-density` | the antenna ratio of every input of the top against 90% of its limit, and global Activ of the filled top against 35.2% |
+| `make recovery` | power per class and unit at the peak workload, cells and area per class, and the hold repairs' endpoints, of the current build |
 | `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
 
