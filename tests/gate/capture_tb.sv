@@ -153,4 +153,9 @@ module gate_capture_tb;
     $finish;
   end
 
+  // Print the edges that a timed check watches
+`ifdef GATE_WATCH
+`include "gate_watch.svh"
+`endif
+
 endmodule

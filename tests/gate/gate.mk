@@ -108,6 +108,8 @@ gate-check-tests: $(GATE_TOP_INPUT) flat-sdf
 	  scan $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_renamed_cell.sed)
 	$(call gate_expect_failure,sdf_scan_setup,FAIL: [0-9]* timing check violations, \
 	  scan $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_scan_setup.sed)
+	$(call gate_expect_failure,sdf_shared_limit,SCD changed at the event, \
+	  scan $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_shared_limit.sed)
 	$(call gate_expect_failure,sdf_data_setup,FAIL: 1 timing check violations, \
 	  mbist $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_data_setup.sed)
 	$(call gate_expect_failure,sdf_late_clock,FAIL: [0-9]* unloaded bits differ from the run without delays, \
@@ -115,4 +117,4 @@ gate-check-tests: $(GATE_TOP_INPUT) flat-sdf
 	$(call gate_expect_failure,stray_line,FAIL: simulator line not understood: stray line, \
 	  mbist $(GATE_TIMED_CHIP) --timeout $(GATE_TIMED_TIMEOUT) --sdf $(SDF_OUT)/fast.sdf --sdf-value min \
 	  --options tests/cases/gate_stray_line.f)
-	@echo "gate: all fourteen bad inputs failed their checks, as they must"
+	@echo "gate: all fifteen bad inputs failed their checks, as they must"

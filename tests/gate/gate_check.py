@@ -229,7 +229,7 @@ def simulate(args, work, files, top, options, timed=None):
         try:
             for line in process.stdout:
                 log.write(line)
-                quiet = re.match(r"gate: (annotation|violation|load|unload) ", line)
+                quiet = re.match(r"gate: (annotation|violation|load|unload|edge) ", line)
                 if (line.startswith("gate: ") and not quiet) or re.search(r"\b(error|fatal)\b", line, flags=re.I):
                     print(line.rstrip(), flush=True)
             code = process.wait()
@@ -295,20 +295,87 @@ def judge_violations(log, sdf, scope):
     limits = sdf_checks(sdf, candidates) if candidates else {}
 
     # A flop whose SCE is 1 takes SCD, so a late or early D cannot reach its state
+    # The simulator names no data pin, so the limit tells it. Where D and another pin share the
+    # limit to a picosecond, the row waits for the pins' edges from a second run.
     waived = []
     problems = []
+    shared = []
     for row in rows:
         _, name, cell, check, reference, event, limit, short = row
         pins = [pin for pin, values in limits.get(name, {}).items() if any(abs(limit - v) <= 1 for v in values)]
         selected = any(start <= min(reference, event) and max(reference, event) < end for start, end in windows)
         if SCAN_FLOPS.match(cell) and check in ("setup", "hold") and pins == ["D"] and selected:
             waived.append(row)
+        elif SCAN_FLOPS.match(cell) and check in ("setup", "hold") and "D" in pins and selected:
+            shared.append((row, pins))
         else:
             problems.append(row)
-    return rows, waived, problems
+    return rows, waived, problems, shared
 
 
-def timing_verdict(log, timed, scope):
+def pin_edges(log):
+    """Times in ps of the edges that the bench watched, by instance and pin"""
+    edges = {}
+    for name, pin, time in re.findall(r"^gate: edge (\S+) (\w+) (\d+)$", log, flags=re.M):
+        edges.setdefault((name, pin), set()).add(int(time))
+    return edges
+
+
+def resolve_shared(shared, watch):
+    """Rows whose limit fits D and another pin, placed by the pin that changed at the event"""
+    waived = []
+    problems = []
+    if not shared:
+        return waived, problems
+    names = sorted({row[1] for row, _ in shared})
+    pins = sorted({pin for _, candidates in shared for pin in candidates})
+    say(f"timed run: {len(shared)} violations fit the limits of D and another pin on {len(names)} flops, "
+        f"watching {', '.join(pins)} of those flops in a second run")
+    edges = pin_edges(watch(names, pins))
+    if not edges:
+        raise CheckError("the second run watched no pin")
+    for row, candidates in shared:
+        event = row[5]
+        moved = [pin for pin in candidates
+                 if any(abs(event - time) <= 1 for time in edges.get((row[1], pin), ()))]
+        if moved == ["D"]:
+            waived.append(row)
+        else:
+            problems.append(row)
+            if len(problems) <= 10:
+                seen = ", ".join(moved) if moved else "no watched pin"
+                say(f"timed run: {row[3]} of {row[1]} at {event / 1000:.3f} ns: {seen} changed at the event")
+    say(f"timed run: {len(waived)} of them at D, {len(problems)} elsewhere")
+    return waived, problems
+
+
+def watch_pins(args, work, files, top, options, timed, netlist):
+    """A procedure that reruns a timed bench and prints every edge at the given flops' pins"""
+    partitions = {inst.name.lstrip("\\") for inst in netlist.instances if inst.master == "rsd_line"}
+    own = {inst.name.lstrip("\\") for inst in netlist.instances}
+
+    def run(names, pins):
+        folder = os.path.join(work, "watch")
+        os.makedirs(folder, exist_ok=True)
+        lines = []
+        for name in names:
+            if name in own:
+                path = f"chip.dut.\\{name} "
+            elif name.split(".", 1)[0] in partitions:
+                partition, inner = name.split(".", 1)
+                path = f"chip.dut.{partition}.\\{inner} "
+            else:
+                raise CheckError(f"no instance {name} in the netlists")
+            for pin in pins:
+                lines.append(f'  always @({path}.{pin}) $display("gate: edge %s {pin} %0.0f", "{name}", '
+                             f"$realtime * 1000.0);")
+        with open(os.path.join(folder, "gate_watch.svh"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+        return simulate(args, folder, files, top, options + ["+define+GATE_WATCH", f"+incdir+{folder}"], timed)
+    return run
+
+
+def timing_verdict(log, timed, scope, watch):
     """Problems of a timed run: entries or cells not annotated, unknown output, and violations"""
     problems = []
     figures = {}
@@ -356,10 +423,13 @@ def timing_verdict(log, timed, scope):
         problems.append(f"{figures['infeasible']} negative limit pairs infeasible, more than the "
                         f"{timed['macros']} macros")
 
-    rows, waived, violations = judge_violations(log, timed["sdf"], scope)
+    rows, waived, violations, shared = judge_violations(log, timed["sdf"], scope)
     count = re.search(r"^gate: violations (\d+)$", log, flags=re.M)
     if not count or int(count.group(1)) != len(rows):
         problems.append("the violations were not all read")
+    at_d, elsewhere = resolve_shared(shared, watch)
+    waived += at_d
+    violations += elsewhere
     say(f"timed run: {len(rows)} timing check violations, {len(waived)} at D pins of scan flops in shift")
     if waived:
         instances = sorted({row[1] for row in waived})
@@ -477,9 +547,11 @@ def check_scan(args, work, directions, physical):
     bench = [os.path.join(HERE, "gate_chip.sv")] if top is not None else []
     bench.append(os.path.join(HERE, "scan_tb.sv"))
     timed = timing_inputs(args) if args.sdf else None
-    log = simulate(args, work, files + bench, "gate_scan_tb", define + [f"+flush={flush}"], timed)
+    options = define + [f"+flush={flush}"]
+    log = simulate(args, work, files + bench, "gate_scan_tb", options, timed)
     if timed:
-        problems += timing_verdict(log, timed, "gate_scan_tb.chip.dut") + cells_without_entries(line, top, timed)
+        watch = watch_pins(args, work, files + bench, "gate_scan_tb", options, timed, top)
+        problems += timing_verdict(log, timed, "gate_scan_tb.chip.dut", watch) + cells_without_entries(line, top, timed)
 
     # Compare every chain's shifted length with its flops in the netlist
     results = {}
@@ -517,11 +589,12 @@ def check_mbist(args, work, directions, physical):
     line, top, files = netlists(args, work, directions, physical)
     options = ["-f", os.path.abspath(args.options)] if args.options else []
     timed = timing_inputs(args) if args.sdf else None
-    log = simulate(args, work, files + [os.path.join(HERE, "gate_chip.sv"), os.path.join(HERE, "mbist_tb.sv")],
-                   "gate_mbist_tb", options, timed)
+    bench = files + [os.path.join(HERE, "gate_chip.sv"), os.path.join(HERE, "mbist_tb.sv")]
+    log = simulate(args, work, bench, "gate_mbist_tb", options, timed)
     problems = bench_verdict(log)
     if timed:
-        problems += timing_verdict(log, timed, "gate_mbist_tb.chip.dut") + cells_without_entries(line, top, timed)
+        watch = watch_pins(args, work, bench, "gate_mbist_tb", options, timed, top)
+        problems += timing_verdict(log, timed, "gate_mbist_tb.chip.dut", watch) + cells_without_entries(line, top, timed)
     return problems
 
 
@@ -625,7 +698,8 @@ def check_capture(args, work, directions, physical):
     say("run with delays")
     log = simulate(args, work, bench, "gate_capture_tb", options, timed)
     problems += bench_verdict(log)
-    problems += timing_verdict(log, timed, "gate_capture_tb.chip.dut") + cells_without_entries(line, top, timed)
+    watch = watch_pins(args, work, bench, "gate_capture_tb", options, timed, top)
+    problems += timing_verdict(log, timed, "gate_capture_tb.chip.dut", watch) + cells_without_entries(line, top, timed)
 
     # Compare every unloaded bit, masking those unknown in the reference
     expected = unload_streams(reference, "unload")

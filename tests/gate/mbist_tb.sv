@@ -254,4 +254,9 @@ module gate_mbist_tb;
     $finish;
   end
 
+  // Print the edges that a timed check watches
+`ifdef GATE_WATCH
+`include "gate_watch.svh"
+`endif
+
 endmodule
