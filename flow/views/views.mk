@@ -229,8 +229,16 @@ views-check-tests: views
 	  sed -f tests/cases/views_flat_fr_ready_low.sed $(FLAT_OUT)/func_$$corner/ports.txt \
 	    > $(VIEWS_TESTS)/flat_low_timing/func_$$corner/ports.txt; \
 	done
+	# Take fr_ready's paths out of a copy of sign-off's reports too, since sign-off has listed one
+	# since release 1.3 and flat timing then never stands in
+	for corner in $(VIEWS_SIGNOFF_CORNER_slow) $(VIEWS_SIGNOFF_CORNER_fast); do \
+	  mkdir -p $(VIEWS_TESTS)/signoff_no_fr_ready/timing/func/$$corner; \
+	  sed -f tests/cases/views_signoff_no_fr_ready.sed $(VIEWS_SIGNOFF_rsd_top)/timing/func/$$corner/sta.tsv \
+	    > $(VIEWS_TESTS)/signoff_no_fr_ready/timing/func/$$corner/sta.tsv; \
+	done
 	$(call views_expect_fault,$(VIEWS_TESTS)/flat_low.log,FAULT framer_ready min: the view at fr_ready .* more optimistic than flat timing, \
-	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/flat_low FLAT_OUT=$(VIEWS_TESTS)/flat_low_timing)
+	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/flat_low FLAT_OUT=$(VIEWS_TESTS)/flat_low_timing \
+	    VIEWS_SIGNOFF_rsd_top=$(VIEWS_TESTS)/signoff_no_fr_ready)
 	sed -f tests/cases/views_lef_notch_blocked.sed $(VIEWS_BUILD)/rsd_top.lef > $(VIEWS_TESTS)/notch_blocked.lef
 	TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_TESTS)/notch_blocked.lef VIEW_CELL=rsd_top \
 	VIEW_LISTING=$(VIEWS_TESTS)/notch_blocked.txt $(PNR) -exit flow/views/lef_readback.tcl > $(VIEWS_TESTS)/notch_read.log 2>&1
