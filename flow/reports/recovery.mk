@@ -64,3 +64,56 @@ recovery-summary:
 	$(PYTHON) flow/reports/recovery.py --line-def $(LINE_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def \
 	  --cells $(RECOVERY_BUILD)/cells --power $(RECOVERY_BUILD)/power --hold $(RECOVERY_BUILD)/hold \
 	  --signoff $(BUILD)/signoff --out $(RECOVERY_BUILD)/recovery.json
+
+# Power change from an earlier build's layouts, per class and mechanism
+# ATTRIBUTION_BEFORE and ATTRIBUTION_AFTER are build folders with routed partition and top, the
+# partition's views and the top's grid sources. Both are powered by this build's workload.
+ATTRIBUTION_BUILD ?= $(BUILD)/attribution
+ATTRIBUTION_AFTER ?= $(BUILD)
+ATTRIBUTION_LINE_SLEWS ?= $(ATTRIBUTION_BUILD)/before/line/slews.txt
+attribution_line = $(1)/rsd_line/flow/results/ihp-sg13g2/rsd_line/base
+attribution_top = $(1)/rsd_top/flow/results/ihp-sg13g2/rsd_top/base
+
+# Layout session of one build and level, as $(call attribution_session,BUILD,LEVEL,OUT,SLEWS,INPUTS)
+define attribution_session
+	mkdir -p $(3)
+	grep -v '^set_driving_cell' $(call attribution_$(2),$(1))/6_final.sdc > $(3)/level.sdc
+	ATTRIBUTION_SLEWS=$(4) ATTRIBUTION_INPUTS=$(5) \
+	$(subst flow/grid/grid.tcl,flow/reports/power_attribution.tcl,$(if $(filter line,$(2)), \
+	  $(call grid_session,$(3),$(LINE_TYP_LIBS),$(LINE_FAST_LIBS),$(call attribution_line,$(1))/6_final.odb,$(3)/level.sdc,$(call attribution_line,$(1))/6_final.spef,$(GRID_BUILD)/workload/$(RECOVERY_LINE).txt,rsd_tb.dut.$(RECOVERY_LINE),,), \
+	  $(call grid_session,$(3),$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(1)/rsd_line/views/rsd_line_typ.lib,$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(1)/rsd_line/views/rsd_line_fast.lib,$(call attribution_top,$(1))/6_final.odb,$(3)/level.sdc,$(call attribution_top,$(1))/6_final.spef,$(GRID_BUILD)/workload/top.txt,rsd_tb.dut,$(1)/grid/top/,$(1)/grid/top/blocks.txt)))
+	grep -h '^power attribution' $(3)/grid.log
+endef
+
+.PHONY: power-attribution power-attribution-check-tests
+power-attribution: grid-workload $(GRID_BUILD)/energies.txt
+	@test -n "$(ATTRIBUTION_BEFORE)" || (echo "power attribution: name the earlier build as ATTRIBUTION_BEFORE=FOLDER"; exit 1)
+	@for build in $(ATTRIBUTION_BEFORE) $(ATTRIBUTION_AFTER); do \
+	  for file in $(call attribution_line,$$build)/6_final.odb $(call attribution_line,$$build)/6_final.spef \
+	      $(call attribution_top,$$build)/6_final.odb $(call attribution_top,$$build)/6_final.spef \
+	      $$build/rsd_line/views/rsd_line_typ.lib $$build/grid/top/blocks.txt; do \
+	    test -f $$file || { echo "power attribution: no $$file"; exit 1; }; \
+	  done; \
+	done
+	rm -rf $(ATTRIBUTION_BUILD) && mkdir -p $(ATTRIBUTION_BUILD)
+	@echo "power attribution: earlier layouts from $(ATTRIBUTION_BEFORE)"
+	$(call attribution_session,$(ATTRIBUTION_BEFORE),line,$(ATTRIBUTION_BUILD)/before/line,,all)
+	$(call attribution_session,$(ATTRIBUTION_BEFORE),top,$(ATTRIBUTION_BUILD)/before/top,,registers)
+	@echo "power attribution: later layouts from $(ATTRIBUTION_AFTER), with the earlier slews"
+	$(call attribution_session,$(ATTRIBUTION_AFTER),line,$(ATTRIBUTION_BUILD)/after/line,$(ATTRIBUTION_LINE_SLEWS),all)
+	$(call attribution_session,$(ATTRIBUTION_AFTER),top,$(ATTRIBUTION_BUILD)/after/top,$(ATTRIBUTION_BUILD)/before/top/slews.txt,registers)
+	$(PYTHON) flow/reports/power_attribution.py --before $(ATTRIBUTION_BUILD)/before --after $(ATTRIBUTION_BUILD)/after \
+	  --partitions $(words $(GRID_LINES)) --supply $(GRID_SUPPLY) --out $(ATTRIBUTION_BUILD)/attribution.json
+
+# The later partition's session fails on slews that give no register's clock pin
+power-attribution-check-tests: grid-workload $(GRID_BUILD)/energies.txt
+	rm -rf $(ATTRIBUTION_BUILD)/check_tests && mkdir -p $(ATTRIBUTION_BUILD)/check_tests
+	if $(MAKE) --no-print-directory power-attribution-check-session > $(ATTRIBUTION_BUILD)/check_tests/session.log 2>&1; then \
+	  echo "power attribution: the session passed slews without the registers' clock pins"; exit 1; fi
+	grep -m1 -E 'power attribution: register clock pin .* has no slew in tests/cases/attribution_slews_no_clock.txt' \
+	  $(ATTRIBUTION_BUILD)/check_tests/line/grid.log
+	@echo "power attribution: the bad input failed, as it must"
+
+.PHONY: power-attribution-check-session
+power-attribution-check-session:
+	$(call attribution_session,$(ATTRIBUTION_AFTER),line,$(ATTRIBUTION_BUILD)/check_tests/line,tests/cases/attribution_slews_no_clock.txt,all)
