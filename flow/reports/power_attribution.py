@@ -164,9 +164,9 @@ def level_attribution(level, before, after, inputs):
     mechanism(rows["register"], "internal, output load", internal(input_slews, same) - internal(before.power, same))
     mechanism(rows["register"], "leakage", change(same, same, 2))
     changes = collections.Counter(f"{before.cells[name]} to {after.cells[name]}" for name in resized)
-    mechanism(rows["register"], f"resized registers ({len(resized)}), internal and leakage",
+    mechanism(rows["register"], "resized registers: internal and leakage",
               change(resized, resized, 0) + change(resized, resized, 2),
-              ", ".join(f"{count} {cells}" for cells, count in changes.most_common(2)))
+              f"{len(resized)} cells: " + ", ".join(f"{count} {cells}" for cells, count in changes.most_common(2)))
     tree = (wire(after, registers) + after.behind_wire(registers)) - \
         (wire(before, registers) + before.behind_wire(registers))
     handed = after.behind_wire(registers) - before.behind_wire(registers)
@@ -202,7 +202,7 @@ def level_attribution(level, before, after, inputs):
         mechanism(rows["logic"], "gates: internal, output load", internal(input_slews, kept) - internal(before.power, kept))
         mechanism(rows["logic"], "gates: leakage, pins driven", cost(kept, kept) - change(kept, kept, 0),
                   f"{len(kept)} cells")
-        mechanism(rows["logic"], f"gates: resized, internal, leakage, pins driven", cost(sized, sized),
+        mechanism(rows["logic"], "gates: resized, internal, leakage, pins driven", cost(sized, sized),
                   f"{len(sized)} cells")
         counts = lambda names: ", ".join(f"{count} {kind}" for kind, count in
                                          collections.Counter(logic_kind(name) for name in names).most_common())
@@ -283,7 +283,8 @@ def main():
                 rows.append({"level": level, "class": kind, "mechanism": row["mechanism"],
                              "chip_mw": weight * row["mw"], "detail": row["detail"]})
     result["chip"] = {"classes": dict(chip), "total": sum(chip.values()),
-                      "largest": sorted(rows, key=lambda row: -abs(row["chip_mw"]))[:10], "rows": rows}
+                      "largest": sorted((row for row in rows if row["class"] in ("register", "logic")),
+                                        key=lambda row: -abs(row["chip_mw"]))[:10], "rows": rows}
     print("power attribution: chip change per class, mW: " +
           ", ".join(f"{kind} {chip[kind]:+.3f}" for kind in CLASSES) + f", total {sum(chip.values()):+.3f}")
     for row in result["chip"]["largest"]:
