@@ -56,6 +56,10 @@ antenna-check-tests: line-route views-gds
 	rm -rf $(ANTENNA_TESTS)
 	mkdir -p $(ANTENNA_TESTS)
 	$(MAKE) --no-print-directory -j2 antenna-strip-rsd_line antenna-strip-rsd_top
+	@echo "antenna: a strip whose plate joins other pins"
+	$(call antenna_expect_fault,$(ANTENNA_TESTS)/touching.log,FAIL the strip on in_symbol.0. touches [0-9]* shapes of other nets, \
+	  $(PYTHON) flow/antenna/long_strip.py --gds $(ANTENNA_STRIP_GDS_rsd_line) --cases $(ANTENNA_CASES) \
+	    --case rsd_line_touching --out $(ANTENNA_TESTS)/touching.gds)
 	@echo "antenna: a missing GDS, a crash, a time-out, a report cut short and a report of another deck"
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/missing.log,FAIL rsd_line: no GDS at, \
 	  $(ANTENNA_DECK) --level rsd_line --gds $(ANTENNA_TESTS)/absent.gds --top-cell rsd_line --out $(ANTENNA_TESTS)/missing)
@@ -68,7 +72,7 @@ antenna-check-tests: line-route views-gds
 	  $(ANTENNA_DECK) --level rsd_line --report tests/cases/antenna_cut_short.lyrdb --out $(ANTENNA_TESTS)/cut_short)
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/other_deck.log,FAIL rsd_line: .* lacks the categories of 31 rules, \
 	  $(ANTENNA_DECK) --level rsd_line --report tests/cases/antenna_other_deck.lyrdb --out $(ANTENNA_TESTS)/other_deck)
-	@echo "antenna: all seven checks failed on their bad inputs, as they must"
+	@echo "antenna: all eight checks failed on their bad inputs, as they must"
 
 antenna-strip-%:
 	@echo "antenna: an input of $* with a long strip"

@@ -19,6 +19,7 @@ pin = case["pin"]
 layer = case["layer"]
 length = case["length_um"]
 width = case.get("width_um")
+gap_um = case.get("plate_gap_um", 5.0)
 
 # Read the layout
 layout = db.Layout()
@@ -72,20 +73,33 @@ strips = {
 strip = strips[edge]
 
 # Widen the strip where it has left the cell, centred on the pin, where the case asks for it
+# The plate starts a few microns out, since at the edge itself it would join the pins beside this one
 plate = None
 if width is not None:
     half = round(width / layout.dbu / 2)
+    gap = round(gap_um / layout.dbu)
     across = (pin_box.bottom + pin_box.top) // 2 if edge in ("west", "east") else (pin_box.left + pin_box.right) // 2
     plates = {
-        "west": db.Box(strip.left, across - half, extent.left, across + half),
-        "east": db.Box(extent.right, across - half, strip.right, across + half),
-        "south": db.Box(across - half, strip.bottom, across + half, extent.bottom),
-        "north": db.Box(across - half, extent.top, across + half, strip.top),
+        "west": db.Box(strip.left, across - half, extent.left - gap, across + half),
+        "east": db.Box(extent.right + gap, across - half, strip.right, across + half),
+        "south": db.Box(across - half, strip.bottom, across + half, extent.bottom - gap),
+        "north": db.Box(across - half, extent.top + gap, across + half, strip.top),
     }
     plate = plates[edge]
-    top.shapes(drawing).insert(plate)
+
+# Check that the strip and plate touch nothing but the pin's own wire
+added = db.Region(strip)
+if plate is not None:
+    added.insert(plate)
+existing = db.Region(top.begin_shapes_rec_touching(drawing, added.bbox()))
+touched = existing.interacting(added)
+own = touched.interacting(db.Region(pin_box))
+if touched.count() != own.count():
+    sys.exit(f"antenna: FAIL the strip on {pin} touches {touched.count() - own.count()} shapes of other nets")
 
 top.shapes(drawing).insert(strip)
+if plate is not None:
+    top.shapes(drawing).insert(plate)
 area = (strip.area() + (plate.area() if plate is not None else 0)) * layout.dbu ** 2
 print(f"antenna: strip of {area:.1f} um2 on layer {layer}/0 from pin {pin} at {pin_box.to_dtype(layout.dbu)} "
       f"out of the {edge} edge, {length:g} um long, {width or 0:g} um wide outside the cell")
