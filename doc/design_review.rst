@@ -466,3 +466,36 @@ in both columns and orientations.
      - low
      - The comment now gives the guard's reason as it stands.
      - Reading ``flow/rsd_top/antenna_guard.tcl``
+   * - H25
+     - The gate-level check placed a timing-check violation at a scan flop's
+       D pin by its limit alone, since the simulator names no pin. On the
+       release 1.3 netlists 2,147 violations had a limit within 1 ps of both
+       D and the scan input or scan enable, so scan shift with delays failed
+       though every one of them was at D.
+     - medium
+     - Where a limit fits D and another pin, the check runs the bench again
+       with every edge at those pins printed, and counts a violation apart
+       only if D alone changed at its event time.
+     - ``make gate`` (six timed runs pass at both corners) and ``make
+       gate-check-tests`` (equal limits at D and the scan input of one flop);
+       Release 1.3: the three own checks that failed
+   * - H26
+     - The views' bad input for the flat comparison lowered flat hold at
+       ``fr_ready``, but sign-off has listed a hold path there since release
+       1.3, so the read-back never took flat timing and the bad input passed.
+     - low
+     - The bad input also takes ``fr_ready``'s paths out of a copy of
+       sign-off's reports.
+     - ``make views-check-tests``; Release 1.3: the three own checks that failed
+   * - H27
+     - The antenna deck's bad-input strips were widened to 30 um from the
+       cell's edge and so joined the neighbouring pins, one with a diode, and
+       the partition's pin reached its gate only through a higher metal. The
+       partition's case passed the deck, and the top's failed only through
+       the short.
+     - medium
+     - The plate begins 5 um outside the cell, the generator fails on a strip
+       that touches another net, and each case uses a pin whose gate the
+       pin's own layer reaches.
+     - ``make antenna-check-tests`` (both strips fail the deck, and a plate
+       at the edge fails the generator); Release 1.3: the three own checks that failed

@@ -455,10 +455,13 @@ marker, on a report that is missing, cut short or without one of the deck's
 the layouts of releases 1.1 and 1.2. On the filled layouts of release 1.3 it
 found 0 markers in 587.4 s (partition) and 1,182.1 s (top), each on three
 threads. Its own test, ``make antenna-check-tests``, failed in the same run,
-because the bad input of each level (a strip of 400 um on ``in_data[6]`` of
-the partition and on ``apb_penable`` of the top) passed the deck. The pass on
-the release 1.3 layouts is therefore not backed by a bad input that fails. The deck does not read the fill's datatype, and a floating shape
-reaches no gate, so the fill cannot change its result.
+because the strips of its bad inputs joined the neighbouring pins. Since
+commit 9cb722a the strips keep 5 um clear of the cell and run on pins whose
+gate the pin's own layer reaches (``in_symbol[0]`` of the partition and
+``apb_paddr[1]`` of the top), and each fails the deck on the release 1.3
+layouts (``runs/release_1_3_checks.rst``). The deck does not read the fill's
+datatype, and a floating shape reaches no gate, so the fill cannot change its
+result.
 
 The deck holds a net with any source or drain diffusion, a driver's as well as
 a diode's, to its loose limits. Only inputs without an antenna diode are held
@@ -872,33 +875,38 @@ compares every unloaded bit with the same sequence on the same netlist without
 delays, and fails unless the capturing clock pulsed once and the held clock
 not at all.
 
-In ``make signoff`` of 60db6b3, ``make gate`` ran memory BIST and scan shift
-with the slow corner's delays and stopped there, because the scan shift run
-failed. The fast corner's runs and the capture test were not run on the
-release 1.3 layouts.
+In ``make signoff`` of 60db6b3 the scan shift with the slow corner's delays
+failed, because 2,147 of its violations had a limit that fits both the D pin
+and the scan input or scan enable of the same flop to within 1 ps, and the
+check could not place them. Since commit 2e162b6 the check runs the bench a
+second time for such violations, prints every edge at those pins, and places
+each violation by the pin that changed at its event time. Every one of them was
+at a D pin in shift, where the flop takes its scan input. These are the
+results on the release 1.3 layouts (release 1.3 build, commit 2e162b6):
 
 ==========================  ==============================  ==========================
 Run, release 1.3            Slow corner                     Fast corner
 ==========================  ==============================  ==========================
-memory BIST                 ``mbist_done`` at edge 5,132,   not run
+memory BIST                 ``mbist_done`` at edge 5,132,   the same, 0 violations
                             ``mbist_fail`` 0, every word
                             of all 20 macros written and
                             read, 0 violations
-scan shift                  20 chains unchanged, 6,768      not run
-                            setup violations, 4,621 of
-                            them at D pins in shift, FAIL
-scan capture                not run                         not run
+scan shift                  20 chains unchanged, 6,768      the same, 315 violations,
+                            violations, all at D pins in    all at D pins in shift
+                            shift
+scan capture                64,304 bits equal to the run    the same, 14,928
+                            without delays, 322,221         violations at D pins in
+                            violations at D pins in shift   shift
 ==========================  ==============================  ==========================
 
-Both runs applied every SDF entry (481,593 IOPATH, 301,327 INTERCONNECT and
-326,367 TIMINGCHECK entries) and named every cell with timing. The 6,768
-violations of the shift run are all setup checks at 223 flops of the register
-file. 6,715 of them are at the apply capture registers
-``u_regs.apply_capture``, short by up to 105 ps, and 53 at the request
-synchronizers ``u_regs.u_apply_req_sync.meta`` and
-``u_regs.u_snap_req_sync.meta``. The run counts 4,621 apart as violations at
-a scan flop's D pin while ``scan_en`` is high and fails on the other 2,147.
-This failure is open in release 1.3.
+Every run applied every SDF entry and named every cell with timing. Both
+clocks run from one source in these benches, so each shift of a ``pclk``-domain
+register reaches the D pin of the ``clk``-domain register that takes its data
+about 0.3 ns before that register's clock edge. In shift the flops take their scan inputs, so these
+violations change nothing. At the slow corner 6,715 of the shift run's
+violations lie at ``u_regs.apply_capture`` and 53 at the request synchronizers
+``u_regs.u_apply_req_sync.meta`` and ``u_regs.u_snap_req_sync.meta``
+(``runs/release_1_3_checks.rst``).
 
 The results of release 1.2, on its layouts, were these (the record Gate-level
 simulation with delays):
@@ -1069,13 +1077,9 @@ These are not fixed. The list that the project keeps is in the README.
 * Four of the top's 30 drawn mutants survive, within the sign-off bar of 26
   caught. Two change no output while ``test_mode`` is 0, and two are lost
   resets that no legal reset shows at a port.
-* The scan shift with the slow corner's delays fails on the release 1.3
-  netlists, with 2,147 setup violations in the register file beyond those at
-  scan flops' D pins in shift. The fast corner's runs and the timed capture
-  test were not run on these netlists (see Gate simulation with delays).
-* The antenna deck's bad inputs passed the deck on the release 1.3 layouts,
-  so ``make antenna-check-tests`` fails and the deck's pass there has no
-  failing bad input behind it.
+* The simulator names no data pin in its timing-check report. Where a
+  limit fits a flop's D pin and another pin, the gate-level check places the
+  violation by a second run of the bench (see Gate simulation with delays).
 * Scan capture is timed at 25 MHz, one clock domain a pulse. At-speed capture
   needs an on-chip clock controller that the block does not have, and no
   stuck-at coverage was measured, since no ATPG tool is installed.

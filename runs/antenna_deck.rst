@@ -87,6 +87,17 @@ Case                        Strip            Ratio at the gate        Markers   
                             um2                                       Ant.b_TopMetal2)
 ==========================  ===============  =======================  ====================  ==========
 
+On the release 1.3 layouts both cases passed the deck, first at the pin's
+width and then with the strip widened to 30 um outside the cell. The wide
+plates began at the cell's edge and joined the neighbouring pins, one with a
+diode, and ``in_data[6]`` now reaches its gate only through Metal5. Since
+commit 9cb722a the plate begins 5 um outside the cell, the generator fails on
+a strip that touches another net, and the cases are ``in_symbol[0]`` of the
+partition (11,930.1 um2 on Metal4: 8 markers, Ant.b_Metal4 to
+Ant.b_TopMetal2) and ``apb_paddr[1]`` of the top (11,930.2 um2 on Metal3,
+with the top's diode: 10 markers, Ant.e_Metal3 to Ant.e_TopMetal2). The
+record Release 1.3: the three own checks that failed gives the cause.
+
 The top's case leaves the four partitions out of the copy, which halves the
 run. A one-off run of the check on that copy without the strip passed (0
 markers, 462.8 s on one thread), so every marker comes from the strip. At the

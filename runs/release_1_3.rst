@@ -355,3 +355,11 @@ Open and not run
   the gate runs with delays at the fast corner and the capture test with
   delays, BIST-mode views, a typical-corner read-back, and a four-state reset
   check with delays.
+
+After the release, the first three items were found to be faults of the
+checks, not of the layouts, and were mended with the layouts unchanged: the
+gate check's placing of violations at a D pin, the views' bad input, and the
+antenna strips. Every gate run with delays, at both corners and the capture
+test included, then passed on these layouts (record Release 1.3: the three
+own checks that failed). The power beyond the listed savings was measured by
+class and mechanism in the record Release 1.3 power beyond the listed savings.

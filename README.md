@@ -32,10 +32,11 @@ their place, and the top's run in `make signoff` is SIGNOFF OPEN. Its
 `--release` run fails on the same `drc` items, since a release run allows no
 open row. Three of the project's own scripts failed in `make signoff`: the
 gate simulation with delays at the slow corner in scan shift, and the
-bad-input tests of the antenna deck (the partition's case) and of the views'
-read-back, whose bad inputs no longer fail on the new layouts. They are open
-and listed under Known weaknesses. Every other own script passes and fails on
-its bad inputs.
+bad-input tests of the antenna deck and of the views' read-back. Each was a
+fault of the check, not of the layouts, and commits 2e162b6, bb3dfcc and
+9cb722a mend them with the layouts unchanged
+(`runs/release_1_3_checks.rst`). RERUN_STATUS The density rows were tried
+again with sign-off 1.6d, which flags the same 33 markers.
 The figures below come from those runs unless a row names another. The
 commits after 60db6b3 add the run records and this file.
 
@@ -53,13 +54,13 @@ its minimum.
 | Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.028 ns, top +0.038 ns, flat +0.028 ns, in every mode; capture's reset removal +0.069 ns (partition) and +0.053 ns (top) | sign-off `slack`, `make flat-timing` |
 | Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 631 cells (1.2: 1,936), of which the ECO after routing added 1; partition 165 (1.2: 245) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
 | SRAM read paths | release 1.3: no buffer between a macro's read pin and its capture register | every read pin drives its register directly, within 150 um, at both levels | `make capture-check` (`runs/capture_fences.rst`) |
-| Peak workload power | release 1.3: no rise, savings as listed | 190.28 mW at typical (1.2: 196.22 mW) and 239.13 mW at fast (246.42 mW) by the grid report's count; sign-off's `power` 11.87 mW a partition, 60.09 mW the top with its partitions | `make grid`, sign-off `power` (`runs/release_1_3.rst`) |
+| Peak workload power | release 1.3: no rise, savings as listed, within a tenth | 190.28 mW at typical (1.2: 196.22 mW) and 239.13 mW at fast (246.42 mW) by the grid report's count, a fall of 5.94 mW against 4.77 mW listed (1.25 times, open); the rest measured by class and mechanism; sign-off's `power` 11.87 mW a partition, 60.09 mW the top with its partitions | `make grid`, sign-off `power`, `make power-attribution` (`runs/release_1_3.rst`, `runs/power_attribution_1_3.rst`) |
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
 | Scan shift | 25 MHz | met at both levels and flat (top +3.147 ns, flat +3.145 ns at slow) | sign-off `slack`, `make flat-timing` |
 | Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +3.147 / +0.038 ns, flat +3.145 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
 | Power in scan shift | at most the grid's load, 298.9 mW (1.25 x peak, fast corner) | 171.4 mW at fast, 57% of the load; the top's own logic 49.9 mW, 1.62 x its share; grid solved at shift power, worst total drop 0.724% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
-| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.016 ns setup and +0.002 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.004 ns; the bad input `flat_low` no longer fails (open) | `make views-readback`, `make views-check-tests` |
+| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.016 ns setup and +0.002 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.004 ns; every bad input fails (commit bb3dfcc) | `make views-readback`, `make views-check-tests` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
@@ -70,14 +71,14 @@ its minimum.
 | DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 33 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
 | Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.37%, GatPoly 21.81%, Metal1 to Metal5 36.39 to 42.89%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.4 to 53.7% inside the L (six `tool:` rows, 33 markers); fill keep-outs pass (652,105 shapes on nine layers); global Activ 36.36% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
 | Timing with the fill | setup and hold stay closed | worst setup at slow from +1.231 to +1.208 ns flat and from +1.327 to +1.273 ns in the partition; worst hold at fast from +0.028 to +0.029 ns flat and to +0.036 ns in the partition; net capacitance at slow +9.5% (partition) and +9.3% (top) | `make fill-timing` |
-| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 587.4 s, top with the partitions merged 1,182.1 s; a diode at each of the top's 183 inputs (highest ratio 1,469.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the partition's bad input no longer fails (open) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
+| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 587.4 s, top with the partitions merged 1,182.1 s; a diode at each of the top's 183 inputs (highest ratio 1,469.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the strips of both bad inputs fail the deck (commit 9cb722a) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
 | Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.18% (VSS, `u_line3`); partition at most 0.155% of its 0.75%, top 1.03% of its 1.25% at `u_line3`'s pins, at 1.25 x the fast corner's 239.1 mW | `make grid` (`runs/grid_report.rst`) |
 | Current density | under 70% of the DC limit | at most 36.1% of the 70% limit (a partition's VSS Metal1 rail) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles (without delays) | `make gate-xstate` |
 | Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132; with one read bit stuck in a macro of each kind, `mbist_fail` set at its stated edge on RTL and both netlists | `make gate-mbist`, testbench `mbist_faults` |
-| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | memory BIST passes at slow with 0 violations; scan shift at slow FAILS on 2,147 timing-check violations at the register file's `apply_capture` flops and two request synchronizers (4,621 more at D pins in shift, counted apart), though the chains shift their pattern unchanged; the fast corner and the capture test with delays did not run (open) | `make gate` (`runs/release_1_3.rst`) |
+| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at both corners: BIST with 0 violations, the 20 chains unchanged in shift, 64,304 captured bits equal to the run without delays; every violation at a scan flop's D pin while it takes its scan input (6,768 in shift at slow, 2,147 of them placed by a second run's pin edges) | `make gate` at 2e162b6 on the release 1.3 build (`runs/release_1_3_checks.rst`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels with no exclusion; the partition's bench plants a faulty macro as the top's does (`runs/partition_macro_faults.rst`) | sign-off `coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 30 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
@@ -88,13 +89,13 @@ both levels and flat, scan capture included; the hold repair, SRAM read path
 and antenna goals of release 1.3; routing, DRC and LVS; fill, the kit's
 antenna deck and the fill's timing; the grid at 1.25 times the new peak
 workload and at the shift power; scan and BIST on the routed chip without
-delays, and BIST with delays at the slow corner; coverage, mutants, the frozen
-outline, and the hand-off views with their read-back against sign-off. Open:
-the six `tool:` rows of `signoff/pending` (the top's density windows across
-the notch), the gate simulation with delays in scan shift and the runs after
-it, the two bad inputs that no longer fail, the top's tightest global-route
-area (110% against the goal of 100%), and the other known weaknesses below.
-The run table and the records of the runs that decided something are in
+delays, and BIST, scan shift and capture with the delays of both corners;
+coverage, mutants, the frozen outline, and the hand-off views with their
+read-back against sign-off. Open: the six `tool:` rows of `signoff/pending`
+(the top's density windows across the notch), the top's tightest
+global-route area (110% against the goal of 100%), the power goal's tenth
+(the fall is 1.25 times the listed savings), and the other known weaknesses
+below. The run table and the records of the runs that decided something are in
 `runs/`, release 1.3 in `runs/release_1_3.rst`, the worst paths in
 `runs/worst_paths.rst`.
 
@@ -117,22 +118,15 @@ team.
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
-* The gate simulation with delays fails at the slow corner in scan shift on
-  the release 1.3 layouts: 6,768 timing-check violations on 223 flops of the
-  register file, 6,715 of them setup at `u_regs.apply_capture` (short by up
-  to 0.105 ns), which takes `apply_data` from the `pclk` domain, and 53 at
-  the two request synchronizers. 4,621 lie at D pins while `scan_en` is high
-  and are counted apart, and the run fails on the other 2,147. The chains
-  shift unchanged and the BIST run with delays passes, but `make gate` stops
-  there, so the fast corner and the capture test with delays did not run.
-  The register file moved east of the macro column in this release, and the
-  cause was not investigated further (`runs/release_1_3.rst`).
-* Two bad-input tests pass their bad inputs on the release 1.3 layouts, so
-  those checks are not seen to fail there. A strip on the partition's
-  `in_data[6]`, 400 um long and widened to 30 um outside the cell, passes the
-  kit's antenna deck; why it reaches no gate in the deck's view was not found.
-  A flat hold slack of 0.1 ns at `fr_ready` passes the views' read-back,
-  likely because another framer output already sets its group's figure.
+* The peak workload's power fell by 5.94 mW, 1.25 times the 4.77 mW listed
+  before the changes, not within a tenth. The rest was measured afterwards:
+  the registers' output wire at the new placement (-0.55 mW over the chip),
+  their clock pins at the slower leaves (-0.19 mW), and the setup repair's
+  other choices in the logic (`runs/power_attribution_1_3.rst`).
+* The simulator's timing-check report names no data pin. Where a
+  violation's limit fits a scan flop's D pin and another pin, the gate-level
+  check places it by a second run of the bench that prints the pins' edges
+  (`tests/gate/README.rst`).
 * The clock trees' leaves aim at 0.2 ns, and sign-off's `clocks` check holds
   clock-pin slew to 150 ps at the typical corner: the top reads 128.3 ps and
   the partition 105.3 ps.
@@ -301,6 +295,7 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make capture-check` | every SRAM read pin drives its capture register directly, within 150 um, at both levels |
 | `make antenna-ports`, `make activ-density` | the antenna ratio of every input of the top against 90% of its limit, and global Activ of the filled top against 35.2% |
 | `make recovery` | power per class and unit at the peak workload, cells and area per class, and the hold repairs' endpoints, of the current build |
+| `make power-attribution ATTRIBUTION_BEFORE=FOLDER` | the peak workload's power change from an earlier build to the current one, per class and mechanism |
 | `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
 
