@@ -150,7 +150,11 @@ by the sign-off tool, and are not fixed:
   for the read data that leaves the capture channels, so the router fills
   them close to their tracks there. Fences that moved the detectors or the
   register file, and less capacity over the channels, made it worse in
-  trials (`runs/top_congestion.rst`). The partition's global route ends with
+  trials (`runs/top_congestion.rst`). Three later trials, which moved the
+  passing nets' repeaters out of the capture channels and kept the strips
+  above and below the macro column free, reached 109% at best, since the
+  mouths of the capture channels carry about 24 wires a gcell row even when
+  spread evenly (`runs/top_congestion_trials_1_3.rst`, not adopted). The partition's global route ends with
   one gcell edge one track over, and detailed routing clears it at both
   levels.
 * The hold ECO's margin is 0.02 ns, with 5 ps of padding, on the parasitics
