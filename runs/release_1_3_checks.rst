@@ -39,17 +39,17 @@ that the edges place at ``SCD``, while its ``D`` violations are counted apart.
 
 ``make gate gate-check-tests`` on the release 1.3 build at commit 2e162b6:
 
-==================  ==========  ================================  ============
-Run, with delays    Verdict     Violations, all at D in shift     Placed by
-                                                                  edges
-==================  ==========  ================================  ============
-BIST, slow          PASS, 31 s  0                                 0
-scan shift, slow    PASS, 46 s  6,768 on 223 flops                2,147
-capture, slow       PASS, 486 s 322,221                           102,149
-BIST, fast          PASS, 21 s  0                                 0
-scan shift, fast    PASS, 31 s  315 on 10 flops                   123
-capture, fast       PASS, 421 s 14,928                            5,851
-==================  ==========  ================================  ============
+==================  ===========  ================================  ============
+Run, with delays    Verdict      Violations, all at D in shift     Placed by
+                                                                   edges
+==================  ===========  ================================  ============
+BIST, slow          PASS, 31 s   0                                 0
+scan shift, slow    PASS, 46 s   6,768 on 223 flops                2,147
+capture, slow       PASS, 486 s  322,221                           102,149
+BIST, fast          PASS, 21 s   0                                 0
+scan shift, fast    PASS, 31 s   315 on 10 flops                   123
+capture, fast       PASS, 421 s  14,928                            5,851
+==================  ===========  ================================  ============
 
 Both capture runs compared 64,304 unloaded bits with the run without delays
 and found none different (768 unknown in the reference and 1,408 from the
@@ -110,4 +110,26 @@ stay.
 make signoff again
 ------------------
 
-RERUN
+``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran from a clean clone of commit
+9cb722a with an empty build, as the release run did, and exited 0 after
+181 min (22:42 to 01:44 UTC, beside a CI run and trial layouts of the top).
+The routed DEFs of both levels are byte for byte those of the release run,
+and sign-off's figures are the same.
+
+================================  ==============================================================
+Step                              Result
+================================  ==============================================================
+sign-off, ``rsd_line``            SIGNOFF PASS, 30 passed
+sign-off, ``rsd_top``             SIGNOFF OPEN, 30 passed, open ``drc`` (the six ``tool:`` rows)
+``make gate``                     every run passes, the six timed runs as in the table above
+                                  (scan capture 637 s at slow and 546 s at fast)
+kit's antenna deck                0 markers at both levels (671.5 s and 1,309.4 s)
+bad-input tests                   every one fails as it must: gate 15, views 13, antenna 8,
+                                  flat timing 6, fill 6, grid 5, top 5, density windows 4,
+                                  capture 4, shift power 3, Activ 2, antenna ports 2
+make signoff                      "every level and script passed", exit 0
+================================  ==============================================================
+
+``signoff run --release`` was not run again, since the layouts are those of
+the release run, where the partition passed and the top failed on the same
+``tool:`` rows.

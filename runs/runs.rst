@@ -112,4 +112,6 @@ line     23545c5                  --release SIGNOFF PASS 30 passed (release_1_2)
 line     60db6b3                  make signoff, clean checkout: SIGNOFF PASS 30 passed, drc with the extra rules; --release SIGNOFF PASS 30 passed (release_1_3)
 top      60db6b3                  make signoff, clean checkout: SIGNOFF OPEN 30 passed, open drc (six tool rows, 33 markers on the windows across the notch); make density-windows PASS (release_1_3)
 both     60db6b3                  hold cells 165 (partition) and 631 (top), ECO 4 and 1; setup +1.328 and +1.232 ns, hold +0.028 and +0.038 ns; peak power 190.28 mW typical (release_1_3)
+top      60db6b3 layout           signoff 1.6d, --only drc: the same 33 markers under the six tool rows, 2,605 s (release_1_3_checks)
+both     9cb722a                  make signoff, clean checkout: same layouts byte for byte, line SIGNOFF PASS, top SIGNOFF OPEN (six tool rows), every own script and bad input passes, exit 0, 181 minutes (release_1_3_checks)
 =======  =======================  ==================================================

@@ -35,10 +35,14 @@ gate simulation with delays at the slow corner in scan shift, and the
 bad-input tests of the antenna deck and of the views' read-back. Each was a
 fault of the check, not of the layouts, and commits 2e162b6, bb3dfcc and
 9cb722a mend them with the layouts unchanged
-(`runs/release_1_3_checks.rst`). RERUN_STATUS The density rows were tried
+(`runs/release_1_3_checks.rst`). `make signoff` from a clean checkout of
+9cb722a then rebuilt the same layouts byte for byte and exited 0: every own
+script passes and fails on its bad inputs, the partition is SIGNOFF PASS and
+the top SIGNOFF OPEN on the same `tool:` rows. The density rows were tried
 again with sign-off 1.6d, which flags the same 33 markers.
 The figures below come from those runs unless a row names another. The
-commits after 60db6b3 add the run records and this file.
+commits after 60db6b3 add the run records, this file and the mended checks,
+and none of them changes a layout.
 
 Release 1.3 keeps the RTL, outline and floorplan of release 1.2 and lays both
 levels out again to recover area, hold margin and power: the last hold repair
