@@ -11,7 +11,8 @@ estimate_parasitics -placement
 # came out at 316 fF against the limit of 300 without it.
 repair_design -cap_margin 20
 
-# Repair setup and hold, then legalize
+# Repair setup and hold, take the passing nets' repeaters out of the capture channels, then legalize
 repair_timing_helper -hold_margin $::env(CTS_HOLD_SLACK_MARGIN)
+source $::env(PROJECT_ROOT)/flow/rsd_top/channel_repeaters.tcl
 detailed_placement
 check_placement -verbose
