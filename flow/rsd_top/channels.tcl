@@ -76,3 +76,117 @@ foreach partition [$block getInsts] {
 set box [list [$notch xMin] [$notch yMax] [[$block getCoreArea] xMax] $channel_top]
 odb::dbBlockage_create $block {*}$box
 puts [format "channels: keep-out above the notch %s" [lmap value $box {format %.2f [expr {double($value) / $dbu}]}]]
+
+# Keep logic out of the strips above and below the macro column
+# Between the outer macros and the partitions beyond them lies the only row space inside the
+# column's width outside the channels. The placer parked registers there between logic east and
+# west of the column, and repair put repeaters there, so the routing of both strips filled to 109
+# and 111% beside the outer macros' corners.
+set lowest {}
+set highest {}
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  if {$lowest eq {} || [[$macro getBBox] yMin] < [[$lowest getBBox] yMin]} {
+    set lowest $macro
+  }
+  if {$highest eq {} || [[$macro getBBox] yMax] > [[$highest getBBox] yMax]} {
+    set highest $macro
+  }
+}
+set column_bottom [[$lowest getBBox] yMin]
+set column_top [[$highest getBBox] yMax]
+set column_x0 [expr {[[$lowest getBBox] xMin] - $halo}]
+set column_x1 [expr {[[$lowest getBBox] xMax] + $halo}]
+set strip_bottom {}
+set strip_top {}
+foreach partition [$block getInsts] {
+  set box [$partition getBBox]
+  if {[[$partition getMaster] getName] ne "rsd_line" || [$box xMin] >= $column_x1 || [$box xMax] <= $column_x0} {
+    continue
+  }
+  if {[$box yMax] <= $column_bottom && ($strip_bottom eq {} || [$box yMax] > $strip_bottom)} {
+    set strip_bottom [$box yMax]
+  }
+  if {[$box yMin] >= $column_top && ($strip_top eq {} || [$box yMin] < $strip_top)} {
+    set strip_top [$box yMin]
+  }
+}
+if {$strip_bottom eq {} || $strip_top eq {}} {
+  error "channels: no partition below or above the macro column"
+}
+foreach box [list [list $column_x0 $strip_bottom $column_x1 $column_bottom] [list $column_x0 $column_top $column_x1 $strip_top]] {
+  odb::dbBlockage_create $block {*}$box
+  puts [format "channels: keep-out beside the macro column %s" [lmap value $box {format %.2f [expr {double($value) / $dbu}]}]]
+}
+
+# Place the configuration registers of partitions east of the column beside a macro
+# Their outputs cross the column to the partition's configuration pins. Placed beside a channel,
+# they crossed it at its west mouth with the read and write data of both macros. Beside the
+# macro nearest the pins they cross over it on Metal5, which the macro leaves free.
+set config_regions 0
+set config_registers {}
+foreach partition [$block getInsts] {
+  set box [$partition getBBox]
+  if {[[$partition getMaster] getName] ne "rsd_line" || [$box xMin] < $column_x1} {
+    continue
+  }
+
+  # Collect the registers that drive the configuration pins
+  set registers {}
+  set pin_y {}
+  foreach iterm [$partition getITerms] {
+    if {![string match cfg_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "channels: no register drives the configuration pins of [$partition getName]"
+  }
+
+  # Take the macro whose rows lie nearest the pins
+  set middle [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+  set nearest {}
+  foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+      continue
+    }
+    set macro_box [$macro getBBox]
+    set distance [expr {max(0, [$macro_box yMin] - $middle, $middle - [$macro_box yMax])}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $macro
+      set nearest_distance $distance
+    }
+  }
+  dict lappend config_registers [$nearest getName] {*}$registers
+}
+
+# Make one region for each macro, since the placer fails on registers of overlapping regions
+foreach macro_name [dict keys $config_registers] {
+  set macro_box [[$block findInst $macro_name] getBBox]
+  set region_box [list [[$block getCoreArea] xMin] [expr {[$macro_box yMin] + 2 * $row_height}] \
+    $column_x0 [expr {[$macro_box yMax] - $row_height}]]
+  set name "config_$macro_name"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$region_box
+  set group [odb::dbGroup_create $region $name]
+  set registers [lsort -unique [dict get $config_registers $macro_name]]
+  foreach register $registers {
+    $group addInst $register
+  }
+  incr config_regions
+  puts [format "channels: %d configuration registers beside %s, %s" [llength $registers] $macro_name \
+    [lmap value $region_box {format %.2f [expr {double($value) / $dbu}]}]]
+}
+if {$config_regions == 0} {
+  error "channels: no partition east of the macro column"
+}
