@@ -38,10 +38,12 @@ WEST_PIN_STEP = 8
 # The pin nets of a facing pair leave their channel at its east end, where the detector logic
 # meets it. With 250 um to the east and gaps of 15 um at the core's edges and 20 um between the
 # pairs, the global route overflowed by up to 127 tracks at those mouths. Moving the column 50 um
-# west and giving the edge gaps to the channels left none.
+# west and giving the edge gaps to the channels left none. Once the detectors settled west of the
+# column, the west mouths filled to 106% of what detailed routing fills. Each channel now takes one
+# more gcell row, from the gap at the core's north edge and from the gap between the pairs.
 MACRO_EAST_STRIP = 300.0
-MACRO_EDGE_GAP = 5.0
-MACRO_BACK_GAP = 10.0
+MACRO_EDGE_GAP = 1.0
+MACRO_BACK_GAP = 4.0
 MACRO_PIN_HALO = 15.0
 MACRO_HALO = 10.0
 
