@@ -20,16 +20,16 @@ rsd_top,bench_burst_rate_pct,100
 rsd_top,bench_decode_latency_cycles,47
 rsd_top,bench_workload_from_ns,34684
 rsd_top,bench_workload_to_ns,54109
-rsd_top,cell_area_um2,580113
+rsd_top,cell_area_um2,579060
 rsd_top,core_area_um2,3.60459e+06
 rsd_top,die_area_um2,1.07068e+07
 rsd_top,excepted_endpoints,33200
 rsd_top,exceptions,20
-rsd_top,hold_slack_ns,0.038014
+rsd_top,hold_slack_ns,0.045739
 rsd_top,max_delays_ns,56.575
 rsd_top,period_ns,8.695
-rsd_top,power_mw,60.0915
-rsd_top,setup_slack_ns,1.23242
+rsd_top,power_mw,60.2441
+rsd_top,setup_slack_ns,1.30715
 rsd_top,synth_cells,16452
 rsd_top,timed_endpoints,70909
-rsd_top,wire_length_um,2.40053e+06
+rsd_top,wire_length_um,2.3972e+06
