@@ -499,3 +499,30 @@ in both columns and orientations.
        pin's own layer reaches.
      - ``make antenna-check-tests`` (both strips fail the deck, and a plate
        at the edge fails the generator); Release 1.3: the three own checks that failed
+   * - H28
+     - The top's tightest global-route area stayed at 110% of what detailed
+       routing can fill, at the west mouths of the channels between facing
+       macros. Besides both macros' read and write data, those mouths carried
+       nets that only pass the column: the configuration of ``u_line1`` and
+       ``u_line2``, whose registers lay west of the column at a channel's
+       height, and read-back nets between the line counters east of the column
+       and the logic west of it.
+     - medium
+     - The configuration registers of partitions east of the column are
+       placed beside the top macro, so their nets cross over it on Metal5, the
+       strips beside the column hold no cells, repeaters of passing nets move
+       out of the channels after the clock tree stage, and each channel takes
+       one more gcell row from the gaps beside the macros. The tightest area
+       is 100%, with no gcell edge over.
+     - The top's global routing log in every layout run; Release 1.4
+   * - H29
+     - The gate check's late clock bad input named one leaf buffer of the
+       top's clock tree, ``clkbuf_leaf_85_clk``. The tree of the release 1.4
+       layout has no buffer of that name, so the edit changed nothing and the
+       bad-input test stopped.
+     - low
+     - The case takes the leaf buffer of ``clk`` that drives the most flops
+       from the SDF of each layout, and the check still fails on an edit that
+       changes nothing.
+     - ``make gate-check-tests`` (the capture test with delays fails on the
+       late leaf); Release 1.4

@@ -112,8 +112,11 @@ gate-check-tests: $(GATE_TOP_INPUT) flat-sdf
 	  scan $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_shared_limit.sed)
 	$(call gate_expect_failure,sdf_data_setup,FAIL: 1 timing check violations, \
 	  mbist $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_data_setup.sed)
+	@mkdir -p $(GATE_BUILD)/check_tests
+	$(PYTHON) tests/gate/late_clock.py --sdf $(SDF_OUT)/slow.sdf --template tests/cases/gate_sdf_late_clock.sed \
+	  --out $(GATE_BUILD)/check_tests/late_clock.sed
 	$(call gate_expect_failure,sdf_late_clock,FAIL: [0-9]* unloaded bits differ from the run without delays, \
-	  capture $(GATE_TIMED_SLOW) --sdf-edit tests/cases/gate_sdf_late_clock.sed)
+	  capture $(GATE_TIMED_SLOW) --sdf-edit $(GATE_BUILD)/check_tests/late_clock.sed)
 	$(call gate_expect_failure,stray_line,FAIL: simulator line not understood: stray line, \
 	  mbist $(GATE_TIMED_CHIP) --timeout $(GATE_TIMED_TIMEOUT) --sdf $(SDF_OUT)/fast.sdf --sdf-value min \
 	  --options tests/cases/gate_stray_line.f)
