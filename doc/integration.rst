@@ -10,28 +10,33 @@ resets and test pins. Ports, registers and their behaviour are in the
 Bowhead-RSD interface document, and the design behind them is in the
 Bowhead-RSD specification.
 
-The block as described here is release 1.3. It keeps the RTL, outline,
-floorplan, pins and supply taps of release 1.2 and lays out both levels again
-to recover area, margin and power. The last hold repair of each level is an ECO
-on sign-off's parasitics, the SRAM read data registers sit at the macros'
-pins, the clock trees are built with buffers only and aim their leaves at a
-slower slew, every input of the top carries an antenna diode, and the Activ
-fill reaches closer to the cells. Each change is described in its section
-below.
+The block as described here is release 1.4. It keeps the RTL, the partition's
+layout, the outline, pins and supply taps of release 1.3 and lays out the top
+again, so that its global route meets its goal: each capture channel between
+facing macros is one gcell row taller, and the nets that only pass the macro
+column cross over the macros (see SRAM read paths). Release 1.3 laid out both
+levels again to recover area, margin and power. The last hold repair of each
+level is an ECO on sign-off's parasitics, the SRAM read data registers sit at
+the macros' pins, the clock trees are built with buffers only and aim their
+leaves at a slower slew, every input of the top carries an antenna diode, and
+the Activ fill reaches closer to the cells. Each change is described in its
+section below.
 
-The release 1.3 build is ``make signoff`` of commit 60db6b3 from a clean
+The release 1.4 build is ``make signoff`` of commit ac7aa5c from a clean
 checkout. Its partition sign-off passed every check. The top's sign-off passed
 30 checks and stays open on ``drc``, where the kit's density deck flags the
 windows that cross the notch with 33 markers under six rules. These six rules
 are still the only rows in ``signoff/pending``, and ``make density-windows``
 stands in for them (see Density across the notch). The run records of the
-repository (Release 1.3) give the verdicts of ``make signoff`` and ``signoff
-run --release`` at both levels, their main figures and durations.
+repository (Release 1.4, Release 1.3) give the verdicts of ``make signoff``
+and ``signoff run --release`` at both levels, their main figures and
+durations.
 
 The fill lies in the GDS alone, so the LEF, Liberty, netlist and SPEF views
-and every sign-off figure are those of the routed layouts without fill. Every
-figure below comes from ``make signoff`` of 60db6b3 (release 1.3) unless the
-text names another run.
+and every sign-off figure are those of the routed layouts without fill. A
+figure below comes from ``make signoff`` of ac7aa5c (release 1.4) where the
+text names release 1.4 or gives no release, and from that of 60db6b3 (release
+1.3) where it names release 1.3. The partition's layout is the same in both.
 
 
 Outline and placement
@@ -41,7 +46,7 @@ The block is an L. Its bounding box is 3,322.00 x 3,223.00 um with the origin
 at the southwest corner, and the FFT engine owns the notch at the southeast
 corner. The figures below are read from the routed top
 (``build/rsd_top/final/6_final.def``, written by ``make top-route`` inside
-``make signoff``) of the release 1.3 build.
+``make signoff``) of the release 1.4 build.
 
 ===========================  ==============================================
 Item                         Value
@@ -133,26 +138,26 @@ below. The positions are those of the routed top and of the top's sign-off
 configuration.
 
 The drop and current density limits apply at 1.25 times the peak workload's
-power. The workload draws more at the fast corner (239.1 mW, against
-190.3 mW at the typical corner), so ``make grid`` solves the grid at 1.25
-times the fast corner's power, 298.9 mW, drawn from the nominal 1.20 V. The
-currents below are those of its grid report.
+power. The workload draws more at the fast corner (239.9 mW, against
+190.9 mW at the typical corner), so ``make grid`` solves the grid at 1.25
+times the fast corner's power, 299.9 mW, drawn from the nominal 1.20 V. The
+currents below are those of its grid report (release 1.4).
 
 ====  ========  =========  ===========  ============  ============
 Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
 ====  ========  =========  ===========  ============  ============
-VDD   168       TopMetal2  30 x 30      36.1          28.9
-VSS   500       TopMetal2  30 x 30      64.4          51.5
-VDD   832       TopMetal2  30 x 30      59.5          47.6
-VSS   1,164     TopMetal2  30 x 30      58.3          46.7
-VDD   1,496     TopMetal2  30 x 30      47.5          38.0
-VSS   1,828     TopMetal2  30 x 30      40.4          32.3
-VDD   2,160     TopMetal2  30 x 30      44.0          35.2
+VDD   168       TopMetal2  30 x 30      35.8          28.7
+VSS   500       TopMetal2  30 x 30      64.1          51.3
+VDD   832       TopMetal2  30 x 30      59.7          47.8
+VSS   1,164     TopMetal2  30 x 30      59.0          47.2
+VDD   1,496     TopMetal2  30 x 30      48.2          38.6
+VSS   1,828     TopMetal2  30 x 30      40.8          32.7
+VDD   2,160     TopMetal2  30 x 30      44.1          35.3
 VSS   2,492     TopMetal2  30 x 30      49.5          39.6
 VDD   2,824     TopMetal2  30 x 30      62.0          49.6
 VSS   3,156     TopMetal2  30 x 30      36.5          29.2
-VDD   sum                               249.1         199.3
-VSS   sum                               249.1         199.3
+VDD   sum                               249.9         199.9
+VSS   sum                               249.9         199.9
 ====  ========  =========  ===========  ============  ============
 
 Drop and current density
@@ -167,8 +172,8 @@ The current density limit is 70%.
 =====  ======================  ======================  ======================
 Rail   Partition (of 0.75%)    Top (of 1.25%)          Total (of 2%)
 =====  ======================  ======================  ======================
-VDD    1.731 mV, 0.144%        10.346 mV, 0.862%       12.046 mV, 1.004%
-VSS    1.860 mV, 0.155%        12.345 mV, 1.029%       14.165 mV, 1.180%
+VDD    1.731 mV, 0.144%        10.404 mV, 0.867%       12.104 mV, 1.009%
+VSS    1.860 mV, 0.155%        12.375 mV, 1.031%       14.194 mV, 1.183%
 =====  ======================  ======================  ======================
 
 The worst total is on VSS, in the region of the tap at x = 500 um, which
@@ -178,8 +183,9 @@ memory's power from the Liberty energy of its counted accesses in the workload
 window, which gives a partition 42.6 mW at the typical corner against the
 sign-off command's 11.87 mW for the same run, so its drops are on the safe
 side. Sign-off's own static drop at the workload's power is 0.315 mV (0.026%)
-in a partition and 2.47 mV (0.206%) at the top. Release 1.3 lowers the peak
-workload's power, mostly in the clock trees (see Clocks and resets).
+in a partition and 2.50 mV (0.208%) at the top. Release 1.3 lowered the peak
+workload's power, mostly in the clock trees (see Clocks and resets), and
+release 1.4 raised the top's by 0.63 mW at its new placement.
 
 Power in scan shift
 -------------------
@@ -194,16 +200,16 @@ one full load of the longest chain.
 Part                Shift, fast corner  Grid's load
 ==================  ==================  ==================
 each partition      29.9 to 31.2 mW     66.9 to 67.2 mW
-top's own logic     49.9 mW             30.9 mW
-block               171.4 mW            298.9 mW
+top's own logic     49.8 mW             31.9 mW
+block               171.4 mW            299.9 mW
 ==================  ==================  ==================
 
 The block draws 57% of the grid's load in shift. The top's own cells and
-macros draw 1.62 times their share, with all 209 clock gates open, so the grid
+macros draw 1.56 times their share, with all 209 clock gates open, so the grid
 is solved again with each level at its shift power. Every drop stays below
-the same drop at the grid's load, 0.629% on VDD and 0.724% on VSS in total
-against 1.004% and 1.180%, and the highest current density is 22.1% of the
-70% limit.
+the same drop at the grid's load, 0.627% on VDD and 0.721% on VSS in total
+against 1.009% and 1.183%, and the highest current density is 18.6% of the
+70% limit (release 1.4).
 
 You need nothing beyond the shift mode as specified. All 20 chains can shift
 at once at 25 MHz on both clocks. The margin does not allow a faster shift
@@ -249,11 +255,11 @@ top-tm2-final`` found no TopMetal2 spacing fault on the routed top.
 The top's global route keeps every track of Metal3 and Metal5, which carry the
 SRAM read data out of the channels between the macros (see Port budgets),
 and a quarter of Metal2 back. Global placement aims its routing demand at 0.85
-of capacity. In the release 1.3 build the global route ends with no gcell edge
-over its capacity, and its tightest area, at (576.0, 1,857.6) um, is at 110% of
-what detailed routing can fill, against a goal of 100%. Detailed routing ended
-with no violation. An ECO that adds wiring in the top core therefore still has
-little room there.
+of capacity. In the release 1.4 build the global route ends with no gcell edge
+over its capacity, and its tightest area, at (561.6, 1,267.2) um at the west
+mouth of the lower capture channel, is at 100% of what detailed routing can
+fill, the goal. Detailed routing ended with no violation. An ECO that adds
+wiring at the mouths of the capture channels has no room there.
 
 
 Metal fill and density
@@ -644,24 +650,25 @@ at both levels. The worst slacks of the block are these:
 Check                       Top (sign-off)       Partition            Flat
                                                  (sign-off)           (``make flat-timing``)
 ==========================  ===================  ===================  ======================
-setup, slow corner          +1.232 ns            +1.328 ns            +1.231 ns
-hold, fast corner           +0.038 ns            +0.028 ns            +0.028 ns
-shift setup, slow           +3.147 ns            +29.001 ns           +3.145 ns
-capture setup, slow         +3.147 ns            +30.320 ns           +3.145 ns
-capture hold, fast          +0.038 ns            +0.028 ns            +0.028 ns
-capture removal, fast       +0.053 ns            +0.069 ns            +0.053 ns
+setup, slow corner          +1.307 ns            +1.328 ns            +1.305 ns
+hold, fast corner           +0.046 ns            +0.028 ns            +0.028 ns
+shift setup, slow           +2.630 ns            +29.001 ns           +2.629 ns
+capture setup, slow         +2.630 ns            +30.320 ns           +2.629 ns
+capture hold, fast          +0.046 ns            +0.028 ns            +0.028 ns
+capture removal, fast       +0.119 ns            +0.069 ns            +0.120 ns
 ==========================  ===================  ===================  ======================
 
 The figures come from the sign-off reports and from ``make flat-timing`` of
-the release 1.3 build. Sign-off timed ``func``, ``shift``, ``capture`` and
+the release 1.4 build. Sign-off timed ``func``, ``shift``, ``capture`` and
 ``bist`` at the slow, typical and fast corners, and flat timing at the slow
 and fast corners. ``bist`` gives the figures of ``func``. The top's worst hold
-path in every mode is the write data of ``u_detect1.mem_wdata[57]`` into its
-reference macro, and its worst removal is that of ``rst_n`` at
-``u_clk_rst_sync.meta``. The shift and capture setup of the top is set by the
+path in every mode is a scan path inside a detector, ``u_detect1.ready`` into
+the scan input of ``u_detect1.tone[0]``, and its worst removal is that of
+``presetn`` at ``u_pclk_rst_sync.meta``. The shift and capture setup of the top is set by the
 8.4 ns bound between the clocks, from ``u_regs.snap_clear`` to a line
-counter. In release 1.2 the top's worst setup was +0.878 ns and its capture
-hold +0.073 ns, removal of ``presetn`` at ``u_pclk_rst_sync``.
+counter. In release 1.3 the top's worst setup was +1.232 ns and its capture
+removal +0.053 ns, of ``rst_n`` at ``u_clk_rst_sync``; in release 1.2 the
+worst setup was +0.878 ns.
 
 The partition's worst setup path is the read of ``u_tag.u_store.u_macro``
 into ``u_tag.u_store.rdata[60]``, and its worst hold path in every mode the
@@ -674,11 +681,11 @@ capture hold +0.014 ns, at the same synchronizer.
 The top's sign-off times the partitions by their Liberty views, so its figures
 leave out the paths inside them. Flat timing (``make flat-timing``) reads both
 levels on sign-off's parasitics, in every mode. Across the partition boundary
-the worst slacks at the slow corner are +3.789 ns setup and +0.742 ns hold into
-the partitions and +3.216 and +0.589 ns out of them, and hold at the fast
-corner is +0.249 ns in and +0.172 ns out. Through the top's wiring, flat
-timing gives ``rst_n`` a worst removal of +0.053 ns and ``presetn`` +0.174 ns,
-both at the fast corner in capture.
+the worst slacks at the slow corner are +3.215 ns setup and +0.770 ns hold into
+the partitions and +3.843 and +0.394 ns out of them, and hold at the fast
+corner is +0.209 ns in and +0.134 ns out (release 1.4). Through the top's
+wiring, flat timing gives ``rst_n`` a worst removal of +0.168 ns and
+``presetn`` +0.120 ns, both at the fast corner in capture.
 
 SRAM read paths
 ---------------
@@ -692,12 +699,18 @@ and its register and on a register more than 150 um from its pin. In release
 1.2 every read net of the top carried a buffer, and the worst path ran from
 ``u_detect2.u_ref.u_macro/A_DOUT[45]`` through a buffer driving 54 fF to its
 register. The top's worst setup path now runs straight from
-``u_detect1.u_ref.u_macro/A_DOUT[12]`` into ``u_detect1.u_ref.rdata[12]``, on
-a net of 12.8 fF.
+``u_detect3.u_ref.u_macro/A_DOUT[47]`` into ``u_detect3.u_ref.rdata[47]``, on
+a net of 13.2 fF (release 1.4).
 
 At the top, the registers of two facing macros share the channel between
 them. A soft keep-out holds other logic out of each such channel, and the
-detectors' read data leaves it at its west end.
+detectors' read data leaves it at its west end. From release 1.4 each channel
+is 121.4 um tall, the strips between the outer macros and ``u_line0`` and
+``u_line3`` are hard keep-outs, and the registers that drive the
+configuration pins of ``u_line1`` and ``u_line2`` stand west of the column
+beside ``u_detect0``'s macro, so that their nets cross over it on Metal5. The
+top's global route then ends with its tightest area at 100% of what detailed
+routing can fill (``runs/top_congestion_1_4.rst``).
 
 Hold repair
 -----------
@@ -715,17 +728,17 @@ changed nets are routed again, and the next pass extracts and times again.
 The repairs at the clock tree and at global route now keep margins of 0 and
 -0.01 ns on the layout's estimates and leave the rest to the ECO.
 
-The hold cells of release 1.2 and of the release 1.3 build, as buffers added
-plus cells resized:
+The hold cells of release 1.2 and of the release 1.3 and 1.4 builds, as
+buffers added plus cells resized (the partition is the same in 1.3 and 1.4):
 
-==============  ================  ================  ================  ================
-Repair          Partition, 1.2    Partition, 1.3    Top, 1.2          Top, 1.3
-==============  ================  ================  ================  ================
-clock tree      194 + 11          161 + 2           685 + 31          457 + 49
-global route    51 + 43           0 + 0             269 + 170         173 + 53
-ECO             none              4 (2 passes)      982 + 79          1 (1 pass)
-cells added     245               165               1,936             631
-==============  ================  ================  ================  ================
+==============  ================  ================  ================  ================  ================
+Repair          Partition, 1.2    Partition, 1.3    Top, 1.2          Top, 1.3          Top, 1.4
+==============  ================  ================  ================  ================  ================
+clock tree      194 + 11          161 + 2           685 + 31          457 + 49          535 + 39
+global route    51 + 43           0 + 0             269 + 170         173 + 53          85 + 147
+ECO             none              4 (2 passes)      982 + 79          1 (1 pass)        3 (1 pass)
+cells added     245               165               1,936             631               623
+==============  ================  ================  ================  ================  ================
 
 The ECO's cells are counted as cells added. The counts of release 1.2 are from
 the record Hold repair on sign-off's parasitics.
@@ -809,16 +822,16 @@ capture they are timed as inputs against ``clk`` and ``pclk`` with a budget of
 them over the capture pulse.
 
 Sign-off times capture at both levels with setup at the slow corner and hold
-at the fast one. In the release 1.3 build the top met both with setup
-+3.147 ns, set by the 8.4 ns bound between the clocks, and hold +0.038 ns.
+at the fast one. In the release 1.4 build the top met both with setup
++2.630 ns, set by the 8.4 ns bound between the clocks, and hold +0.046 ns.
 Its removal checks at the reset synchronizers, which capture adds, end at
-+0.053 ns for ``rst_n`` and +0.174 ns for ``presetn``, above the hold ECO's
++0.168 ns for ``rst_n`` and +0.119 ns for ``presetn``, above the hold ECO's
 margin. The top's sign-off reads the partitions' timing view, which is
 written with ``test_mode`` at 0, so the test-mode paths across the partition
 boundary are covered by flat timing of the top with its partitions in
-``shift`` and capture. Flat timing gave capture setup +3.145 ns at slow and
-hold +0.028 ns at fast, and boundary hold of +0.249 ns into and +0.172 ns out
-of the partitions at fast.
+``shift`` and capture. Flat timing gave capture setup +2.629 ns at slow and
+hold +0.028 ns at fast, and boundary hold of +0.209 ns into and +0.134 ns out
+of the partitions at fast (release 1.4).
 
 Capture runs at 25 MHz only. At-speed capture at 115 MHz needs an on-chip
 clock controller, which the block does not have, so delay faults are not
@@ -1061,15 +1074,15 @@ Known weaknesses and what was not checked
 
 These are not fixed. The list that the project keeps is in the README.
 
-* The top's global route ends with no gcell edge over its capacity, but its
-  tightest area, at (576.0, 1,857.6) um, is at 110% of what detailed routing
-  can fill, against a goal of 100% (release 1.3 build). An ECO that adds
-  wiring in the top core may overflow there.
+* The top's global route ends with no gcell edge over its capacity and its
+  tightest area, at (561.6, 1,267.2) um, at 100% of what detailed routing can
+  fill, the goal, with no margin (release 1.4 build). An ECO that adds wiring
+  at the mouths of the capture channels may overflow there.
 * The grid report uses the flow's single extraction, not a minimum and a
   maximum RC. Flat timing reads each level's sign-off parasitics at each corner.
 * The SDC sets no clock-path slew limit. Sign-off's ``clocks`` check holds
   clock-pin slew to 150 ps at the typical corner, and the top's worst is
-  128.3 ps (105.3 ps in the partition). The clock trees now aim their leaves
+  126.3 ps (105.3 ps in the partition). The clock trees now aim their leaves
   at 0.2 ns at the slow corner.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.

@@ -1015,6 +1015,25 @@ has 190 tracks on Metal3 and Metal5, and the first global route of the top
 overflowed by 1,123 tracks there. With the corner window the top's global route
 has no overflow.
 
+Capture channels
+----------------
+
+The four reference macros stand in one column 300 um west of the top core's
+east edge. Each facing pair shares the channel between its pin edges, which
+holds the capture registers of both macros in fences beside the pins. The
+read and write data of both macros leave the channel at its west end towards
+the detectors, and the macros cover Metal1 to Metal4, so the channel's mouth
+is the only way out on the horizontal layers. The gaps beside the macros are
+kept small for that reason: 0.8 um at the top core's north edge, 4.5 um at its
+south edge and 7.1 um between the pairs, which leaves each channel 121.4 um
+(about 17 gcell rows) tall.
+
+Nets that only pass the column cross it over the macros on Metal5. The
+registers that drive the configuration pins of ``u_line1`` and ``u_line2``
+are placed west of the column beside the top macro, so that their nets to
+the partitions' west edges cross over it, and the strips between the outer
+macros and the partitions beyond them hold no cells.
+
 
 Power grid
 ==========
