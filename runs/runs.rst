@@ -114,4 +114,11 @@ top      60db6b3                  make signoff, clean checkout: SIGNOFF OPEN 30 
 both     60db6b3                  hold cells 165 (partition) and 631 (top), ECO 4 and 1; setup +1.328 and +1.232 ns, hold +0.028 and +0.038 ns; peak power 190.28 mW typical (release_1_3)
 top      60db6b3 layout           signoff 1.6d, --only drc: the same 33 markers under the six tool rows, 2,605 s (release_1_3_checks)
 both     9cb722a                  make signoff, clean checkout: same layouts byte for byte, line SIGNOFF PASS, top SIGNOFF OPEN (six tool rows), every own script and bad input passes, exit 0, 181 minutes (release_1_3_checks)
+top      49846a0 layout           global route: tightest area 106% at the lower capture channel's west mouth, 0 edges over (top_congestion_1_4)
+top      2a881bc layout           global route: tightest area 100%, 0 edges over; --only slack setup +1.307 ns, hold +0.046 ns; floorplan check PASS (top_congestion_1_4)
+top      ac7aa5c                  --record of size, placement, routing, slack, constrained, exceptions, bench and power on the release layout: sign-off power 60.24 mW (release_1_4)
+line     ac7aa5c                  make signoff, clean checkout: SIGNOFF PASS 30 passed, layout byte for byte release 1.3's; --release SIGNOFF PASS 30 passed, 13 minutes (release_1_4)
+top      ac7aa5c                  make signoff, clean checkout: SIGNOFF OPEN 30 passed, open drc (six tool rows, 33 markers); --release SIGNOFF FAIL on the same rows, 54 minutes; make density-windows PASS (release_1_4)
+both     ac7aa5c                  make signoff exit 2 after 159 minutes, naming gate-check-tests (the late clock case named a buffer absent from the new tree); every other own script and bad input passes; peak power 190.91 mW typical (release_1_4)
+both     62d362d, 1.4 build       make gate-check-tests: the late clock case on clkbuf_leaf_46_clk fails with 1,868 bits differing; all fifteen bad inputs fail (release_1_4)
 =======  =======================  ==================================================

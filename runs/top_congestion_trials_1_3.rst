@@ -1,9 +1,10 @@
 Tightest global-route area of the top, trials after release 1.3
 ================================================================
 
-These are trials for the next release. None of them is adopted, and the
-release 1.3 layouts stay as they are. The trials' hooks and keep-outs are
-kept out of this branch, so the commits named below are not in its history.
+These were trials after release 1.3, whose layouts stayed as they were.
+Release 1.4 adopts trial 3's changes together with two more
+(``runs/top_congestion_1_4.rst``), in commits f0e1abc and 49846a0. The trial
+commits named below are not in this history.
 Each trial is a full layout of the top from the partition views and netlist
 of release 1.3 (commit 60db6b3), built with ``make THREADS=4 top-route`` in a
 separate checkout and judged by its global route stage and by ``signoff run
