@@ -19,70 +19,69 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Release 1.3 is commit 60db6b3. From a clean checkout of it, `make signoff`
+Release 1.4 is commit ac7aa5c. From a clean checkout of it, `make signoff`
 built both levels to GDS with their fill, ran the sign-off command on the
 partition and then on the top, and ran the project's own scripts, and `signoff
-run --release` followed at both levels (`runs/release_1_3.rst`). The partition
-is signed off: SIGNOFF PASS from `make signoff` and from `--release`. The top
-is not. It passes every check but `drc`, where the kit's density deck flags
-the 800 um windows that cross the notch, because it counts their part outside
-the L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, as
-in release 1.2, `make density-windows` measures the windows inside the L in
-their place, and the top's run in `make signoff` is SIGNOFF OPEN. Its
-`--release` run fails on the same `drc` items, since a release run allows no
-open row. Three of the project's own scripts failed in `make signoff`: the
-gate simulation with delays at the slow corner in scan shift, and the
-bad-input tests of the antenna deck and of the views' read-back. Each was a
-fault of the check, not of the layouts, and commits 2e162b6, bb3dfcc and
-9cb722a mend them with the layouts unchanged
-(`runs/release_1_3_checks.rst`). `make signoff` from a clean checkout of
-9cb722a then rebuilt the same layouts byte for byte and exited 0: every own
-script passes and fails on its bad inputs, the partition is SIGNOFF PASS and
-the top SIGNOFF OPEN on the same `tool:` rows. The density rows were tried
-again with sign-off 1.6d, which flags the same 33 markers.
-The figures below come from those runs unless a row names another. The
-commits after 60db6b3 add the run records, this file and the mended checks,
-and none of them changes a layout.
+run --release` followed at both levels (`runs/release_1_4.rst`). The partition
+is signed off: SIGNOFF PASS from `make signoff` and from `--release`, on a
+layout byte for byte that of release 1.3. The top is not. It passes every
+check but `drc`, where the kit's density deck flags the 800 um windows that
+cross the notch, because it counts their part outside the L as empty. Those
+six rules stand in `signoff/pending` as `tool:` rows, as in releases 1.2 and
+1.3, `make density-windows` measures the windows inside the L in their place,
+and the top's run in `make signoff` is SIGNOFF OPEN. Its `--release` run fails
+on the same `drc` items, since a release run allows no open row. One of the
+project's own bad-input tests failed in `make signoff`: the gate check's late
+clock case named a clock buffer that the new top's tree does not have. Commit
+62d362d takes that buffer from each layout's SDF, and `make gate-check-tests`
+then passed on the release build (`runs/runs.rst`). The figures below come
+from those runs unless a row names another. The commits after ac7aa5c add the
+run records, this file and the mended bad input, and none of them changes a
+layout.
 
-Release 1.3 keeps the RTL, outline and floorplan of release 1.2 and lays both
-levels out again to recover area, hold margin and power: the last hold repair
-of each level is an ECO on sign-off's parasitics, the SRAM capture registers
-are fenced at the macro pins, the clock trees aim their leaves at a 0.2 ns
-slew, every input of the top has an antenna diode, the partition's abstract
-gives every pin its antenna totals, and the fill keeps global Activ clear of
-its minimum.
+Release 1.4 keeps the RTL, the partition and the outline of release 1.3 and
+lays the top out again so that its tightest global-route area meets the goal
+of 100%: each channel between facing macros takes one more gcell row from the
+gaps beside the macros, the registers that drive the configuration pins of
+`u_line1` and `u_line2` stand beside the top macro so that their nets cross
+over it, and the strips beside the macro column hold no cells
+(`runs/top_congestion_1_4.rst`). Release 1.3 made the last hold repair of each
+level an ECO on sign-off's parasitics, fenced the SRAM capture registers at
+the macro pins, aimed the clock trees' leaves at a 0.2 ns slew, put an antenna
+diode at every input of the top, gave every pin of the partition's abstract
+its antenna totals, and kept global Activ clear of its minimum.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.328 ns, top +1.232 ns (top timed on the partition's views; an SRAM read straight into its register at both), TNS 0, every mode; flat +1.231 ns | sign-off `slack`, `make flat-timing` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.028 ns, top +0.038 ns, flat +0.028 ns, in every mode; capture's reset removal +0.069 ns (partition) and +0.053 ns (top) | sign-off `slack`, `make flat-timing` |
-| Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 631 cells (1.2: 1,936), of which the ECO after routing added 1; partition 165 (1.2: 245) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.328 ns, top +1.307 ns (top timed on the partition's views; an SRAM read straight into its register at both), TNS 0, every mode; flat +1.305 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.028 ns, top +0.046 ns, flat +0.028 ns, in every mode; capture's reset removal +0.069 ns (partition) and +0.119 ns (top) | sign-off `slack`, `make flat-timing` |
+| Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 623 cells (1.2: 1,936), of which the ECO after routing added 3; partition 165 (1.2: 245) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
 | SRAM read paths | release 1.3: no buffer between a macro's read pin and its capture register | every read pin drives its register directly, within 150 um, at both levels | `make capture-check` (`runs/capture_fences.rst`) |
-| Peak workload power | release 1.3: no rise, savings as listed, within a tenth | 190.28 mW at typical (1.2: 196.22 mW) and 239.13 mW at fast (246.42 mW) by the grid report's count, a fall of 5.94 mW against 4.77 mW listed (1.25 times, open); the rest measured by class and mechanism; sign-off's `power` 11.87 mW a partition, 60.09 mW the top with its partitions | `make grid`, sign-off `power`, `make power-attribution` (`runs/release_1_3.rst`, `runs/power_attribution_1_3.rst`) |
+| Peak workload power | release 1.3: no rise, savings as listed, within a tenth | 190.91 mW at typical (1.2: 196.22 mW, 1.3: 190.28 mW) and 239.89 mW at fast (246.42 mW) by the grid report's count, a fall of 5.31 mW against 4.77 mW listed (1.11 times, open); release 1.4 lists no saving and rose 0.63 mW in the top's logic at its new placement; sign-off's `power` 11.87 mW a partition, 60.24 mW the top with its partitions | `make grid`, sign-off `power`, `make recovery` (`runs/release_1_4.rst`, `runs/power_attribution_1_3.rst`) |
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
-| Scan shift | 25 MHz | met at both levels and flat (top +3.147 ns, flat +3.145 ns at slow) | sign-off `slack`, `make flat-timing` |
-| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +3.147 / +0.038 ns, flat +3.145 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
-| Power in scan shift | at most the grid's load, 298.9 mW (1.25 x peak, fast corner) | 171.4 mW at fast, 57% of the load; the top's own logic 49.9 mW, 1.62 x its share; grid solved at shift power, worst total drop 0.724% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
+| Scan shift | 25 MHz | met at both levels and flat (top +2.630 ns, flat +2.629 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +2.630 / +0.046 ns, flat +2.629 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
+| Power in scan shift | at most the grid's load, 298.9 mW (1.25 x peak, fast corner) | 171.4 mW at fast, 57% of the load of 299.9 mW; the top's own logic 49.8 mW, 1.56 x its share; grid solved at shift power, worst total drop 0.721% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
-| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.016 ns setup and +0.002 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.004 ns; every bad input fails (commit bb3dfcc) | `make views-readback`, `make views-check-tests` |
+| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.007 ns setup and +0.003 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.006 ns; every bad input fails | `make views-readback`, `make views-check-tests` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
 | Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
 | Top cells | planned 11,000 own logic, limit 22,000 | 16,452 synthesized (6,495 registers) | sign-off `size` |
 | Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2 | sign-off `goals` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route with no gcell edge over, its tightest area at 110% of what detailed routing can fill (goal 100%, open); the partition's global route one gcell edge one track over, cleared by detailed routing | flow logs (`runs/top_congestion.rst`) |
+| Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route with no gcell edge over, its tightest area at 100% of what detailed routing can fill (release 1.3: 110%); the partition's global route one gcell edge one track over, cleared by detailed routing | flow logs (`runs/top_congestion_1_4.rst`) |
 | DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 33 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
-| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.37%, GatPoly 21.81%, Metal1 to Metal5 36.39 to 42.89%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.4 to 53.7% inside the L (six `tool:` rows, 33 markers); fill keep-outs pass (652,105 shapes on nine layers); global Activ 36.36% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
-| Timing with the fill | setup and hold stay closed | worst setup at slow from +1.231 to +1.208 ns flat and from +1.327 to +1.273 ns in the partition; worst hold at fast from +0.028 to +0.029 ns flat and to +0.036 ns in the partition; net capacitance at slow +9.5% (partition) and +9.3% (top) | `make fill-timing` |
-| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 587.4 s, top with the partitions merged 1,182.1 s; a diode at each of the top's 183 inputs (highest ratio 1,469.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the strips of both bad inputs fail the deck (commit 9cb722a) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
-| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.18% (VSS, `u_line3`); partition at most 0.155% of its 0.75%, top 1.03% of its 1.25% at `u_line3`'s pins, at 1.25 x the fast corner's 239.1 mW | `make grid` (`runs/grid_report.rst`) |
+| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.53%, GatPoly 21.68%, Metal1 to Metal5 36.47 to 42.49%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.5 to 53.7% inside the L (six `tool:` rows, 33 markers); fill keep-outs pass (652,062 shapes on nine layers); global Activ 36.53% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
+| Timing with the fill | setup and hold stay closed | worst setup at slow from +1.305 to +1.218 ns flat and from +1.327 to +1.273 ns in the partition; worst hold at fast from +0.028 to +0.039 ns flat and to +0.036 ns in the partition | `make fill-timing` |
+| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 576.9 s, top with the partitions merged 1,216.8 s; a diode at each of the top's 183 inputs (highest ratio 1,721.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the strips of both bad inputs fail the deck (commit 9cb722a) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.18% (VSS, `u_line3`); partition at most 0.155% of its 0.75%, top 1.03% of its 1.25% at `u_line3`'s pins, at 1.25 x the fast corner's 239.9 mW | `make grid` (`runs/grid_report.rst`) |
 | Current density | under 70% of the DC limit | at most 36.1% of the 70% limit (a partition's VSS Metal1 rail) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles (without delays) | `make gate-xstate` |
 | Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132; with one read bit stuck in a macro of each kind, `mbist_fail` set at its stated edge on RTL and both netlists | `make gate-mbist`, testbench `mbist_faults` |
-| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at both corners: BIST with 0 violations, the 20 chains unchanged in shift, 64,304 captured bits equal to the run without delays; every violation at a scan flop's D pin while it takes its scan input (6,768 in shift at slow, 2,147 of them placed by a second run's pin edges) | `make gate` at 2e162b6 on the release 1.3 build (`runs/release_1_3_checks.rst`) |
+| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at both corners: BIST with 0 violations, the 20 chains unchanged in shift, 64,304 captured bits equal to the run without delays; no violation at the slow corner, and every violation at the fast corner at a scan flop's D pin while it takes its scan input (864 in shift, 41,034 in capture) | `make gate` (`runs/release_1_4.rst`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels with no exclusion; the partition's bench plants a faulty macro as the top's does (`runs/partition_macro_faults.rst`) | sign-off `coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 30 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
@@ -95,13 +94,14 @@ antenna deck and the fill's timing; the grid at 1.25 times the new peak
 workload and at the shift power; scan and BIST on the routed chip without
 delays, and BIST, scan shift and capture with the delays of both corners;
 coverage, mutants, the frozen outline, and the hand-off views with their
-read-back against sign-off. Open: the six `tool:` rows of `signoff/pending`
-(the top's density windows across the notch), the top's tightest
-global-route area (110% against the goal of 100%), the power goal's tenth
-(the fall is 1.25 times the listed savings), and the other known weaknesses
-below. The run table and the records of the runs that decided something are in
-`runs/`, release 1.3 in `runs/release_1_3.rst`, the worst paths in
-`runs/worst_paths.rst`.
+read-back against sign-off; and, from release 1.4, the top's tightest
+global-route area at 100%. Open: the six `tool:` rows of `signoff/pending`
+(the top's density windows across the notch), the power goal's tenth (the fall
+from release 1.2 is 1.11 times the listed savings, after release 1.4's rise of
+0.63 mW), and the other known weaknesses below. The run table and the records
+of the runs that decided something are in `runs/`, release 1.4 in
+`runs/release_1_4.rst`, release 1.3 in `runs/release_1_3.rst`, the worst paths
+in `runs/worst_paths.rst`.
 
 ## Hand-off views
 
@@ -122,17 +122,21 @@ team.
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
-* The peak workload's power fell by 5.94 mW, 1.25 times the 4.77 mW listed
-  before the changes, not within a tenth. The rest was measured afterwards:
-  the registers' output wire at the new placement (-0.55 mW over the chip),
-  their clock pins at the slower leaves (-0.19 mW), and the setup repair's
-  other choices in the logic (`runs/power_attribution_1_3.rst`).
+* The peak workload's power is 5.31 mW below release 1.2's, 1.11 times the
+  4.77 mW that release 1.3 listed, not within a tenth. Release 1.3 fell by
+  5.94 mW, and the rest was measured afterwards: the registers' output wire at
+  the new placement (-0.55 mW over the chip), their clock pins at the slower
+  leaves (-0.19 mW), and the setup repair's other choices in the logic
+  (`runs/power_attribution_1_3.rst`). Release 1.4 listed no saving and rose by
+  0.63 mW, in the setup repair buffers on busy select nets of the top's
+  logic (+0.33 mW) and in that logic at its new placement (+0.20 mW)
+  (`runs/release_1_4.rst`).
 * The simulator's timing-check report names no data pin. Where a
   violation's limit fits a scan flop's D pin and another pin, the gate-level
   check places it by a second run of the bench that prints the pins' edges
   (`tests/gate/README.rst`).
 * The clock trees' leaves aim at 0.2 ns, and sign-off's `clocks` check holds
-  clock-pin slew to 150 ps at the typical corner: the top reads 128.3 ps and
+  clock-pin slew to 150 ps at the typical corner: the top reads 126.3 ps and
   the partition 105.3 ps.
 * Four mutants of the top survive, within the bar (`runs/release_1_1.rst`).
   Two change no output with `test_mode` low, which `make mutant-proofs`
@@ -148,19 +152,14 @@ by the sign-off tool, and are not fixed:
   and resets are not checked by that step.
 * The partition is 14% and the top's own logic 49% over their planned cell
   counts, within the limits (size table per module in the specification).
-* The top's global route ends with no gcell edge over its capacity, but its
-  tightest area is 110% of what detailed routing can fill, at (576.0,
-  1,857.6) um, against the goal of 100%. Metal3 and Metal5 keep every track
-  for the read data that leaves the capture channels, so the router fills
-  them close to their tracks there. Fences that moved the detectors or the
-  register file, and less capacity over the channels, made it worse in
-  trials (`runs/top_congestion.rst`). Three later trials, which moved the
-  passing nets' repeaters out of the capture channels and kept the strips
-  above and below the macro column free, reached 109% at best, since the
-  mouths of the capture channels carry about 24 wires a gcell row even when
-  spread evenly (`runs/top_congestion_trials_1_3.rst`, not adopted). The partition's global route ends with
-  one gcell edge one track over, and detailed routing clears it at both
-  levels.
+* The top's global route reaches the goal of 100% of what detailed routing
+  can fill with no margin, at the west mouth of the lower capture channel
+  (561.6, 1,267.2) um. Both capture channels end at the west, where the
+  detectors are, and carry the read and write data of two macros each, and
+  some read-back nets between the line counters east of the macro column and
+  the logic west of it still cross the column through them
+  (`runs/top_congestion_1_4.rst`). The partition's global route ends with one
+  gcell edge one track over, and detailed routing clears it at both levels.
 * The hold ECO's margin is 0.02 ns, with 5 ps of padding, on the parasitics
   that sign-off extracts. Fill moved single endpoints by 1 ps in its trials.
   The flow's repair at global route keeps -0.01 ns and repairs outright
@@ -174,7 +173,7 @@ by the sign-off tool, and are not fixed:
 * 288 of the partition's 2,810 flops take the ungated clock. 166 of them
   (configuration registers, constants derived from them, and the BIST
   controller) could be gated for about 0.7 mW a partition, but that needs an
-  RTL change, which release 1.3 does not make (`runs/clock_tree_power.rst`).
+  RTL change, which releases 1.3 and 1.4 do not make (`runs/clock_tree_power.rst`).
 * The top level's drop at 1.25 times the peak is 1.03% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
@@ -215,8 +214,8 @@ by the sign-off tool, and are not fixed:
   M1Fil.h to M5Fil.h), which stay open as `tool:` rows. `make
   density-windows` measures those windows inside the L. The global figures
   and every window inside the L pass the deck itself.
-* The top's sign-off `drc` took 3,175 s in `make signoff` with density and
-  the extra rules, and the partition's 1,067 s with the extra rules.
+* The top's sign-off `drc` took 3,382 s in `make signoff` with density and
+  the extra rules, and the partition's 1,188 s with the extra rules (release 1.4).
 * The filled GDS files carry KLayout's write date, so a rerun of a fill stage
   gives a file with other bytes. Sign-off's top run looks for a passing run of
   the partition on the same file, so rerun the partition's drc and lvs after
