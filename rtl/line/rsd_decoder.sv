@@ -7,6 +7,7 @@ module rsd_decoder #(
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        enable,
+  input  logic        derive,
   input  logic [7:0]  cfg_length,
   input  logic [4:0]  cfg_parity,
   input  logic        cw_valid,
@@ -67,14 +68,28 @@ module rsd_decoder #(
   logic       live;
   logic [7:0] length;
   logic [4:0] parity;
+  logic       derive_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+    end else begin
+      running <= enable;
+    end
+  end
+
+  rsd_cg u_derive_cg (
+    .clk     (clk),
+    .enable  (derive),
+    .test_en (test_mode),
+    .gclk    (derive_clk)
+  );
+
+  always_ff @(posedge derive_clk or negedge rst_n) begin
+    if (!rst_n) begin
       length <= 8'd0;
       parity <= 5'd0;
     end else begin
-      running <= enable;
       length <= cfg_length;
       parity <= cfg_parity;
     end

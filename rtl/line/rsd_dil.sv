@@ -5,6 +5,7 @@ module rsd_dil (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
+  input  logic        derive,
   input  logic [7:0]  cfg_ileave,
   input  logic [7:0]  cfg_depth,
   input  logic [12:0] cfg_delay,
@@ -84,6 +85,7 @@ module rsd_dil (
   logic [12:0] block_step;
   logic [7:0]  last_column;
   logic [2:0]  bank_bit;
+  logic        derive_clk;
 
   logic [12:0] fill_left;
   logic [7:0]  ahead_column;
@@ -139,7 +141,14 @@ module rsd_dil (
   assign depth_less  = cfg_depth - 8'd1;
   assign ileave_less = cfg_ileave - 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rsd_cg u_derive_cg (
+    .clk     (clk),
+    .enable  (derive),
+    .test_en (test_mode),
+    .gclk    (derive_clk)
+  );
+
+  always_ff @(posedge derive_clk or negedge rst_n) begin
     if (!rst_n) begin
       span_low    <= '0;
       span_high   <= '0;

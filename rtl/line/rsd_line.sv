@@ -55,6 +55,12 @@ module rsd_line (
   logic [4:0]  parity;
   logic [12:0] delay;
   logic        bist_mode;
+  logic        cfg_change;
+  logic        cfg_clk;
+  logic [1:0]  settle_count;
+  logic        derive;
+  logic [2:0]  bist_tail;
+  logic        bist_clk;
   logic [2:0]  enable_age;
   logic        active;
   logic        clear;
@@ -161,13 +167,6 @@ module rsd_line (
       verdict_valid  <= 1'b0;
       verdict_erased <= 1'b0;
       verdict_symbol <= '0;
-      enable         <= 1'b0;
-      ileave         <= '0;
-      depth          <= '0;
-      length         <= '0;
-      parity         <= '0;
-      delay          <= '0;
-      bist_mode      <= 1'b0;
     end else begin
       byte_valid     <= in_valid;
       byte_ready     <= in_ready;
@@ -177,15 +176,60 @@ module rsd_line (
       verdict_valid  <= vd_valid;
       verdict_erased <= vd_erased;
       verdict_symbol <= vd_symbol;
-      enable         <= cfg_enable;
-      ileave         <= cfg_ileave;
-      depth          <= cfg_depth;
-      length         <= cfg_length;
-      parity         <= cfg_parity;
-      delay          <= cfg_delay;
-      bist_mode      <= mbist_en;
     end
   end
+
+  // Load the configuration only when a pin differs from its register
+  assign cfg_change = (cfg_enable != enable)
+                    | (cfg_ileave != ileave)
+                    | (cfg_depth != depth)
+                    | (cfg_length != length)
+                    | (cfg_parity != parity)
+                    | (cfg_delay != delay)
+                    | (mbist_en != bist_mode);
+
+  rsd_cg u_cfg_cg (
+    .clk     (clk),
+    .enable  (cfg_change),
+    .test_en (test_mode),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      enable    <= 1'b0;
+      ileave    <= '0;
+      depth     <= '0;
+      length    <= '0;
+      parity    <= '0;
+      delay     <= '0;
+      bist_mode <= 1'b0;
+    end else begin
+      enable    <= cfg_enable;
+      ileave    <= cfg_ileave;
+      depth     <= cfg_depth;
+      length    <= cfg_length;
+      parity    <= cfg_parity;
+      delay     <= cfg_delay;
+      bist_mode <= mbist_en;
+    end
+  end
+
+  // Clock the derived constants for three edges after each load. The
+  // deepest of them (latency, block_step) is three registers from the
+  // configuration, and reset opens the gate as well, since the constants
+  // reset to zero and not to their value for a zero configuration.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      settle_count <= 2'd3;
+    end else if (cfg_change) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign derive = (settle_count != 2'd0);
 
   always_ff @(posedge clk) begin
     byte_data <= in_data;
@@ -258,6 +302,7 @@ module rsd_line (
     .rst_n          (rst_n_sync),
     .test_mode      (test_mode),
     .clear          (clear),
+    .derive         (derive),
     .cfg_ileave     (ileave),
     .cfg_depth      (depth),
     .cfg_delay      (delay),
@@ -369,6 +414,7 @@ module rsd_line (
     .rst_n            (rst_n_sync),
     .test_mode        (test_mode),
     .enable           (active),
+    .derive           (derive),
     .cfg_length       (length),
     .cfg_parity       (parity),
     .cw_valid         (cw_valid),
@@ -469,12 +515,32 @@ module rsd_line (
     end
   end
 
+  // Run the BIST clock in BIST mode and for four edges after it ends. The
+  // controller clears its state on the first of them, and the macro controls
+  // and the read compare stages take up to three more to reach idle.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      bist_tail <= 3'd4;
+    end else if (bist_mode) begin
+      bist_tail <= 3'd4;
+    end else if (bist_tail != 3'd0) begin
+      bist_tail <= bist_tail - 3'd1;
+    end
+  end
+
+  rsd_cg u_mbist_cg (
+    .clk     (clk),
+    .enable  (bist_mode | (bist_tail != 3'd0)),
+    .test_en (test_mode),
+    .gclk    (bist_clk)
+  );
+
   rsd_mbist #(
     .NUM_SP  (3),
     .NUM_DP  (1),
     .NUM_SUB (0)
   ) u_mbist (
-    .clk            (clk),
+    .clk            (bist_clk),
     .rst_n          (rst_n_sync),
     .mbist_en       (bist_mode),
     .sp_bist_en     (sp_bist_en),

@@ -61,6 +61,7 @@ module tb_rsd_decoder;
     .rst_n            (rst_n),
     .test_mode        (1'b0),
     .enable           (enable),
+    .derive           (1'b1),
     .cfg_length       (cfg_length),
     .cfg_parity       (cfg_parity),
     .cw_valid         (cw_valid),
