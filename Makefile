@@ -234,6 +234,7 @@ line-check-tests:
 -include flow/grid/shift.mk
 -include flow/antenna/antenna.mk
 -include flow/mutants/mutants.mk
+-include flow/gating/gating.mk
 -include flow/reports/module_sizes.mk
 -include flow/reports/recovery.mk
 -include flow/fill/fill.mk

@@ -47,11 +47,20 @@ def source_files(design):
     return json.loads((PROJECT / design).read_text())["files"]
 
 
-def copy_sources(files, target, patch=None):
+def copy_sources(files, target, patch=None, revision=None):
     shutil.rmtree(target, ignore_errors=True)
     for name in files:
         (target / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(PROJECT / name, target / name)
+        if revision is None:
+            shutil.copy(PROJECT / name, target / name)
+            continue
+        shown = subprocess.run(["git", "-C", str(PROJECT), "show", f"{revision}:{name}"], capture_output=True,
+                               text=True)
+        if shown.returncode != 0:
+            fail(f"{name} is not in commit {revision}: {shown.stderr.strip()}")
+        (target / name).write_text(shown.stdout)
+    if revision is not None:
+        log(f"took {len(files)} sources from commit {revision}")
     if patch is None:
         return
     with open(patch) as stream:
@@ -88,9 +97,12 @@ def cut_stubs(files, args):
                     if re.search(rf"^\s*module\s+{module}\b", (PROJECT / name).read_text(), re.MULTILINE)]
         if len(defining) != 1:
             fail(f"module {module} is defined in {len(defining)} sources, expected one")
-        touched = re.findall(r"^\+\+\+ b/(\S+)", Path(args.patch).read_text(), re.MULTILINE)
+        touched = re.findall(r"^\+\+\+ b/(\S+)", Path(args.patch).read_text(), re.MULTILINE) if args.patch else []
+        if args.reference:
+            touched += subprocess.run(["git", "-C", str(PROJECT), "diff", "--name-only", args.reference, "--", *files],
+                                      capture_output=True, text=True).stdout.split()
         if defining[0] in touched:
-            fail(f"{args.patch} edits {defining[0]}, which is cut out")
+            fail(f"{defining[0]} is edited, so {module} cannot be cut out")
         ports_file = args.out / f"{module}_ports.json"
         sources = " ".join(str(args.out / "original_rtl" / name) for name in files)
         status, _ = run(["yosys", "-q", "-l", str(args.out / f"{module}_ports.log"), "-p",
@@ -102,8 +114,12 @@ def cut_stubs(files, args):
         ports = json.loads(ports_file.read_text())["modules"][module]["ports"]
         declarations = ",\n".join(f"  {port['direction']} logic [{len(port['bits']) - 1}:0] {name}"
                                    for name, port in ports.items())
+        # Keep the parameters, so that instances which override them still elaborate
+        header = re.search(rf"^\s*module\s+{module}\s*#\s*\((.*?)\)\s*\(", (PROJECT / defining[0]).read_text(),
+                           re.MULTILINE | re.DOTALL)
+        parameters = f" #({header.group(1).strip()})" if header else ""
         stub = args.out / f"{module}_stub.sv"
-        stub.write_text(f"(* blackbox *)\nmodule {module} (\n{declarations}\n);\nendmodule\n")
+        stub.write_text(f"(* blackbox *)\nmodule {module}{parameters} (\n{declarations}\n);\nendmodule\n")
         kept.remove(defining[0])
         stubs.append(stub)
         log(f"{module} cut out: its inputs are compared and both copies read the same outputs")
@@ -140,13 +156,46 @@ def prepare(side, root, files, stubs, args):
     log(f"{side} copy of {args.top} elaborated in {seconds:.1f} s")
 
 
+def build_raw_miter(args):
+    return (f"read_rtlil {args.out / 'original'}.il\n"
+            f"read_rtlil {args.out / 'mutated'}.il\n"
+            "miter -equiv -flatten -make_outputs original mutated miter\n")
+
+
+def hold_reset(args):
+    # Hold the reset input low in the first cycle, so both copies start from their reset state
+    raw = args.out / "miter_raw.il"
+    status, _ = run(["yosys", "-q", "-l", str(args.out / "miter_raw.log"), "-p",
+                     build_raw_miter(args).replace("\n", "; ") + f"write_rtlil {raw}"], args.out / "miter_raw.out")
+    if status != 0:
+        fail(f"the miter was not built, see {args.out / 'miter_raw.log'}")
+    text = raw.read_text()
+    reset = f"\\in_{args.reset_start}"
+    port = re.search(rf"^(  wire input \d+ ){re.escape(reset)}$", text, re.MULTILINE)
+    if port is None or not re.search(rf"^  wire input \d+ \\in_{args.clock}$", text, re.MULTILINE):
+        fail(f"the miter has no one-bit input in_{args.reset_start} and in_{args.clock}")
+    text = text.replace(port.group(0), f"{port.group(1)}{reset}_free\n  wire {reset}\n  wire \\reset_started")
+    cells = (f"  cell $dff $reset_start\n    parameter \\CLK_POLARITY 1\n    parameter \\WIDTH 1\n"
+             f"    connect \\CLK \\in_{args.clock}\n    connect \\D 1'1\n    connect \\Q \\reset_started\n  end\n"
+             "  cell $and $reset_hold\n    parameter \\A_SIGNED 0\n    parameter \\A_WIDTH 1\n"
+             "    parameter \\B_SIGNED 0\n    parameter \\B_WIDTH 1\n    parameter \\Y_WIDTH 1\n"
+             f"    connect \\A {reset}_free\n    connect \\B \\reset_started\n    connect \\Y {reset}\n  end\n")
+    module = text.index("module \\miter")
+    end = text.index("\nend\n", module)
+    text = text[:end + 1] + cells + text[end + 1:]
+    held = args.out / "miter_reset.il"
+    held.write_text(text)
+    return held
+
+
 def build_miter(args):
-    # Compare every output, macro inputs included, from a start of zeros
+    # Compare every output, macro inputs included, from a start of zeros or from reset
+    reset_start = ""
+    if args.reset_start:
+        reset_start = f"read_rtlil {hold_reset(args)}\n"
     script = args.out / "miter.ys"
     script.write_text(
-        f"read_rtlil {args.out / 'original'}.il\n"
-        f"read_rtlil {args.out / 'mutated'}.il\n"
-        "miter -equiv -flatten -make_outputs original mutated miter\n"
+        f"{reset_start or build_raw_miter(args)}"
         "hierarchy -top miter\n"
         "async2sync\n"
         "formalff -clk2ff\n"
@@ -198,7 +247,8 @@ def explain(frame, args):
     steps = frame + 1
     vcd = args.out / "counterexample.vcd"
     script = (f"read_rtlil {args.out / 'miter.il'}; "
-              f"sat -seq {steps} -set-init-zero -prove trigger 0 -show-ports -dump_vcd {vcd} miter")
+              f"sat -seq {steps} -set-init-zero -prove trigger 0 "
+              f"-show-ports -dump_vcd {vcd} miter")
     run(["yosys", "-q", "-l", str(args.out / "replay.log"), "-p", script],
                           args.out / "replay.out")
     text = (args.out / "replay.log").read_text(errors="replace")
@@ -224,7 +274,11 @@ def explain(frame, args):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove that a patched copy of the RTL has the same outputs")
-    parser.add_argument("--patch", required=True, help="patch of the RTL, applied with -p1 to a copy")
+    parser.add_argument("--patch", help="patch of the RTL, applied with -p1 to a copy")
+    parser.add_argument("--reference", metavar="COMMIT",
+                        help="take the original copy from this commit and the other from the checkout")
+    parser.add_argument("--reset-start", metavar="PORT",
+                        help="hold this active-low reset input in the first cycle, so both copies start in reset")
     parser.add_argument("--top", required=True, help="module whose outputs are compared")
     parser.add_argument("--design", default="design.json", help="design file that lists the sources")
     parser.add_argument("--clock", default="clk")
@@ -239,6 +293,8 @@ def main():
     arguments.hold = [tuple(item.split("=", 1)) for item in arguments.hold]
     if any(len(item) != 2 or item[1] not in ("0", "1") for item in arguments.hold):
         fail("--hold takes a one-bit input and 0 or 1, as in test_mode=0")
+    if arguments.patch is None and arguments.reference is None:
+        fail("give a --patch, a --reference or both")
     arguments.out = arguments.out.resolve()
     arguments.out.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "yosys-abc", "patch", "prlimit"):
@@ -249,10 +305,14 @@ def main():
     held = ", ".join(f"{port} held at {value}" for port, value in arguments.hold) or "every input free"
     if arguments.cut:
         held += ", " + ", ".join(f"{module} cut out" for module in arguments.cut)
-    log(f"{Path(arguments.patch).name} at {arguments.top}, {held}")
+    change = " and ".join(([f"checkout against {arguments.reference}"] if arguments.reference else [])
+                          + ([Path(arguments.patch).name] if arguments.patch else []))
+    if arguments.reset_start:
+        held += f", {arguments.reset_start} low in the first cycle"
+    log(f"{change} at {arguments.top}, {held}")
 
     # Build both copies and their miter
-    copy_sources(files, arguments.out / "original_rtl")
+    copy_sources(files, arguments.out / "original_rtl", revision=arguments.reference)
     copy_sources(files, arguments.out / "mutated_rtl", arguments.patch)
     kept, stubs = cut_stubs(files, arguments)
     prepare("original", arguments.out / "original_rtl", kept, stubs, arguments)
@@ -261,7 +321,7 @@ def main():
 
     # Prove, and show any counterexample
     outcome, frame, cpu, memory = prove(arguments)
-    summary = f"{Path(arguments.patch).name} at {arguments.top} ({held}), engine '{arguments.engine}'"
+    summary = f"{change} at {arguments.top} ({held}), engine '{arguments.engine}'"
     if outcome == "proved":
         log(f"PROVED {summary}: no output ever differs ({cpu}, {memory})")
         return 0
