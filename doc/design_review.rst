@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R8 come
 from that review and cases S1 to S5 from a second review of the plan. Findings
 H1 and H2 come from reading the records of release 1.0, findings H3 to H14
-from reading those of release 1.1 before release 1.2, and findings H15 onward
-from the measurements of the release 1.2 layouts before release 1.3. Each row gives the
+from reading those of release 1.1 before release 1.2, findings H15 to H27
+from the measurements of the release 1.2 layouts before release 1.3, and
+finding H28 from the clock tree power of release 1.3. Each row gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -499,3 +500,21 @@ in both columns and orientations.
        pin's own layer reaches.
      - ``make antenna-check-tests`` (both strips fail the deck, and a plate
        at the edge fails the generator); Release 1.3: the three own checks that failed
+   * - H28
+     - 166 of the partition's 288 flops on the free-running clock (the
+       configuration registers, the constants derived from them and the BIST
+       controller) hold still through the peak workload but load in every
+       cycle. Gated naively, a derived-constant gate that closes two edges
+       after a configuration change leaves ``latency`` and ``block_step`` at
+       their old values, and a BIST gate that closes as ``bist_mode`` falls
+       leaves the controller mid-march with ``read_2`` set, so the next BIST
+       run starts there and can report a failure.
+     - medium
+     - The configuration registers load only when a pin differs. The derived
+       constants are clocked while ``settle_count``, set to 3 by reset and by
+       every configuration load, is not zero. ``u_mbist`` is clocked in BIST
+       mode and for four edges after it.
+     - ``make gating-proof`` (the partition against the one before the
+       gates, from reset, every input free) and ``make
+       gating-proof-check-tests`` (a counter one edge short differs);
+       sign-off ``bench``, ``coverage`` and ``mutants`` at both levels

@@ -819,6 +819,37 @@ wrapper around ``sg13g2_slgcp_1`` whose ``SCE`` is ``test_mode``, so every gate
 is transparent in test mode. Clock gates, synchronizers, reset synchronizers and
 SRAMs are only used through their wrappers.
 
+Three groups of ``rsd_line`` hold their value through normal operation and
+would otherwise load the same value in every cycle. Each has a gate whose
+enable is made for it:
+
+===================================================  =====  ===========================================================
+Gate                                                 Flops  Enable
+===================================================  =====  ===========================================================
+``u_cfg_cg``                                         44     a ``cfg_*`` input or ``mbist_en`` differs from its register
+``u_dil.u_derive_cg`` and ``u_decoder.u_derive_cg``  85     ``settle_count`` is not zero
+``u_mbist_cg``                                       37     ``bist_mode`` is high or ``bist_tail`` is not zero
+===================================================  =====  ===========================================================
+
+The first gate holds the configuration registers at the pins (``enable``,
+``ileave``, ``depth``, ``length``, ``parity``, ``delay`` and ``bist_mode``).
+The second holds the deinterleaver's constants (``span_low``, ``span_high``,
+``span``, ``latency``, ``block_step``, ``last_column``, ``bank_bit``) and the
+decoder's copies of ``length`` and ``parity``. ``settle_count`` is set to 3 by
+reset and by every load of the configuration registers and then counts down,
+because ``latency`` and ``block_step`` are three registers from ``depth`` and
+``ileave``. The third holds the BIST controller ``u_mbist``. ``bist_tail`` is
+set to 4 by reset and in every cycle of BIST mode, and counts down once
+``bist_mode`` falls. The controller clears its state at the first of those
+edges, and its macro controls and read compare stages need three more to reach
+idle. Flop counts are those of synthesis.
+
+With these gates every port of ``rsd_line`` behaves as it did with the groups
+on the free-running clock, cycle for cycle, from reset, configuration changes
+while enabled included. You can check this with ``make gating-proof``. 127 of
+the partition's 2,815 flops stay on the free-running clock, the reset
+synchronizer and the two counters among them.
+
 Scan capture
 ------------
 

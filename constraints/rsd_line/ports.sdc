@@ -5,9 +5,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Ports are registered next to their pins, except out_ready, which reaches the
-# output stage's flip-flops and clock gates through a few gates, the test
-# inputs and rst_n. The top's flip-flop and route take 5.0 ns of each cycle on
-# both sides, and the partition gets the rest.
+# output stage's flip-flops and clock gates through a few gates, the cfg_*
+# inputs and mbist_en, which also reach the configuration registers' clock
+# gate through a compare with those registers, the test inputs and rst_n. The
+# top's flip-flop and route take 5.0 ns of each cycle on both sides, and the
+# partition gets the rest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget 5.0
