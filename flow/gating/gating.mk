@@ -1,37 +1,50 @@
 # ---------------------------------------------------------------------------
-# Proof that the configuration, derived-constant and BIST clock gates change no port
+# Proofs that the configuration, derived-constant and BIST clock gates change no port
 # ---------------------------------------------------------------------------
 
 GATING_PROOF_OUT ?= $(BUILD)/gating_proof
 GATING_PROOF_LIMIT ?= 1800
+GATING_LEMMAS = $(PYTHON) flow/gating/gate_lemmas.py --limit $(GATING_PROOF_LIMIT)
+
+# The partition before the gates, for the comparison with the bad input. Units that the change
+# leaves as they were are cut out: their inputs are compared in every cycle, so a difference that
+# reaches them is still found, and the engine does not carry their state twice.
 GATING_REFERENCE ?= 22305de
-# Units that the gating change leaves as they are. Their inputs are compared in every cycle, so a
-# difference that reaches them is still found, and the engine does not carry their state twice.
 GATING_CUTS ?= --cut rsd_tag --cut rsd_synd --cut rsd_kes --cut rsd_chien --cut rsd_cwb
-# Held derived constants equal the recomputed ones only five edges into an induction, and each step
-# compares the interleaver products over all depths and lengths, which takes more conflicts than the
-# engine's own correspondence pass allows. A correspondence pass of that depth and limit runs first.
 GATING_ENGINE ?= scorr -F 5 -C 20000; dprove
-GATING_PROVE = $(PYTHON) flow/mutants/prove.py --limit $(GATING_PROOF_LIMIT) --top rsd_line \
+GATING_COMPARE = $(PYTHON) flow/mutants/prove.py --limit $(GATING_PROOF_LIMIT) --top rsd_line \
 	--reference $(GATING_REFERENCE) --reset-start rst_n $(GATING_CUTS) --engine "$(GATING_ENGINE)"
 
 .PHONY: gating-proof gating-proof-check-tests line-ungated-flops
 
-# The partition of the checkout against the one before the gates, from reset, with every input free
+# Every closed gate holds exactly what its registers would load, in every cycle from reset
 gating-proof:
-	$(GATING_PROVE) --out $(GATING_PROOF_OUT)/proof
+	$(GATING_LEMMAS) --out $(GATING_PROOF_OUT)/lemmas
 
-# A settling counter one edge short must leave latency stale and come out as differing
+# A settling counter or a BIST tail one edge short must break an invariant, and the short settling
+# counter must also differ from the partition before the gates
 gating-proof-check-tests:
 	mkdir -p $(GATING_PROOF_OUT)
+	for case in gating_settle_short gating_bist_tail_short; do \
+	  status=0; \
+	  $(GATING_LEMMAS) --patch tests/cases/$$case.patch --out $(GATING_PROOF_OUT)/$$case \
+	    > $(GATING_PROOF_OUT)/$$case.log 2>&1 || status=$$?; \
+	  cat $(GATING_PROOF_OUT)/$$case.log; \
+	  if [ $$status -eq 1 ] && grep -q '^gate lemmas: FAIL' $(GATING_PROOF_OUT)/$$case.log; then \
+	    echo "gating-proof-check-tests: $$case breaks an invariant, as expected"; \
+	  else \
+	    echo "gating-proof-check-tests: FAIL, $$case ended with exit $$status and no broken invariant"; \
+	    exit 1; \
+	  fi; \
+	done
 	status=0; \
-	$(GATING_PROVE) --patch tests/cases/gating_settle_short.patch --out $(GATING_PROOF_OUT)/settle_short \
-	  > $(GATING_PROOF_OUT)/settle_short.log 2>&1 || status=$$?; \
-	cat $(GATING_PROOF_OUT)/settle_short.log; \
-	if [ $$status -eq 1 ] && grep -q '^prove: DIFFERS' $(GATING_PROOF_OUT)/settle_short.log; then \
-	  echo "gating-proof-check-tests: the short settling counter is reported as differing, as expected"; \
+	$(GATING_COMPARE) --patch tests/cases/gating_settle_short.patch --out $(GATING_PROOF_OUT)/settle_short_compare \
+	  > $(GATING_PROOF_OUT)/settle_short_compare.log 2>&1 || status=$$?; \
+	cat $(GATING_PROOF_OUT)/settle_short_compare.log; \
+	if [ $$status -eq 1 ] && grep -q '^prove: DIFFERS' $(GATING_PROOF_OUT)/settle_short_compare.log; then \
+	  echo "gating-proof-check-tests: the short settling counter differs from the partition before the gates, as expected"; \
 	else \
-	  echo "gating-proof-check-tests: FAIL, the short settling counter ended with exit $$status and no counterexample"; \
+	  echo "gating-proof-check-tests: FAIL, the comparison ended with exit $$status and no counterexample"; \
 	  exit 1; \
 	fi
 
