@@ -514,7 +514,9 @@ in both columns and orientations.
        constants are clocked while ``settle_count``, set to 3 by reset and by
        every configuration load, is not zero. ``u_mbist`` is clocked in BIST
        mode and for four edges after it.
-     - ``make gating-proof`` (the partition against the one before the
-       gates, from reset, every input free) and ``make
-       gating-proof-check-tests`` (a counter one edge short differs);
-       sign-off ``bench``, ``coverage`` and ``mutants`` at both levels
+     - ``make gating-proof`` (every closed gate holds what its registers
+       would load, from reset, every input free) and ``make
+       gating-proof-check-tests`` (a settling counter or BIST tail one edge
+       short fails, and the short counter differs from the partition before
+       the gates); sign-off ``bench``, ``coverage`` and ``mutants`` at both
+       levels

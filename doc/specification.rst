@@ -844,10 +844,12 @@ set to 4 by reset and in every cycle of BIST mode, and counts down once
 edges, and its macro controls and read compare stages need three more to reach
 idle. Flop counts are those of synthesis.
 
-With these gates every port of ``rsd_line`` behaves as it did with the groups
-on the free-running clock, cycle for cycle, from reset, configuration changes
-while enabled included. You can check this with ``make gating-proof``. 127 of
-the partition's 2,815 flops stay on the free-running clock, the reset
+Whenever one of these gates is closed, its registers already hold the value
+that they would load, so every port of ``rsd_line`` behaves as it did with the
+groups on the free-running clock, cycle for cycle, from reset, configuration
+changes while enabled included. ``make gating-proof`` proves this invariant for
+every input sequence from reset, stage by stage as the counters run down. 127
+of the partition's 2,815 flops stay on the free-running clock, the reset
 synchronizer and the two counters among them.
 
 Scan capture

@@ -3,23 +3,28 @@
 # ---------------------------------------------------------------------------
 
 GATING_PROOF_OUT ?= $(BUILD)/gating_proof
-GATING_PROOF_LIMIT ?= 1800
+GATING_PROOF_LIMIT ?= 2400
 GATING_LEMMAS = $(PYTHON) flow/gating/gate_lemmas.py --limit $(GATING_PROOF_LIMIT)
 
-# The partition before the gates, for the comparison with the bad input. Units that the change
+# The partition before the gates. Units that the change
 # leaves as they were are cut out: their inputs are compared in every cycle, so a difference that
 # reaches them is still found, and the engine does not carry their state twice.
 GATING_REFERENCE ?= 22305de
 GATING_CUTS ?= --cut rsd_tag --cut rsd_synd --cut rsd_kes --cut rsd_chien --cut rsd_cwb
+# Held constants equal the recomputed ones only five edges into an induction, and each step compares
+# the interleaver products over every depth and length, which takes more conflicts than the engine's
+# own correspondence pass allows. A pass of that depth and limit therefore runs first.
 GATING_ENGINE ?= scorr -F 5 -C 20000; dprove
 GATING_COMPARE = $(PYTHON) flow/mutants/prove.py --limit $(GATING_PROOF_LIMIT) --top rsd_line \
 	--reference $(GATING_REFERENCE) --reset-start rst_n $(GATING_CUTS) --engine "$(GATING_ENGINE)"
 
 .PHONY: gating-proof gating-proof-check-tests line-ungated-flops
 
-# Every closed gate holds exactly what its registers would load, in every cycle from reset
+# Every closed gate holds exactly what its registers would load, in every cycle from reset, and the
+# partition's outputs and cut inputs equal those of the partition before the gates
 gating-proof:
 	$(GATING_LEMMAS) --out $(GATING_PROOF_OUT)/lemmas
+	$(GATING_COMPARE) --out $(GATING_PROOF_OUT)/compare
 
 # A settling counter or a BIST tail one edge short must break an invariant, and the short settling
 # counter must also differ from the partition before the gates

@@ -1,0 +1,118 @@
+Clock gates on the configuration, derived constants and BIST controller
+=======================================================================
+
+Cause
+-----
+
+In release 1.3, 288 of the partition's 2,810 flops take the free-running clock
+(``runs/clock_tree_power.rst``). Three groups among them hold their value
+through the peak workload but load in every cycle: the configuration
+registers at the pins (44 flops, loaded from ``cfg_*`` and ``mbist_en``), the
+constants derived from them in ``u_dil`` and ``u_decoder`` (85 flops, loaded
+from the configuration registers) and the BIST controller ``u_mbist`` (37
+flops, cleared in every cycle while ``bist_mode`` is low). No enable existed in
+the RTL for synthesis to find.
+
+Fix
+---
+
+Each group now sits behind an ``rsd_cg`` gate with ``test_mode`` as its test
+enable. ``u_cfg_cg`` opens when a ``cfg_*`` pin or ``mbist_en`` differs from
+its register. ``u_dil.u_derive_cg`` and ``u_decoder.u_derive_cg`` open while
+``settle_count`` is not zero. That counter is set to 3 by reset and by every
+configuration load, because ``latency`` and ``block_step`` are three registers
+from ``depth`` and ``ileave`` (``span_low``, then ``span``, then the two).
+``u_mbist_cg`` opens while ``bist_mode`` is high and while ``bist_tail`` runs
+down from 4 after it falls. The controller clears its state at the first of
+those edges, ``out_addr``, ``out_value`` and ``read_1`` follow at the second,
+``expect_1`` and ``read_2`` at the third and ``expect_2`` at the fourth. The
+reset synchronizer stays on the free-running clock, and the top's RTL and
+``rsd_mbist`` are unchanged.
+
+Proofs
+------
+
+``make gating-proof`` runs two proofs, both from reset with every input free,
+``test_mode`` included:
+
+* The gate invariants (``flow/gating/gate_lemmas.sv``) state, stage by stage
+  as the counters run down, that a closed gate holds exactly the value its
+  registers would load: the configuration pins equal their registers while
+  ``u_cfg_cg`` is closed, ``span_low``, ``span_high``, ``last_column``,
+  ``bank_bit`` and the decoder's ``length`` and ``parity`` match the
+  configuration from ``settle_count`` 2 down, ``span`` from 1 and ``latency``
+  and ``block_step`` at 0, and ``u_mbist`` reaches idle in four steps once
+  ``bist_tail`` is 3 or less with ``bist_mode`` low. SBY's k-induction on
+  Yices proves them at a depth of 4 in 13 s at commit a90c892.
+* The sequential comparison of the partition against 22305de
+  (``flow/mutants/prove.py --reference``) holds ``rst_n`` low in the first
+  cycle and compares every port and every macro pin in every cycle. The
+  solver, syndrome, Chien, codeword buffer and tag units, which the change
+  leaves as they are, are cut out, so their inputs are compared as well, and
+  the macros are black boxes. The engine's own correspondence pass left the
+  miter undecided after 900 s, and its bounded search reached 8 cycles (frame
+  9 did not finish). Held constants equal the recomputed ones only five edges
+  into an induction, and each step compares the interleaver products over
+  every depth and length, so a correspondence pass of five frames with 20,000
+  conflicts a call now runs first. It reduced all 1,522 flip-flops of the
+  miter and proved it equal in 1,357 s of CPU (in a trial run of the same
+  miter, before the make target took it over).
+
+``make gating-proof-check-tests`` applies ``tests/cases/gating_settle_short``
+(the counter set to 2) and ``gating_bist_tail_short`` (the tail set to 3).
+Each breaks an invariant in the base case, so the proof fails on a reachable
+trace. The comparison reports the short counter as differing in cycle 7:
+``u_tag.read_ahead`` and ``u_tag.read_position`` take a ``latency`` that was
+never updated (712 s of CPU).
+
+Sign-off function checks
+------------------------
+
+``signoff run signoff/rsd_line.toml --only design,bench,coverage,mutants`` and
+the same for ``rsd_top``, at commit 20842f1 with ``-j 4``:
+
+=======  ========  ===========================  ==========================  ==========================
+Level    Bench     Coverage, lines / branches   Mutants, all modules        Mutants, control logic
+=======  ========  ===========================  ==========================  ==========================
+line     15 of 15  100 % / 100 %                30 of 30 (1 equivalent)     18 of 20 (2 set aside)
+top      16 of 16  100 % / 100 %                26 of 30                    17 of 20
+=======  ========  ===========================  ==========================  ==========================
+
+No mutant survives that did not survive in release 1.3. The partition's
+survivors are 96 (``u_decoder.enable`` stuck at 1 in ``running & enable``) and
+109 (``u_decoder.running`` never reset), and the top's are 2, 14, 19, 20, 90,
+102 and 106, the same changes as before at shifted line numbers. The top's
+draw is unchanged. In the partition's draw of all modules, two mutants of the
+configuration registers (``ileave[4]`` inverted, ``u_decoder.parity[4]``
+stuck at 0), both caught before, gave way to ``'live & room'`` inverted in
+``u_decoder.cw_ready`` and ``u_dil.group_data[19]`` stuck at 0, both caught.
+
+Flops on the free-running clock
+-------------------------------
+
+``make line-ungated-flops`` counts, in the synthesized netlist, the flops
+whose clock pin is not on a clock gate's output:
+
+==============================  ===========  ==============
+Figure                          22305de      a90c892
+==============================  ===========  ==============
+flops                           2,810        2,815
+on the free-running clock       288          127
+clock gates                     50           54
+cells after synthesis           20,556       20,710
+worst slack after synthesis     +0.473 ns    -0.090 ns
+==============================  ===========  ==============
+
+The 161 fewer are the 166 gated flops less the two new counters (5 flops).
+Synthesis times with ideal clocks and wires by fan-out. Its worst path after
+the change runs from ``u_decoder.u_kes.state[1]`` to
+``u_decoder.u_kes.bpoly[0][4]``, which the change does not touch, and moved
+with the mapping of the solver.
+
+Not run
+-------
+
+No layout was made, so timing, the clock tree, power and the grid were not
+measured with the gates. The path from the ``cfg_*`` pins through the compare
+to ``u_cfg_cg``'s enable is new and is timed only in synthesis. The
+gate-level simulations, scan and the equivalence of a netlist were not run.

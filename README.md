@@ -171,10 +171,12 @@ by the sign-off tool, and are not fixed:
   register file east of it. The APB read paths from `apb_paddr` to
   `u_regs.prdata` cross the column (worst +1.944 ns at slow, against a
   period of 20 ns).
-* 288 of the partition's 2,810 flops take the ungated clock. 166 of them
-  (configuration registers, constants derived from them, and the BIST
-  controller) could be gated for about 0.7 mW a partition, but that needs an
-  RTL change, which release 1.3 does not make (`runs/clock_tree_power.rst`).
+* 288 of the partition's 2,810 flops take the ungated clock in release 1.3.
+  The RTL now gates 166 of them (configuration registers, constants derived
+  from them, and the BIST controller), which leaves 127 of 2,815 after
+  synthesis, but no layout has been made with the new gates, so the saving of
+  about 0.7 mW a partition estimated in `runs/clock_tree_power.rst` is not
+  measured (`runs/clock_gating_groups.rst`).
 * The top level's drop at 1.25 times the peak is 1.03% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
