@@ -114,4 +114,6 @@ top      60db6b3                  make signoff, clean checkout: SIGNOFF OPEN 30 
 both     60db6b3                  hold cells 165 (partition) and 631 (top), ECO 4 and 1; setup +1.328 and +1.232 ns, hold +0.028 and +0.038 ns; peak power 190.28 mW typical (release_1_3)
 top      60db6b3 layout           signoff 1.6d, --only drc: the same 33 markers under the six tool rows, 2,605 s (release_1_3_checks)
 both     9cb722a                  make signoff, clean checkout: same layouts byte for byte, line SIGNOFF PASS, top SIGNOFF OPEN (six tool rows), every own script and bad input passes, exit 0, 181 minutes (release_1_3_checks)
+line     20842f1                  bench 15 of 15, coverage 100 %, mutants 30 of 30 and 18 of 20 with the configuration, derived-constant and BIST gates (clock_gating_groups)
+top      20842f1                  bench 16 of 16, coverage 100 %, mutants 26 of 30 and 17 of 20 with those gates, no new survivor (clock_gating_groups)
 =======  =======================  ==================================================
