@@ -63,7 +63,7 @@ Proofs
 Each breaks an invariant in the base case, so the proof fails on a reachable
 trace. The comparison reports the short counter as differing in cycle 7:
 ``u_tag.read_ahead`` and ``u_tag.read_position`` take a ``latency`` that was
-never updated (712 s of CPU).
+never updated (753 s of CPU in ``make gating-proof-check-tests``).
 
 Sign-off function checks
 ------------------------

@@ -325,8 +325,9 @@ def main():
     if outcome == "proved":
         log(f"PROVED {summary}: no output ever differs ({cpu}, {memory})")
         return 0
+    start = "reset" if arguments.reset_start else "the start of zeros"
     if outcome == "differs":
-        log(f"DIFFERS {summary}: counterexample in cycle {frame} from the start of zeros ({cpu}, {memory})")
+        log(f"DIFFERS {summary}: counterexample in cycle {frame} from {start} ({cpu}, {memory})")
         explain(frame, arguments)
         return 1
     log(f"UNDECIDED {summary}: no answer within {arguments.limit} s, which counts as a failure")
