@@ -54,9 +54,13 @@ Proofs
   9 did not finish). Held constants equal the recomputed ones only five edges
   into an induction, and each step compares the interleaver products over
   every depth and length, so a correspondence pass of five frames with 20,000
-  conflicts a call now runs first. It reduced all 1,522 flip-flops of the
-  miter and proved it equal in 1,357 s of CPU (in a trial run of the same
-  miter, before the make target took it over).
+  conflicts a call now runs first. In a run on the miter of the first
+  comparison, written again with its names kept, that pass reduced all 1,522
+  flip-flops and the miter was proved equal in 1,357 s of CPU. The run of
+  ``make gating-proof`` at commit ec440d0, with a limit of 2,400 s, was still
+  in that pass after 35 minutes of CPU when this record was written, and had
+  not given its answer, so its limit is now 3,600 s and that run must be
+  repeated before the comparison counts as passed by the make target.
 
 ``make gating-proof-check-tests`` applies ``tests/cases/gating_settle_short``
 (the counter set to 2) and ``gating_bist_tail_short`` (the tail set to 3).

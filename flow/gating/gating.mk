@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 GATING_PROOF_OUT ?= $(BUILD)/gating_proof
-GATING_PROOF_LIMIT ?= 2400
+GATING_PROOF_LIMIT ?= 3600
 GATING_LEMMAS = $(PYTHON) flow/gating/gate_lemmas.py --limit $(GATING_PROOF_LIMIT)
 
 # The partition before the gates. Units that the change

@@ -308,7 +308,7 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make power-attribution ATTRIBUTION_BEFORE=FOLDER` | the peak workload's power change from an earlier build to the current one, per class and mechanism |
 | `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
-| `make gating-proof` | proofs that the partition's configuration, derived-constant and BIST clock gates change no port: the gates' invariants from reset, and the partition against the one before the gates (about 25 minutes) |
+| `make gating-proof` | proofs that the partition's configuration, derived-constant and BIST clock gates change no port: the gates' invariants from reset, and the partition against the one before the gates (25 to 45 minutes) |
 | `make line-ungated-flops` | the partition's flops that no clock gate drives, by register, after synthesis |
 
 Every layout step runs on four threads (`THREADS`), and the results above
