@@ -57,7 +57,7 @@ Proofs
   conflicts a call now runs first. In a run on the miter of the first
   comparison, written again with its names kept, that pass reduced all 1,522
   flip-flops and the miter was proved equal in 1,357 s of CPU. The run of
-  ``make gating-proof`` at commit ec440d0, with a limit of 2,400 s, was still
+  ``make gating-proof`` with the sources of commit 60b98fb and a limit of 2,400 s, was still
   in that pass after 35 minutes of CPU when this record was written, and had
   not given its answer, so its limit is now 3,600 s and that run must be
   repeated before the comparison counts as passed by the make target.
