@@ -18,7 +18,7 @@ GATING_ENGINE ?= scorr -F 5 -C 20000; dprove
 GATING_COMPARE = $(PYTHON) flow/mutants/prove.py --limit $(GATING_PROOF_LIMIT) --top rsd_line \
 	--reference $(GATING_REFERENCE) --reset-start rst_n $(GATING_CUTS) --engine "$(GATING_ENGINE)"
 
-.PHONY: gating-proof gating-proof-check-tests line-ungated-flops
+.PHONY: gating-proof gating-proof-check-tests line-ungated-flops gating-saving
 
 # Every closed gate holds exactly what its registers would load, in every cycle from reset, and the
 # partition's outputs and cut inputs equal those of the partition before the gates
@@ -56,3 +56,34 @@ gating-proof-check-tests:
 # Count the partition's flops that no clock gate drives, by register
 line-ungated-flops: line-synth
 	$(PYTHON) flow/reports/ungated_flops.py --netlist $(LINE_NETLIST) --out $(LINE_BUILD)/synth/ungated_flops.txt
+
+# Expected saving of the new gates at the peak workload, from an earlier routed build
+# GATING_SAVING_BEFORE is a build folder with the routed partition, its sign-off power, the
+# workload's activity and the per-instance report of make recovery-power.
+GATING_SAVING_OUT ?= $(BUILD)/gating_saving
+gating-saving: line-synth
+	@test -n "$(GATING_SAVING_BEFORE)" || (echo "gating saving: name the routed build as GATING_SAVING_BEFORE=FOLDER"; exit 1)
+	$(PYTHON) flow/gating/saving.py --netlist $(LINE_NETLIST) \
+	  --layout $(call attribution_line,$(GATING_SAVING_BEFORE))/6_final.v \
+	  --spef $(call attribution_line,$(GATING_SAVING_BEFORE))/6_final.spef \
+	  --power $(GATING_SAVING_BEFORE)/recovery/power/line/instances_typ.rpt \
+	  --signoff-power $(GATING_SAVING_BEFORE)/signoff/rsd_line/power/instances.tsv \
+	  --activity $(foreach line,$(GRID_LINES),$(GATING_SAVING_BEFORE)/grid/workload/$(line).txt) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --clock clk --supply $(GRID_SUPPLY) \
+	  --partitions $(words $(GRID_LINES)) --out $(GATING_SAVING_OUT)
+
+# A configuration pin that toggles inside the window must stop the estimate
+.PHONY: gating-saving-check-tests
+gating-saving-check-tests:
+	mkdir -p $(GATING_SAVING_OUT)
+	status=0; \
+	$(PYTHON) flow/gating/saving.py --netlist $(LINE_NETLIST) --layout none --spef none --power none --signoff-power none \
+	  --activity tests/cases/gating_saving_cfg_moves.txt --liberty none --clock clk --out $(GATING_SAVING_OUT)/check_tests \
+	  > $(GATING_SAVING_OUT)/check_tests.log 2>&1 || status=$$?; \
+	cat $(GATING_SAVING_OUT)/check_tests.log; \
+	if [ $$status -ne 0 ] && grep -q 'cfg_depth\[0\] change inside the window' $(GATING_SAVING_OUT)/check_tests.log; then \
+	  echo "gating-saving-check-tests: the toggling configuration pin stops the estimate, as expected"; \
+	else \
+	  echo "gating-saving-check-tests: FAIL, the estimate ended with exit $$status without naming cfg_depth[0]"; \
+	  exit 1; \
+	fi

@@ -310,6 +310,7 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
 | `make gating-proof` | proofs that the partition's configuration, derived-constant and BIST clock gates change no port: the gates' invariants from reset, and the partition against the one before the gates (25 to 45 minutes) |
 | `make line-ungated-flops` | the partition's flops that no clock gate drives, by register, after synthesis |
+| `make gating-saving GATING_SAVING_BEFORE=FOLDER` | the expected power saving of the configuration, derived-constant and BIST clock gates at the peak workload, item by item, from an earlier routed build |
 
 Every layout step runs on four threads (`THREADS`), and the results above
 come from that setting.
