@@ -113,6 +113,87 @@ the change runs from ``u_decoder.u_kes.state[1]`` to
 ``u_decoder.u_kes.bpoly[0][4]``, which the change does not touch, and moved
 with the mapping of the solver.
 
+Expected saving, listed before layout
+-------------------------------------
+
+No layout of these gates had been made when this listing was written. It is
+taken from the release 1.3 build (commit 60db6b3) at the peak workload and
+the typical corner, over the workload window of 34,684 to 54,109 ns, by ``make
+gating-saving GATING_SAVING_BEFORE=<release 1.3 build>`` at commit f7e7ef0.
+The script finds the flops behind the four new gates in this branch's
+synthesized netlist, the same flops in the routed release 1.3 partition, and
+the clock tree leaves that drive them. It prices each item with the grid
+session's power per instance (``make recovery-power``, activity of
+``u_line0``), which is the split of the grid report's own count. In the
+window every ``cfg_*`` pin and ``mbist_en`` of all four lines has a toggle
+density of 0, and the testbench configures the lines once before the workload
+starts, so the gates stay closed throughout.
+
+=============================================  =====  ============  ==============
+Item                                           Count  Expected, uW   Sign-off's, uW
+=============================================  =====  ============  ==============
+**Saved**
+clock pins of the gated flops                  166    408.9         810.4
+leaves that clock only gated flops             15     116.5         113.7
+those leaves' input pins and parent wire       15     18.2          18.2
+shared leaves, gated flops' pins and wire      14     42.8          41.3
+**Added**
+clock gates with the enable held low           4      -6.9          -7.2
+the gates' clock pins on free-running leaves   4      -4.4          -4.4
+counter flops on the free-running clock        5      -16.2         -28.3
+comparator and counter logic, leakage          78     -0.012        -0.012
+gated clock nets while closed, leakage         22     -0.004        -0.004
+**Partition**                                         558.9         943.6
+**Chip, four partitions**                             2,235         3,774
+=============================================  =====  ============  ==============
+
+The expected saving is 0.56 mW a partition and 2.24 mW for the chip, 1.3% of
+the partition's 42.57 mW and 1.2% of the chip's 190.28 mW at the typical
+corner. The chip figure takes ``u_line0`` four times.
+
+The flops' clock pins, the 15 leaves and the closed gates are read from the
+instance report. Each gated flop draws 2.46 uW there, which is the library's
+clock pin energy for ``sg13g2_sdfrbpq_1`` near 0.1 ns of slew (0.0107 in its
+unit on each edge) at 115 MHz, since its data and output hold still. A closed
+gate is taken as the mean of the 12 release 1.3 gates whose enable holds low
+through the window. The counters' inputs hold still once they run out, but
+their five flops stay on the free-running clock, so they are priced as gated
+flops' clock pins. Only the comparator and the counters' logic draw leakage
+alone.
+
+The other rows are estimates. A leaf's wire is split among its sinks by
+count, both for the parent nets of the 15 leaves that go and for the 14 shared
+leaves, whose switching power is cut by the gated flops' share of the load.
+Pin capacitances and leakage come from the typical library. The new gates' and
+counters' clock pins take the mean wire per sink of the 29 leaves (1.57 fF).
+The comparator and counter logic is the 78 cells in the fan-in of the gates'
+enables and the counters in this branch's synthesized netlist. A closed gate
+holds its output low, so the gated nets do not switch, and their 22 leaf
+buffers (eight sinks each) add leakage only. The shared leaves' own internal
+power, which falls a little with the lighter load, and the new tree that the
+tree builder makes around the gates are not estimated.
+
+Sign-off's own instance table (from ``power``, averaged over the whole run of
+56,923 ns from reset) gives the leaves within 3% of the grid session but 4.88
+uW for each gated flop, twice the grid session's figure. That difference was
+not examined here. The listing takes the grid session's figure, because the
+saving will be measured as the change in the grid report's partition power
+once the gates are laid out. Other changes of that layout, such as placement
+and timing repair, will move that figure as well, as in the release 1.3
+attribution.
+
+The expected 0.56 mW is below the 0.7 mW a partition of ``runs/clock_tree_power.rst``
+for three reasons:
+
+* That figure averaged all 288 flops on the free-running clock of release
+  1.2 (0.84 mW, 2.92 uW each), including those that change in the window. A
+  flop that holds still draws 2.46 uW, 0.08 mW less over 166 flops.
+* Release 1.3 built its leaves for a 0.2 ns slew. The leaves that clock only
+  these flops are 15 of ``sg13g2_buf_2``, at 113.7 uW in sign-off's table,
+  where release 1.2 had 16 (eight ``sg13g2_buf_8``) at 174.2 uW.
+* It deducted nothing for the gates, the counters and the comparator, 0.03 mW
+  here.
+
 Not run
 -------
 
