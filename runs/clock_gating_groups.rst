@@ -179,11 +179,12 @@ uW for each gated flop, twice the grid session's figure. That difference was
 not examined here. The listing takes the grid session's figure, because the
 saving will be measured as the change in the grid report's partition power
 once the gates are laid out. Other changes of that layout, such as placement
-and timing repair, will move that figure as well, as in the release 1.3
-attribution.
+and timing repair, will move that figure as well, as the record Release 1.3
+power beyond the listed savings shows.
 
-The expected 0.56 mW is below the 0.7 mW a partition of ``runs/clock_tree_power.rst``
-for three reasons:
+The expected 0.56 mW is below the 0.7 mW a partition in the record Clock tree
+power at the peak workload (section Partition flops behind no clock gate) for
+three reasons:
 
 * That figure averaged all 288 flops on the free-running clock of release
   1.2 (0.84 mW, 2.92 uW each), including those that change in the window. A
