@@ -57,10 +57,20 @@ Proofs
   conflicts a call now runs first. In a run on the miter of the first
   comparison, written again with its names kept, that pass reduced all 1,522
   flip-flops and the miter was proved equal in 1,357 s of CPU. The run of
-  ``make gating-proof`` with the sources of commit 60b98fb and a limit of 2,400 s, was still
-  in that pass after 35 minutes of CPU when this record was written, and had
-  not given its answer, so its limit is now 3,600 s and that run must be
-  repeated before the comparison counts as passed by the make target.
+  ``make gating-proof`` with the sources of commit 60b98fb and a limit of
+  2,400 s was still in that pass after 35 minutes of CPU and gave no answer.
+* With the limit raised to 3,600 s, ``make gating-proof`` ran again at commit
+  b8b4ed5 on one thread. The invariants passed again (13 s). The comparison
+  gave no answer. The engine was stopped at its CPU limit after 3,659 s,
+  still in the correspondence pass, and the make run ended with exit 2 after
+  3,680 s::
+
+      prove: UNDECIDED after 3659.3 s CPU, 124 MB (exit 137)
+      make: *** [flow/gating/gating.mk:27: gating-proof] Error 2
+
+The comparison with 22305de is therefore not passed by the make target. It
+was proved only in the earlier run on the miter written again with its names
+kept. The make target's passing proof is that of the gates' invariants.
 
 ``make gating-proof-check-tests`` applies ``tests/cases/gating_settle_short``
 (the counter set to 2) and ``gating_bist_tail_short`` (the tail set to 3).
@@ -202,3 +212,6 @@ No layout was made, so timing, the clock tree, power and the grid were not
 measured with the gates. The path from the ``cfg_*`` pins through the compare
 to ``u_cfg_cg``'s enable is new and is timed only in synthesis. The
 gate-level simulations, scan and the equivalence of a netlist were not run.
+The comparison with 22305de in ``make gating-proof`` gave no answer within
+its limit of 3,600 s, so it is not passed. The expected saving was not
+measured, since no layout with the gates exists.
