@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R8 come
 from that review and cases S1 to S5 from a second review of the plan. Findings
 H1 and H2 come from reading the records of release 1.0, findings H3 to H14
-from reading those of release 1.1 before release 1.2, and findings H15 onward
-from the measurements of the release 1.2 layouts before release 1.3. Each row gives the
+from reading those of release 1.1 before release 1.2, findings H15 to H27
+from the measurements of the release 1.2 layouts before release 1.3,
+findings H28 and H29 from the release 1.4 layout, and finding H30 from the
+clock tree power of release 1.3. Each row gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -526,3 +528,23 @@ in both columns and orientations.
        changes nothing.
      - ``make gate-check-tests`` (the capture test with delays fails on the
        late leaf); Release 1.4
+   * - H30
+     - 166 of the partition's 288 flops on the free-running clock (the
+       configuration registers, the constants derived from them and the BIST
+       controller) hold still through the peak workload but load in every
+       cycle. Gated naively, a derived-constant gate that closes two edges
+       after a configuration change leaves ``latency`` and ``block_step`` at
+       their old values, and a BIST gate that closes as ``bist_mode`` falls
+       leaves the controller mid-march with ``read_2`` set, so the next BIST
+       run starts there and can report a failure.
+     - medium
+     - The configuration registers load only when a pin differs. The derived
+       constants are clocked while ``settle_count``, set to 3 by reset and by
+       every configuration load, is not zero. ``u_mbist`` is clocked in BIST
+       mode and for four edges after it.
+     - ``make gating-proof`` (every closed gate holds what its registers
+       would load, from reset, every input free) and ``make
+       gating-proof-check-tests`` (a settling counter or BIST tail one edge
+       short fails, and the short counter differs from the partition before
+       the gates); sign-off ``bench``, ``coverage`` and ``mutants`` at both
+       levels; Release 1.5

@@ -121,4 +121,6 @@ line     ac7aa5c                  make signoff, clean checkout: SIGNOFF PASS 30 
 top      ac7aa5c                  make signoff, clean checkout: SIGNOFF OPEN 30 passed, open drc (six tool rows, 33 markers); --release SIGNOFF FAIL on the same rows, 54 minutes; make density-windows PASS (release_1_4)
 both     ac7aa5c                  make signoff exit 2 after 159 minutes, naming gate-check-tests (the late clock case named a buffer absent from the new tree); every other own script and bad input passes; peak power 190.91 mW typical (release_1_4)
 both     62d362d, 1.4 build       make gate-check-tests: the late clock case on clkbuf_leaf_46_clk fails with 1,868 bits differing; all fifteen bad inputs fail (release_1_4)
+line     20842f1                  bench 15 of 15, coverage 100 %, mutants 30 of 30 and 18 of 20 with the configuration, derived-constant and BIST gates (clock_gating_groups)
+top      20842f1                  bench 16 of 16, coverage 100 %, mutants 26 of 30 and 17 of 20 with those gates, no new survivor (clock_gating_groups)
 =======  =======================  ==================================================

@@ -170,10 +170,12 @@ by the sign-off tool, and are not fixed:
   register file east of it. The APB read paths from `apb_paddr` to
   `u_regs.prdata` cross the column (worst +1.944 ns at slow, against a
   period of 20 ns).
-* 288 of the partition's 2,810 flops take the ungated clock. 166 of them
-  (configuration registers, constants derived from them, and the BIST
-  controller) could be gated for about 0.7 mW a partition, but that needs an
-  RTL change, which releases 1.3 and 1.4 do not make (`runs/clock_tree_power.rst`).
+* 288 of the partition's 2,810 flops take the ungated clock in releases 1.3 and 1.4.
+  The RTL now gates 166 of them (configuration registers, constants derived
+  from them, and the BIST controller), which leaves 127 of 2,815 after
+  synthesis, but no layout has been made with the new gates, so the saving of
+  about 0.7 mW a partition estimated in `runs/clock_tree_power.rst` is not
+  measured (`runs/clock_gating_groups.rst`).
 * The top level's drop at 1.25 times the peak is 1.03% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
@@ -305,6 +307,9 @@ Make `build/` a link to a folder outside the checkout, then run:
 | `make power-attribution ATTRIBUTION_BEFORE=FOLDER` | the peak workload's power change from an earlier build to the current one, per class and mechanism |
 | `make module-sizes` | cells and registers per module, synthesized with the hierarchy kept |
 | `make mutant-proofs` | proofs at module scope that the top's mutants 2 and 14 change no output with `test_mode` low |
+| `make gating-proof` | proofs that the partition's configuration, derived-constant and BIST clock gates change no port: the gates' invariants from reset, and the partition against the one before the gates (25 to 45 minutes) |
+| `make line-ungated-flops` | the partition's flops that no clock gate drives, by register, after synthesis |
+| `make gating-saving GATING_SAVING_BEFORE=FOLDER` | the expected power saving of the configuration, derived-constant and BIST clock gates at the peak workload, item by item, from an earlier routed build |
 
 Every layout step runs on four threads (`THREADS`), and the results above
 come from that setting.
