@@ -19,6 +19,13 @@ BUFFER = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 TARGET_UTILIZATION = 0.53
 PLAN_ASPECT = 1650.0 / 1060.0
 
+# The outline was fixed at RTL freeze from the first placed partition (specification, Floorplan):
+# die 1,618.56 x 1,020.60 um. Later RTL changes keep it, and the synthesized area only has to fit
+# it at no more than MAX_UTILIZATION, one point above the target that sized it.
+FROZEN_CORE_WIDTH = 1608.96
+FROZEN_CORE_HEIGHT = 1005.48
+MAX_UTILIZATION = 0.54
+
 # Core inset from the die edge, two rows and ten sites
 CORE_INSET_X = 10 * SITE_WIDTH
 CORE_INSET_Y = 2 * ROW_HEIGHT
@@ -122,14 +129,23 @@ def plan(area):
     bank_width, bank_height, bank_pin_edge = macro_size(BANK)
     buffer_width, buffer_height, buffer_pin_edge = macro_size(BUFFER)
 
-    # Size the core for the target utilization, at the plan's aspect ratio
+    # The frozen core, which must hold the macros and the area at no more than MAX_UTILIZATION.
+    # The core that the target utilization would give at the plan's aspect ratio is printed
+    # beside it.
     core_area = area / TARGET_UTILIZATION
     least_width = 2 * bank_width + LEAST_BANK_GAP
     least_width = max(least_width, NORTH_START + NORTH_LENGTH + WINDOW_TO_MACRO + HALO_OTHER
                       + bank_width + 2 * HALO_OTHER + buffer_width)
-    core_width = snap_up(max(math.sqrt(core_area * PLAN_ASPECT), least_width), SITE_WIDTH)
+    sized_width = snap_up(max(math.sqrt(core_area * PLAN_ASPECT), least_width), SITE_WIDTH)
     least_height = bank_height + buffer_height + LEAST_BAND
-    core_height = snap_up(max(core_area / core_width, least_height), ROW_HEIGHT)
+    sized_height = snap_up(max(core_area / sized_width, least_height), ROW_HEIGHT)
+    core_width, core_height = FROZEN_CORE_WIDTH, FROZEN_CORE_HEIGHT
+    if core_width < least_width or core_height < least_height:
+        sys.exit(f"error: the frozen core {core_width} x {core_height} um does not hold the macros "
+                 f"({least_width:.2f} x {least_height:.2f} um)")
+    if area / (core_width * core_height) > MAX_UTILIZATION:
+        sys.exit(f"error: synthesized area {area:.0f} um2 fills {100 * area / (core_width * core_height):.1f}% "
+                 f"of the frozen core, above {100 * MAX_UTILIZATION:.0f}%")
 
     core = (CORE_INSET_X, CORE_INSET_Y, CORE_INSET_X + core_width, CORE_INSET_Y + core_height)
     die = (0.0, 0.0, core[2] + CORE_INSET_X, core[3] + CORE_INSET_Y)
@@ -161,6 +177,7 @@ def plan(area):
         "core": core,
         "die": die,
         "utilization": area / (core_width * core_height),
+        "sized_core": (sized_width, sized_height),
         "macros": banks + north,
         "north_window": north_window,
         "west_window": west_window(die[3]),
@@ -280,6 +297,9 @@ def main():
     print(f"floorplan: synthesized area {floor['area']:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um, "
           f"utilization {100 * floor['utilization']:.1f}% of the core, pin window x = {north[0]:.0f} to "
           f"{north[1]:.0f} um on the north edge and y = {west[0]:.2f} to {west[1]:.2f} um on the west edge")
+    sized = floor["sized_core"]
+    print(f"floorplan: frozen core {FROZEN_CORE_WIDTH:.2f} x {FROZEN_CORE_HEIGHT:.2f} um; "
+          f"{100 * TARGET_UTILIZATION:.0f}% would size it {sized[0]:.2f} x {sized[1]:.2f} um")
 
 
 if __name__ == "__main__":
