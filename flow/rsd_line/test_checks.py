@@ -3,6 +3,7 @@
 
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
@@ -31,6 +32,12 @@ def floorplan_case(def_name, *extra):
     return [sys.executable, str(HERE / "check_floorplan.py"), "--def", str(CASES / def_name), *extra]
 
 
+def plan_case(report):
+    out = Path(tempfile.gettempdir()) / "rsd_line_floorplan_test.tcl"
+    return [sys.executable, str(PROJECT / "floorplan/rsd_line.py"), "--synth-report", str(CASES / report),
+            "--out", str(out)]
+
+
 CASES_TO_RUN = [
     ("flow logs without faults", flow_case(), 0, "PASS"),
     ("a constraint that matches nothing", flow_case(synth_log="floorplan_flow_unmatched.txt"), 1,
@@ -40,6 +47,9 @@ CASES_TO_RUN = [
     ("an illegal macro", flow_case(floorplan_log="floorplan_flow_illegal_macro.txt"), 1, "illegal macro"),
     ("an illegal placement", flow_case(detail_log="floorplan_flow_illegal_place.txt"), 1, "DPL-0033"),
     ("a missing log", flow_case(detail_log="floorplan_flow_absent.txt"), 1, "cannot read a log"),
+    ("the frozen outline at the release 1.5 area", plan_case("floorplan_area_frozen.rpt"), 0,
+     "die 1618.56 x 1020.60 um"),
+    ("an area above the frozen core's limit", plan_case("floorplan_area_over.rpt"), 1, "above 54%"),
     ("a floorplan that meets its targets", floorplan_case("floorplan_good.def"), 0, "PASS"),
     ("utilization outside its band", floorplan_case("floorplan_utilization.def"), 1, "lies outside 50% to 60%"),
     ("a cell in a macro keep-out", floorplan_case("floorplan_keep_out.def"), 1, "keep-out of u_dil.u_bank0"),
