@@ -8,8 +8,9 @@ from that review and cases S1 to S5 from a second review of the plan. Findings
 H1 and H2 come from reading the records of release 1.0, findings H3 to H14
 from reading those of release 1.1 before release 1.2, findings H15 to H27
 from the measurements of the release 1.2 layouts before release 1.3,
-findings H28 and H29 from the release 1.4 layout, and finding H30 from the
-clock tree power of release 1.3. Each row gives the
+findings H28 and H29 from the release 1.4 layout, finding H30 from the
+clock tree power of release 1.3, and finding H31 from the first layout with
+the clock gates of H30. Each row gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -548,3 +549,16 @@ in both columns and orientations.
        short fails, and the short counter differs from the partition before
        the gates); sign-off ``bench``, ``coverage`` and ``mutants`` at both
        levels; Release 1.5
+   * - H31
+     - The partition's floorplan script sized the core from the synthesized
+       area at 53% utilization. The clock gates of H30 added 2,196 um2, and
+       the first layout with them came out one row taller (1,618.56 x
+       1,024.38 um, 1,658,020 um2, over the 1,652,000 um2 limit), and the
+       top's macros, laid out from that partition, overlapped.
+     - high
+     - The partition's core is fixed at 1,608.96 x 1,005.48 um, which gives
+       the frozen die of 1,618.56 x 1,020.60 um, and the script stops when
+       the synthesized area fills more than 54% of it.
+     - ``make line-check-tests`` (the release 1.5 area keeps the outline,
+       and an area at 54.1% stops the floorplan); sign-off ``goals``;
+       Release 1.5

@@ -966,7 +966,10 @@ cell left to the FFT. Channels between cells are 40 um.
 
 The 30 um margins on the west and east edges hold pins and their routing, and
 the 20 um north margin holds the supply headers. As placed from the first
-partition (1,618.56 x 1,020.60 um), the die is 3,322.00 x 3,223.00 um. Its west
+partition (1,618.56 x 1,020.60 um), the die is 3,322.00 x 3,223.00 um. The
+partition keeps that outline through later RTL changes: its floorplan fixes
+the core at 1,608.96 x 1,005.48 um and stops if the synthesized area fills
+more than 54% of it (release 1.5: 857,866 um2, 53.0%). Its west
 margin is 35 um (10 um plus one Metal2 or Metal4 track for each of the
 partition's 82 west-edge pins), because the west pins of ``u_line0`` and
 ``u_line3`` open into it. A die margin is not a channel between partitions, so
