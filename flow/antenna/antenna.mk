@@ -47,6 +47,8 @@ endef
 # Strips on one input of each level, side by side
 ANTENNA_STRIP_GDS_rsd_line = $(ANTENNA_LINE_GDS)
 ANTENNA_STRIP_GDS_rsd_top = $(ANTENNA_TOP_GDS)
+ANTENNA_STRIP_DEF_rsd_line = $(LINE_ROUTED)
+ANTENNA_STRIP_DEF_rsd_top = $(TOP_ROUTED)
 ANTENNA_STRIP_RULE_rsd_line := Ant.b_Metal4
 ANTENNA_STRIP_RULE_rsd_top := Ant.e_Metal3
 ANTENNA_STRIP_TIMEOUT_rsd_line = $(ANTENNA_LINE_TIMEOUT)
@@ -60,6 +62,10 @@ antenna-check-tests: line-route views-gds
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/touching.log,FAIL the strip on in_symbol.0. touches [0-9]* shapes of other nets, \
 	  $(PYTHON) flow/antenna/long_strip.py --gds $(ANTENNA_STRIP_GDS_rsd_line) --cases $(ANTENNA_CASES) \
 	    --case rsd_line_touching --out $(ANTENNA_TESTS)/touching.gds)
+	@echo "antenna: a pin that leaves its layer before its gate, with no other input to take"
+	$(call antenna_expect_fault,$(ANTENNA_TESTS)/no_low_pin.log,FAIL apb_paddr.1. leaves Metal3 on its way to its gate.*no input starting with, \
+	  $(PYTHON) flow/antenna/long_strip.py --gds $(ANTENNA_STRIP_GDS_rsd_top) --def tests/cases/antenna_def_pin_leaves_layer.def \
+	    --cases $(ANTENNA_CASES) --case rsd_top_no_low_pin --out $(ANTENNA_TESTS)/no_low_pin.gds)
 	@echo "antenna: a missing GDS, a crash, a time-out, a report cut short and a report of another deck"
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/missing.log,FAIL rsd_line: no GDS at, \
 	  $(ANTENNA_DECK) --level rsd_line --gds $(ANTENNA_TESTS)/absent.gds --top-cell rsd_line --out $(ANTENNA_TESTS)/missing)
@@ -72,12 +78,12 @@ antenna-check-tests: line-route views-gds
 	  $(ANTENNA_DECK) --level rsd_line --report tests/cases/antenna_cut_short.lyrdb --out $(ANTENNA_TESTS)/cut_short)
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/other_deck.log,FAIL rsd_line: .* lacks the categories of 31 rules, \
 	  $(ANTENNA_DECK) --level rsd_line --report tests/cases/antenna_other_deck.lyrdb --out $(ANTENNA_TESTS)/other_deck)
-	@echo "antenna: all eight checks failed on their bad inputs, as they must"
+	@echo "antenna: all nine checks failed on their bad inputs, as they must"
 
 antenna-strip-%:
 	@echo "antenna: an input of $* with a long strip"
-	$(PYTHON) flow/antenna/long_strip.py --gds $(ANTENNA_STRIP_GDS_$*) --cases $(ANTENNA_CASES) --case $* \
-	  --out $(ANTENNA_TESTS)/$*_long_input.gds
+	$(PYTHON) flow/antenna/long_strip.py --gds $(ANTENNA_STRIP_GDS_$*) --def $(ANTENNA_STRIP_DEF_$*) \
+	  --cases $(ANTENNA_CASES) --case $* --out $(ANTENNA_TESTS)/$*_long_input.gds
 	$(call antenna_expect_fault,$(ANTENNA_TESTS)/$*_long_input.log,FAIL $*: .* markers in .*$(ANTENNA_STRIP_RULE_$*), \
 	  $(ANTENNA_DECK) --level $* --gds $(ANTENNA_TESTS)/$*_long_input.gds --top-cell $* \
 	    --timeout $(ANTENNA_STRIP_TIMEOUT_$*) --out $(ANTENNA_TESTS)/$*_long_input)

@@ -11,12 +11,68 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--cases", required=True, help="TOML file of strips, one table a case")
 parser.add_argument("--case", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--def", dest="def_file", help="routed DEF of the same layout, to check that the pin's gate "
+                    "hangs on the pin's layer")
 args = parser.parse_args()
 
 with open(args.cases, "rb") as stream:
     case = tomllib.load(stream)[args.case]
 pin = case["pin"]
 layer = case["layer"]
+
+# The deck counts a strip's area only where the strip joins a gate through its own layer and those
+# below. Where the router takes the pin's net up a layer before its gate, as it may in a new layout,
+# the strip passes the deck and the case tests nothing. With the routed DEF, keep the case's pin if
+# its net stays on the pin's layer and below, else take the first input, in name order, whose name
+# starts with the case's fallback prefix and whose net does.
+LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
+ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = {"Via1": 1, "Via2": 2, "Via3": 3, "Via4": 4, "TopVia1": 5, "TopVia2": 6}
+
+
+def stays_low(def_text, layer_name):
+    """Input pins on the layer whose routed nets use no layer above it, by pin name."""
+    import re
+    top = ORDER.index(layer_name)
+    pins = re.search(r"^PINS\b.*?^END PINS", def_text, re.S | re.M)
+    nets = re.search(r"^NETS\b.*?^END NETS", def_text, re.S | re.M)
+    if pins is None or nets is None:
+        sys.exit("antenna: FAIL no PINS or NETS section in the DEF")
+    inputs = set()
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", pins.group(0), re.S | re.M):
+        if "DIRECTION INPUT" in entry.group(2) and re.search(r"\+ LAYER %s\b" % layer_name, entry.group(2)):
+            inputs.add(entry.group(1))
+    low = set()
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets.group(0), re.S | re.M):
+        body = entry.group(2)
+        named = re.findall(r"\(\s*PIN\s+(\S+)\s*\)", body)
+        if not named or named[0] not in inputs:
+            continue
+        wires = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body)
+        vias = re.findall(r"\b(Via\d|TopVia\d)", body)
+        if not wires:
+            continue
+        if all(w in ORDER and ORDER.index(w) <= top for w in wires) and all(VIAS[v] <= top for v in vias):
+            low.add(named[0])
+    return inputs, low
+
+
+if args.def_file:
+    if layer not in LAYERS:
+        sys.exit(f"antenna: FAIL layer {layer} is not a routing layer")
+    with open(args.def_file) as stream:
+        inputs, low = stays_low(stream.read(), LAYERS[layer])
+    if pin not in low:
+        prefix = case.get("fallback_prefix")
+        choices = sorted(name for name in low if prefix and name.startswith(prefix))
+        if not choices:
+            sys.exit(f"antenna: FAIL {pin} leaves {LAYERS[layer]} on its way to its gate in {args.def_file}, "
+                     f"and no input starting with {prefix!r} stays on it")
+        print(f"antenna: {pin} leaves {LAYERS[layer]} on its way to its gate in {args.def_file}; "
+              f"taking {choices[0]}, the first of {len(choices)} inputs starting with {prefix!r} that stay on it")
+        pin = choices[0]
+    else:
+        print(f"antenna: {pin} stays on {LAYERS[layer]} and below in {args.def_file}")
 length = case["length_um"]
 width = case.get("width_um")
 gap_um = case.get("plate_gap_um", 5.0)
