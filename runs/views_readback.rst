@@ -180,8 +180,9 @@ read-back, port groups         ``views_boundary_no_apb.sdc``, no APB budgets    
 read-back, tolerance           ``views_boundary_loose_framer.sed``, framer output budget 4.0 ns        FAULT framer_outputs max: the view at fr_data[2] is 0.597 ns more
                                                                                                        optimistic than sign-off, over the tolerance of 0.050 ns
 read-back, flat reference      no flat timing of the layout                                            views: missing flat timing .../func_slow/ports.txt
-read-back, flat tolerance      ``views_flat_fr_ready_low.sed``, flat hold of ``fr_ready`` 0.1 ns,      FAULT framer_ready min: the view at fr_ready is 0.073 ns more
-                               with ``views_signoff_no_fr_ready.sed`` on a copy of sign-off's reports  optimistic than flat timing, over the tolerance of 0.050 ns
+read-back, flat tolerance      ``views_flat_fr_ready_low.awk``, flat hold of ``fr_ready`` 0.1 ns       FAULT framer_ready min: the view at fr_ready is 0.073 ns more
+                               below the layout's (release 1.4 and before: set to 0.1 ns), with        optimistic than flat timing, over the tolerance of 0.050 ns
+                               ``views_signoff_no_fr_ready.sed`` on a copy of sign-off's reports       (release 1.4)
 LEF report, notch              ``views_lef_notch_blocked.sed``, a Metal3 obstruction in the notch      10000.000 um2 of obstructions on Metal3 lie in the notch
 LEF report, taps               ``views_taps_shifted.toml``, one VDD source 32 um east of its tap       the sign-off source VDD on TopMetal2 at (864, 3208) is on 0 pins
 GDS check, extent              the partition's GDS against the top's die                               the bounding box of rsd_line is (0,0;1618.56,1020.6), not the die

@@ -226,7 +226,7 @@ views-check-tests: views
 	  $(VIEWS_READBACK_TEST) VIEWS_READBACK_OUT=$(VIEWS_TESTS)/no_flat FLAT_OUT=$(VIEWS_TESTS)/no_flat_timing)
 	for corner in slow fast; do \
 	  mkdir -p $(VIEWS_TESTS)/flat_low_timing/func_$$corner; \
-	  sed -f tests/cases/views_flat_fr_ready_low.sed $(FLAT_OUT)/func_$$corner/ports.txt \
+	  awk -f tests/cases/views_flat_fr_ready_low.awk $(FLAT_OUT)/func_$$corner/ports.txt \
 	    > $(VIEWS_TESTS)/flat_low_timing/func_$$corner/ports.txt; \
 	done
 	# Take fr_ready's paths out of a copy of sign-off's reports too, since sign-off has listed one
