@@ -205,13 +205,48 @@ three reasons:
 * It deducted nothing for the gates, the counters and the comparator, 0.03 mW
   here.
 
+Measured in release 1.5
+-----------------------
+
+Release 1.5 (commit 9e281e8) lays the gates out. The partition's grid power
+at the peak workload and the typical corner fell from 37.83 to 37.54 mW for
+``u_line0`` (0.29 mW, 1.19 mW over the four partitions) against the 0.56 mW
+listed above, by the grid session's count on the release 1.4 build (commit
+ac7aa5c, the same partition layout as release 1.3) and on the working build
+of the release 1.5 commit. Per instance, from ``make recovery-power`` on both
+builds (saved positive):
+
+===========================================  ============  ============
+Item, ``u_line0``                            Expected, uW  Measured, uW
+===========================================  ============  ============
+clock pins of the 166 gated flops            408.9         404.2
+clock tree buffers and wire                  177.5         39.5
+the four gates                               -6.9          -6.9
+counter flops (5)                            -16.2         -13.4
+logic, the new comparator included           0.0           -53.9
+the other 2,644 registers                    0.0           -75.3
+**Partition**                                558.9         294.2
+===========================================  ============  ============
+
+The flops behind the new gates drew 409.0 uW on release 1.4 and 4.8 uW now,
+as listed, and the 35 buffers of the gated trees draw nothing while the gates
+are closed. The clock tree fell by 39.5 uW where the 15 leaves that clocked
+only those flops, and the gated flops' share of 14 more, were expected to
+give 177.5 uW: the tree builder rebuilt the whole partition's tree (520 clock
+buffers against 555), so the leaves are not the same. The other registers
+drew 75 uW more and the logic 54 uW more; neither was listed, and their
+causes were not established here. ``make power-attribution``, which splits
+such changes by mechanism, stops on the registers that are new in this
+release (``bist_tail``, ``settle_count``) and was not run in another form.
+
 Not run
 -------
 
-No layout was made, so timing, the clock tree, power and the grid were not
-measured with the gates. The path from the ``cfg_*`` pins through the compare
-to ``u_cfg_cg``'s enable is new and is timed only in synthesis. The
-gate-level simulations, scan and the equivalence of a netlist were not run.
-The comparison with 22305de in ``make gating-proof`` gave no answer within
-its limit of 3,600 s, so it is not passed. The expected saving was not
-measured, since no layout with the gates exists.
+When this record was first written no layout had been made, so timing, the
+clock tree, power and the grid were not measured with the gates, the path
+from the ``cfg_*`` pins through the compare to ``u_cfg_cg``'s enable was
+timed only in synthesis, and the gate-level simulations, scan and the
+equivalence of a netlist were not run. Release 1.5 runs all of these in
+``make signoff`` (``runs/release_1_5.rst``). The comparison with 22305de in
+``make gating-proof`` gave no answer within its limit of 3,600 s, so it is
+not passed, and it was not run again for release 1.5.

@@ -123,4 +123,14 @@ both     ac7aa5c                  make signoff exit 2 after 159 minutes, naming 
 both     62d362d, 1.4 build       make gate-check-tests: the late clock case on clkbuf_leaf_46_clk fails with 1,868 bits differing; all fifteen bad inputs fail (release_1_4)
 line     20842f1                  bench 15 of 15, coverage 100 %, mutants 30 of 30 and 18 of 20 with the configuration, derived-constant and BIST gates (clock_gating_groups)
 top      20842f1                  bench 16 of 16, coverage 100 %, mutants 26 of 30 and 17 of 20 with those gates, no new survivor (clock_gating_groups)
+line     8158325 layout           floorplan with the frozen outline: 857,866 um2 synthesized, 53.0% of the core; the first layout of the gated RTL had come out 1,024.38 um tall and the top's macros overlapped (release_1_5)
+top      8158325 layout           global route: tightest area 107% at the lower capture channel's west mouth, one Metal4 edge one track over; five trial layouts 105 to 117%, none adopted (top_congestion_1_5)
+line     8158325 layout           grid session at the peak workload: 37.54 mW for u_line0 against 37.83 mW on release 1.4; make recovery-power: the gated flops' clock pins 404.2 uW less (clock_gating_groups)
+line     9e281e8                  --record, whole run on the release layout: SIGNOFF PASS; sign-off power 11.06 mW (release_1_5)
+top      9e281e8                  --record of size, placement, routing, slack, constrained, exceptions, bench and power on the release layout: sign-off power 56.74 mW (release_1_5)
+line     9e281e8                  make signoff, clean checkout: SIGNOFF PASS 30 passed; --release SIGNOFF PASS 30 passed, 12 minutes (release_1_5)
+top      9e281e8                  make signoff, clean checkout: SIGNOFF OPEN 30 passed, open drc (six tool rows, 34 markers); --release SIGNOFF FAIL on the same rows, 56 minutes; make density-windows PASS (release_1_5)
+both     9e281e8                  make signoff exit 2 after 157 minutes, naming views-check-tests (flat hold at fr_ready set to 0.1 ns lay within the tolerance) and antenna-check-tests (the top strip's pin climbs to Metal4 before its gate); every other own script and bad input passes; peak power 188.98 mW typical (release_1_5)
+both     fbaebe3, 1.5 build       make views-check-tests: the flat hold at fr_ready 0.1 ns below the layout's fails the read-back (0.100 ns optimistic); all thirteen bad inputs fail (release_1_5)
+both     7478358, 1.5 build       make antenna-check-tests: the top's strip on apb_paddr[9], chosen from the DEF, fails the deck with 10 markers (Ant.e_Metal3 among them); all nine bad inputs fail (release_1_5)
 =======  =======================  ==================================================
