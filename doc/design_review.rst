@@ -9,8 +9,8 @@ H1 and H2 come from reading the records of release 1.0, findings H3 to H14
 from reading those of release 1.1 before release 1.2, findings H15 to H27
 from the measurements of the release 1.2 layouts before release 1.3,
 findings H28 and H29 from the release 1.4 layout, finding H30 from the
-clock tree power of release 1.3, and finding H31 from the first layout with
-the clock gates of H30. Each row gives the
+clock tree power of release 1.3, and findings H31 to H33 from the release
+1.5 layouts. Each row gives the
 failing case, its severity, the fix now in the specification, and the
 testbench run or layout check that covers it.
 
@@ -562,3 +562,24 @@ in both columns and orientations.
      - ``make line-check-tests`` (the release 1.5 area keeps the outline,
        and an area at 54.1% stops the floorplan); sign-off ``goals``;
        Release 1.5
+   * - H32
+     - The antenna deck's bad input for the top put a strip on the Metal3 pin
+       of ``apb_paddr[1]``. In the release 1.5 layout that net climbs to Metal4
+       before its gate, so the deck never joined the strip to a gate and
+       passed it, and the check tested nothing.
+     - low
+     - The strip's pin comes from each layout's routed DEF: the case keeps its
+       pin where the net stays on the pin's layer and below, else takes the
+       first such input with the case's prefix, and stops when there is none.
+     - ``make antenna-check-tests`` (the strip fails the deck, and a pin
+       choice with no such input stops); Release 1.5
+   * - H33
+     - The views' bad input set flat timing's hold at ``fr_ready`` to 0.1 ns.
+       The release 1.5 layout gives 0.131 ns there, so the view was only
+       0.031 ns more optimistic than the bad flat figure, within the
+       read-back's tolerance of 0.05 ns, and the check passed it.
+     - low
+     - The bad input lowers the layout's own flat hold at ``fr_ready`` by
+       0.1 ns, twice the tolerance.
+     - ``make views-check-tests`` (the read-back finds the view 0.100 ns
+       optimistic); Release 1.5

@@ -10,33 +10,74 @@ resets and test pins. Ports, registers and their behaviour are in the
 Bowhead-RSD interface document, and the design behind them is in the
 Bowhead-RSD specification.
 
-The block as described here is release 1.4. It keeps the RTL, the partition's
-layout, the outline, pins and supply taps of release 1.3 and lays out the top
-again, so that its global route meets its goal: each capture channel between
-facing macros is one gcell row taller, and the nets that only pass the macro
-column cross over the macros (see SRAM read paths). Release 1.3 laid out both
-levels again to recover area, margin and power. The last hold repair of each
-level is an ECO on sign-off's parasitics, the SRAM read data registers sit at
-the macros' pins, the clock trees are built with buffers only and aim their
-leaves at a slower slew, every input of the top carries an antenna diode, and
-the Activ fill reaches closer to the cells. Each change is described in its
-section below.
+The block as described here is release 1.5. It gates the clocks of the
+partition's configuration registers, the constants derived from them and its
+BIST controller, and lays out both levels again. The outline, the partition's
+outline, the top's pins and supply taps, the constraints and every interface
+timing budget are those of release 1.4; inside the partition's north window
+the placer moved some pins by a few microns. Release 1.4 laid out the top so
+that each capture channel between facing macros is one gcell row taller and
+the nets that only pass the macro column cross over the macros (see SRAM read
+paths). Release 1.3 laid out both levels again to recover area, margin and
+power: the last hold repair of each level is an ECO on sign-off's parasitics,
+the SRAM read data registers sit at the macros' pins, the clock trees are
+built with buffers only and aim their leaves at a slower slew, every input of
+the top carries an antenna diode, and the Activ fill reaches closer to the
+cells. Each change is described in its section below.
 
-The release 1.4 build is ``make signoff`` of commit ac7aa5c from a clean
+The release 1.5 build is ``make signoff`` of commit 9e281e8 from a clean
 checkout. Its partition sign-off passed every check. The top's sign-off passed
 30 checks and stays open on ``drc``, where the kit's density deck flags the
-windows that cross the notch with 33 markers under six rules. These six rules
+windows that cross the notch with 34 markers under six rules. These six rules
 are still the only rows in ``signoff/pending``, and ``make density-windows``
 stands in for them (see Density across the notch). The run records of the
-repository (Release 1.4, Release 1.3) give the verdicts of ``make signoff``
-and ``signoff run --release`` at both levels, their main figures and
-durations.
+repository (Release 1.5, Release 1.4, Release 1.3) give the verdicts of
+``make signoff`` and ``signoff run --release`` at both levels, their main
+figures and durations.
 
 The fill lies in the GDS alone, so the LEF, Liberty, netlist and SPEF views
-and every sign-off figure are those of the routed layouts without fill. A
-figure below comes from ``make signoff`` of ac7aa5c (release 1.4) where the
-text names release 1.4 or gives no release, and from that of 60db6b3 (release
-1.3) where it names release 1.3. The partition's layout is the same in both.
+and every sign-off figure are those of the routed layouts without fill. The
+sections below were written for release 1.4: a figure comes from ``make
+signoff`` of ac7aa5c (release 1.4) where the text names release 1.4 or gives
+no release, and from that of 60db6b3 (release 1.3) where it names release
+1.3. The section Release 1.5 gives the figures that changed with the new
+layouts; where it gives one, it replaces the older figure below.
+
+
+Release 1.5
+===========
+
+The figures come from ``make signoff`` of 9e281e8 (``runs/release_1_5.rst``).
+
+=======================================  ===========================  ===========================
+Figure                                   Release 1.4                  Release 1.5
+=======================================  ===========================  ===========================
+setup at slow, partition / top / flat    +1.328 / +1.307 / +1.305 ns  +1.326 / +1.315 / +1.313 ns
+hold at fast, partition / top / flat     +0.028 / +0.046 / +0.028 ns  +0.032 / +0.036 / +0.031 ns
+shift and capture setup, top and flat    +2.630 / +2.629 ns           +3.246 / +3.246 ns
+capture reset removal, partition / top   +0.069 / +0.119 ns           +0.042 / +0.198 ns
+peak power, typical / fast               190.91 / 239.89 mW           188.98 / 237.53 mW
+a partition, typical / fast              42.57 / 53.49 mW             42.28 / 53.12 mW
+the top's own, typical / fast            20.25 / 25.48 mW             19.52 / 24.59 mW
+grid load, 1.25 x fast                   299.9 mW                     296.9 mW
+worst static drop, total                 1.18% (VSS)                  1.19% (VSS, ``u_line3``)
+highest current density of 70% limit     36.1%                        47.4% (a partition's VDD
+                                                                      Metal1 rail)
+scan shift power, fast                   171.4 mW                     169.8 mW
+partition flops behind a clock gate      89.8%                        95.5%
+top's global route, tightest area        100%, no edge over           107%, one Metal4 edge one
+                                                                      track over; detailed
+                                                                      routing clean
+=======================================  ===========================  ===========================
+
+The new worst path across the partition boundary in flat timing runs from
+the top's shadow register ``u_regs.g_shadow[1].shadow_q[4]`` into
+``u_line1``'s configuration compare and the enable of its new clock gate
+``u_cfg_cg`` (+2.330 ns at slow). A configuration pin of a partition now
+reaches that gate's enable through a compare with the partition's own
+configuration register, so a chip-level path that drives ``cfg_*`` late
+loses its margin there first; the partition's port constraints give it the
+same budget as before.
 
 
 Outline and placement
