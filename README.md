@@ -19,69 +19,76 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Release 1.4 is commit ac7aa5c. From a clean checkout of it, `make signoff`
+Release 1.5 is commit 9e281e8. From a clean checkout of it, `make signoff`
 built both levels to GDS with their fill, ran the sign-off command on the
 partition and then on the top, and ran the project's own scripts, and `signoff
-run --release` followed at both levels (`runs/release_1_4.rst`). The partition
-is signed off: SIGNOFF PASS from `make signoff` and from `--release`, on a
-layout byte for byte that of release 1.3. The top is not. It passes every
-check but `drc`, where the kit's density deck flags the 800 um windows that
-cross the notch, because it counts their part outside the L as empty. Those
-six rules stand in `signoff/pending` as `tool:` rows, as in releases 1.2 and
-1.3, `make density-windows` measures the windows inside the L in their place,
-and the top's run in `make signoff` is SIGNOFF OPEN. Its `--release` run fails
-on the same `drc` items, since a release run allows no open row. One of the
-project's own bad-input tests failed in `make signoff`: the gate check's late
-clock case named a clock buffer that the new top's tree does not have. Commit
-62d362d takes that buffer from each layout's SDF, and `make gate-check-tests`
-then passed on the release build (`runs/runs.rst`). The figures below come
-from those runs unless a row names another. The commits after ac7aa5c add the
-run records, this file and the mended bad input, and none of them changes a
-layout.
+run --release` followed at both levels (`runs/release_1_5.rst`). The partition
+is signed off: SIGNOFF PASS from `make signoff` and from `--release`. The top
+is not. It passes every check but `drc`, where the kit's density deck flags the
+800 um windows that cross the notch, because it counts their part outside the
+L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, tried
+again in this release with the same result, `make density-windows` measures
+the windows inside the L in their place, and the top's run in `make signoff`
+is SIGNOFF OPEN. Its `--release` run fails on the same `drc` items, since a
+release run allows no open row. Two of the project's own bad-input tests
+failed in `make signoff`, since each had been set on an earlier layout: the top's
+antenna strip sat on an input whose net climbs above the strip's layer before
+its gate in the new layout, so the deck passed it, and the views' bad input set
+flat hold at `fr_ready` to 0.1 ns, within the read-back's tolerance of the new
+layout's 0.131 ns. Commits 7478358 and fbaebe3 take both from each layout,
+and on the release build `make views-check-tests` and `make
+antenna-check-tests` then passed, every bad input failing as it must (the
+top's new strip with 10 markers); `make signoff` was not run again. The
+figures below come from those runs unless a row names another. The commits
+after 9e281e8 add the run records, this file and the mended bad inputs, and
+none of them changes a layout.
 
-Release 1.4 keeps the RTL, the partition and the outline of release 1.3 and
-lays the top out again so that its tightest global-route area meets the goal
-of 100%: each channel between facing macros takes one more gcell row from the
-gaps beside the macros, the registers that drive the configuration pins of
-`u_line1` and `u_line2` stand beside the top macro so that their nets cross
-over it, and the strips beside the macro column hold no cells
-(`runs/top_congestion_1_4.rst`). Release 1.3 made the last hold repair of each
-level an ECO on sign-off's parasitics, fenced the SRAM capture registers at
-the macro pins, aimed the clock trees' leaves at a 0.2 ns slew, put an antenna
-diode at every input of the top, gave every pin of the partition's abstract
-its antenna totals, and kept global Activ clear of its minimum.
+Release 1.5 gates the clocks of the partition's configuration registers, the
+constants derived from them and the BIST controller (127 of 2,815 flops left
+on the free-running clock after synthesis, 288 before), keeps the partition's
+frozen outline in its floorplan, and lays both levels out again. The top's
+global route came out at 107% of what detailed routing can fill at the same
+channel mouth where release 1.4 reached 100%, with one Metal4 gcell edge one
+track over (`runs/top_congestion_1_5.rst`). Release 1.4 laid the top out so
+that its capture channels take one more gcell row and the configuration
+registers of the east partitions stand beside the top macro; release 1.3 made
+the last hold repair of each level an ECO on sign-off's parasitics, fenced the
+SRAM capture registers at the macro pins, aimed the clock trees' leaves at a
+0.2 ns slew, put an antenna diode at every input of the top, gave every pin of
+the partition's abstract its antenna totals, and kept global Activ clear of
+its minimum.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.328 ns, top +1.307 ns (top timed on the partition's views; an SRAM read straight into its register at both), TNS 0, every mode; flat +1.305 ns | sign-off `slack`, `make flat-timing` |
-| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.028 ns, top +0.046 ns, flat +0.028 ns, in every mode; capture's reset removal +0.069 ns (partition) and +0.119 ns (top) | sign-off `slack`, `make flat-timing` |
-| Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 623 cells (1.2: 1,936), of which the ECO after routing added 3; partition 165 (1.2: 245) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
+| Core clock, setup at slow corner | 8.695 ns (115 MHz), 0.26 ns uncertainty, 5% OCV | partition WNS +1.326 ns, top +1.315 ns (top timed on the partition's views; an SRAM read straight into its register at both), TNS 0, every mode; flat +1.313 ns | sign-off `slack`, `make flat-timing` |
+| Hold at fast corner | >= 0 with 50 ps uncertainty | partition +0.032 ns, top +0.036 ns, flat +0.031 ns, in every mode; capture's reset removal +0.042 ns (partition) and +0.198 ns (top) | sign-off `slack`, `make flat-timing` |
+| Hold repair | release 1.3: the top's hold cells at most half of release 1.2's, its ECO at most 100 | top 441 cells (1.2: 1,936), of which the ECO after routing added 3; partition 239 (1.4: 165, 1.2: 245), of which 42 before the configuration registers, now clocked through their gate (`runs/release_1_5.rst`) | layout logs, `final/hold_cells.txt` (`runs/hold_eco.rst`) |
 | SRAM read paths | release 1.3: no buffer between a macro's read pin and its capture register | every read pin drives its register directly, within 150 um, at both levels | `make capture-check` (`runs/capture_fences.rst`) |
-| Peak workload power | release 1.3: no rise, savings as listed, within a tenth | 190.91 mW at typical (1.2: 196.22 mW, 1.3: 190.28 mW) and 239.89 mW at fast (246.42 mW) by the grid report's count, a fall of 5.31 mW against 4.77 mW listed (1.11 times, open); release 1.4 lists no saving and rose 0.63 mW in the top's logic at its new placement; sign-off's `power` 11.87 mW a partition, 60.24 mW the top with its partitions | `make grid`, sign-off `power`, `make recovery` (`runs/release_1_4.rst`, `runs/power_attribution_1_3.rst`) |
+| Peak workload power | release 1.3: no rise, savings as listed, within a tenth | 188.98 mW at typical (1.2: 196.22 mW, 1.4: 190.91 mW) and 237.53 mW at fast (1.2: 246.42 mW) by the grid report's count, a fall of 7.24 mW against 7.01 mW listed (4.77 mW in release 1.3 and 2.24 mW for the clock gates of release 1.5), 1.03 times; but the gates saved 1.19 mW of their 2.24, and the top's own logic fell 0.73 mW unlisted; sign-off's `power` 11.06 mW a partition, 56.74 mW the top with its partitions | `make grid`, sign-off `power`, `make recovery-power` (`runs/release_1_5.rst`, `runs/clock_gating_groups.rst`) |
 | APB clock | 50 MHz, asynchronous | met in every mode and corner at the top | sign-off `slack` |
-| Scan shift | 25 MHz | met at both levels and flat (top +2.630 ns, flat +2.629 ns at slow) | sign-off `slack`, `make flat-timing` |
-| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.320 / +0.028 ns, top +2.630 / +0.046 ns, flat +2.629 / +0.028 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
-| Power in scan shift | at most the grid's load, 298.9 mW (1.25 x peak, fast corner) | 171.4 mW at fast, 57% of the load of 299.9 mW; the top's own logic 49.8 mW, 1.56 x its share; grid solved at shift power, worst total drop 0.721% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
+| Scan shift | 25 MHz | met at both levels and flat (top +3.246 ns, flat +3.246 ns at slow) | sign-off `slack`, `make flat-timing` |
+| Scan capture | 25 MHz, one clock pulsed a capture, setup at slow and hold at fast | met at both levels and flat, setup / hold: partition +30.688 / +0.032 ns, top +3.246 / +0.036 ns, flat +3.246 / +0.031 ns | sign-off `slack`, `make flat-timing` (`runs/capture_timing.rst`) |
+| Power in scan shift | at most the grid's load, 296.9 mW (1.25 x peak, fast corner) | 169.8 mW at fast, 57% of the load; the top's own logic 50.1 mW; grid solved at shift power, worst total drop 0.744% (VSS) | `make shift-power` (`runs/shift_power.rst`) |
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
-| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.007 ns setup and +0.003 ns hold (top `func`, `shift` and `capture`), partition `func` +0.004 / +0.016 ns; capture resets within 0.006 ns; every bad input fails | `make views-readback`, `make views-check-tests` |
+| Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.006 ns setup and +0.004 ns hold (top `func`, `shift` and `capture`), partition `func` +0.013 / +0.004 ns; every bad input fails | `make views-readback`, `make views-check-tests` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
 | Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
-| Partition cells | planned 18,000, limit 36,000 | 20,552 synthesized | sign-off `size` |
-| Top cells | planned 11,000 own logic, limit 22,000 | 16,452 synthesized (6,495 registers) | sign-off `size` |
-| Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2 | sign-off `goals` |
+| Partition cells | planned 18,000, limit 36,000 | 20,706 synthesized (2,815 registers, 127 on the free-running clock) | sign-off `size`, `make line-ungated-flops` |
+| Top cells | planned 11,000 own logic, limit 22,000 | 16,396 synthesized (6,495 registers) | sign-off `size` |
+| Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2; the partition's floorplan keeps the frozen outline and stops above 54% of its core (53.0%) | sign-off `goals`, `make line-check-tests` |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | `make top-floorplan-check` |
-| Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route with no gcell edge over, its tightest area at 100% of what detailed routing can fill (release 1.3: 110%); the partition's global route one gcell edge one track over, cleared by detailed routing | flow logs (`runs/top_congestion_1_4.rst`) |
-| DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 33 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
-| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.53%, GatPoly 21.68%, Metal1 to Metal5 36.47 to 42.49%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.5 to 53.7% inside the L (six `tool:` rows, 33 markers); fill keep-outs pass (652,062 shapes on nine layers); global Activ 36.53% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
-| Timing with the fill | setup and hold stay closed | worst setup at slow from +1.305 to +1.218 ns flat and from +1.327 to +1.273 ns in the partition; worst hold at fast from +0.028 to +0.039 ns flat and to +0.036 ns in the partition | `make fill-timing` |
-| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 576.9 s, top with the partitions merged 1,216.8 s; a diode at each of the top's 183 inputs (highest ratio 1,721.5 of 18,000); the LEFs match the routed DEF (top 308 pins, partition 106); the strips of both bad inputs fail the deck (commit 9cb722a) | `make antenna-deck`, `make antenna-ports`, `make views-lef` (`runs/antenna_deck.rst`) |
-| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.18% (VSS, `u_line3`); partition at most 0.155% of its 0.75%, top 1.03% of its 1.25% at `u_line3`'s pins, at 1.25 x the fast corner's 239.9 mW | `make grid` (`runs/grid_report.rst`) |
-| Current density | under 70% of the DC limit | at most 36.1% of the 70% limit (a partition's VSS Metal1 rail) | `make grid` |
+| Routing | no overflow, no violation | 0 detailed-route violations at both levels; the top's global route ends with one Metal4 gcell edge one track over and its tightest area at 107% of what detailed routing can fill (release 1.4: none over, 100%; open); the partition's global route with no edge over and its tightest area at 92% (release 1.4: one edge one track over, 89%) | flow logs (`runs/top_congestion_1_5.rst`) |
+| DRC and LVS | clean, no waiver | partition: 0 DRC items with the main and extra rules, LVS clean; top: LVS clean, 0 DRC items but 34 density markers on windows across the notch (six `tool:` rows) | sign-off `drc`, `lvs` |
+| Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.57%, GatPoly 21.63%, Metal1 to Metal5 36.28 to 42.67%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.1 to 53.8% inside the L (six `tool:` rows, 34 markers); fill keep-outs pass (651,939 shapes on nine layers); global Activ 36.57% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
+| Timing with the fill | setup and hold stay closed | worst setup at slow from +1.313 to +1.268 ns flat and from +1.339 to +1.295 ns in the partition; worst hold at fast from +0.031 to +0.029 ns flat and to +0.033 ns in the partition | `make fill-timing` |
+| Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 631.9 s, top with the partitions merged 1,380.6 s; a diode at each of the top's 183 inputs (highest ratio 1,724.3 of 18,000); the LEFs match the routed DEF; the strips of both bad inputs fail the deck, the top's since its pin is taken from each layout's DEF (commit 7478358; the strip of `make signoff` passed) | `make antenna-deck`, `make antenna-ports`, `make views-lef`, `make antenna-check-tests` (`runs/antenna_deck.rst`, `runs/release_1_5.rst`) |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.19% (VSS, `u_line3`); partition at most 0.205% of its 0.75% (fed at the top's TopVia2), top 1.02% of its 1.25% (VSS, its own cells and macros), at 1.25 x the fast corner's 237.5 mW | `make grid` (`runs/grid_report.rst`) |
+| Current density | under 70% of the DC limit | at most 47.4% of the 70% limit (a partition's VDD Metal1 rail; release 1.4: 36.1%) | `make grid` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles (without delays) | `make gate-xstate` |
 | Memory BIST | all 20 macros | all 20 pass on the routed netlists, `mbist_done` at edge 5,132; with one read bit stuck in a macro of each kind, `mbist_fail` set at its stated edge on RTL and both netlists | `make gate-mbist`, testbench `mbist_faults` |
-| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at both corners: BIST with 0 violations, the 20 chains unchanged in shift, 64,304 captured bits equal to the run without delays; no violation at the slow corner, and every violation at the fast corner at a scan flop's D pin while it takes its scan input (864 in shift, 41,034 in capture) | `make gate` (`runs/release_1_4.rst`) |
+| Gate simulation with delays | BIST, scan shift and capture on the routed chip with the SDF of each corner | all six runs pass at both corners with no timing check fired: BIST, the 20 chains unchanged in shift, 64,304 captured bits equal to the run without delays (release 1.4 counted 864 and 41,034 violations at the fast corner apart, all at a scan flop's D pin in shift) | `make gate` (`runs/release_1_5.rst`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels with no exclusion; the partition's bench plants a faulty macro as the top's does (`runs/partition_macro_faults.rst`) | sign-off `coverage` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | partition 30 of 30 and 18 of 20; top 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Testbench | every run passes | every run passes at both levels, RTL and netlists | sign-off `bench`, `gatesim` |
@@ -89,19 +96,22 @@ its antenna totals, and kept global Activ clear of its minimum.
 Closed: every sign-off check of the partition, and every check of the top
 but the density windows across the notch; timing in every mode and corner at
 both levels and flat, scan capture included; the hold repair, SRAM read path
-and antenna goals of release 1.3; routing, DRC and LVS; fill, the kit's
-antenna deck and the fill's timing; the grid at 1.25 times the new peak
+and antenna goals of release 1.3; detailed routing, DRC and LVS; fill, the
+kit's antenna deck and the fill's timing; the grid at 1.25 times the new peak
 workload and at the shift power; scan and BIST on the routed chip without
 delays, and BIST, scan shift and capture with the delays of both corners;
 coverage, mutants, the frozen outline, and the hand-off views with their
-read-back against sign-off; and, from release 1.4, the top's tightest
-global-route area at 100%. Open: the six `tool:` rows of `signoff/pending`
-(the top's density windows across the notch), the power goal's tenth (the fall
-from release 1.2 is 1.11 times the listed savings, after release 1.4's rise of
-0.63 mW), and the other known weaknesses below. The run table and the records
-of the runs that decided something are in `runs/`, release 1.4 in
-`runs/release_1_4.rst`, release 1.3 in `runs/release_1_3.rst`, the worst paths
-in `runs/worst_paths.rst`.
+read-back against sign-off; and, from release 1.5, the power goal's sum (the
+fall from release 1.2 is 1.03 times the listed savings) with 127 partition
+flops left on the free-running clock. Open: the six `tool:` rows of
+`signoff/pending` (the top's density windows across the notch); the top's
+tightest global-route area, 107% with one gcell edge over, which release 1.4
+had brought to 100% (`runs/top_congestion_1_5.rst`); the clock gates' saving,
+half of what was listed for them; the two bad inputs that passed in `make signoff`
+(mended, and passed on the release build, without a new `make signoff`); and the other known weaknesses below. The run table
+and the records of the runs that decided something are in `runs/`, release
+1.5 in `runs/release_1_5.rst`, release 1.4 in `runs/release_1_4.rst`, release
+1.3 in `runs/release_1_3.rst`, the worst paths in `runs/worst_paths.rst`.
 
 ## Hand-off views
 
@@ -122,15 +132,14 @@ team.
 These were found by reasoning, by probes in simulation, by the own scripts or
 by the sign-off tool, and are not fixed:
 
-* The peak workload's power is 5.31 mW below release 1.2's, 1.11 times the
-  4.77 mW that release 1.3 listed, not within a tenth. Release 1.3 fell by
-  5.94 mW, and the rest was measured afterwards: the registers' output wire at
-  the new placement (-0.55 mW over the chip), their clock pins at the slower
-  leaves (-0.19 mW), and the setup repair's other choices in the logic
-  (`runs/power_attribution_1_3.rst`). Release 1.4 listed no saving and rose by
-  0.63 mW, in the setup repair buffers on busy select nets of the top's
-  logic (+0.33 mW) and in that logic at its new placement (+0.20 mW)
-  (`runs/release_1_4.rst`).
+* The peak workload's power is 7.24 mW below release 1.2's, 1.03 times the
+  7.01 mW listed, but not item by item. The clock gates of release 1.5 saved
+  0.29 mW a partition against 0.56 mW listed: their flops' clock pins gave
+  what was listed, the rebuilt clock tree gave back 40 of the 178 uW listed
+  for its leaves, and the other registers and the logic drew 75 and 54 uW
+  more, for causes not established (`runs/clock_gating_groups.rst`). The
+  top's own logic fell by 0.73 mW at its new layout, which was not listed,
+  after release 1.4 had risen by 0.63 mW there (`runs/release_1_5.rst`).
 * The simulator's timing-check report names no data pin. Where a
   violation's limit fits a scan flop's D pin and another pin, the gate-level
   check places it by a second run of the bench that prints the pins' edges
@@ -152,14 +161,19 @@ by the sign-off tool, and are not fixed:
   and resets are not checked by that step.
 * The partition is 14% and the top's own logic 49% over their planned cell
   counts, within the limits (size table per module in the specification).
-* The top's global route reaches the goal of 100% of what detailed routing
-  can fill with no margin, at the west mouth of the lower capture channel
-  (561.6, 1,267.2) um. Both capture channels end at the west, where the
-  detectors are, and carry the read and write data of two macros each, and
-  some read-back nets between the line counters east of the macro column and
-  the logic west of it still cross the column through them
-  (`runs/top_congestion_1_4.rst`). The partition's global route ends with one
-  gcell edge one track over, and detailed routing clears it at both levels.
+* The top's global route ends with one Metal4 gcell edge one track over and
+  its tightest area at 107% of what detailed routing can fill, at the west
+  mouth of the lower capture channel (561.6, 1,267.2) um, where release 1.4
+  reached 100% with no margin. Both capture channels end at the west, where
+  the detectors are, and carry the read and write data of two macros each;
+  the new layout added timing repair buffers in the channel and address nets
+  through the mouth. Five trial layouts that differ only in placement gave
+  105 to 117% there (`runs/top_congestion_1_5.rst`). Detailed routing ends
+  with no violation. The partition's global route ends with no edge over in
+  release 1.5 (release 1.4: one, cleared by detailed routing).
+* The partition's hold cells rose from 165 to 239 with the clock gates: 42
+  sit before the configuration registers' inputs, whose clock now comes
+  through `u_cfg_cg`, and 131 before the banks' write data (98 before).
 * The hold ECO's margin is 0.02 ns, with 5 ps of padding, on the parasitics
   that sign-off extracts. Fill moved single endpoints by 1 ps in its trials.
   The flow's repair at global route keeps -0.01 ns and repairs outright
@@ -170,13 +184,18 @@ by the sign-off tool, and are not fixed:
   register file east of it. The APB read paths from `apb_paddr` to
   `u_regs.prdata` cross the column (worst +1.944 ns at slow, against a
   period of 20 ns).
-* 288 of the partition's 2,810 flops take the ungated clock in releases 1.3 and 1.4.
-  The RTL now gates 166 of them (configuration registers, constants derived
-  from them, and the BIST controller), which leaves 127 of 2,815 after
-  synthesis, but no layout has been made with the new gates, so the saving of
-  about 0.7 mW a partition estimated in `runs/clock_tree_power.rst` is not
-  measured (`runs/clock_gating_groups.rst`).
-* The top level's drop at 1.25 times the peak is 1.03% against its 1.25% share
+* 127 of the partition's 2,815 flops take the free-running clock after
+  synthesis (288 of 2,810 before release 1.5). The comparison of the gated
+  partition with the one before the gates in `make gating-proof` gives no
+  answer within its hour; the gates' invariants are proved and sign-off's
+  equivalence, bench, coverage and mutants pass (`runs/clock_gating_groups.rst`).
+* Three bad inputs of the own checks depend on the layout: the gate check's
+  late clock buffer, the antenna deck's strip pin and the views' flat hold at
+  `fr_ready` are now taken from each layout's SDF, DEF and flat timing, since
+  values chosen on one layout made the checks test nothing on the next
+  (design review H29, H32 and H33). Other bad inputs may hold such values still;
+  they were not searched for.
+* The top level's drop at 1.25 times the peak is 1.02% against its 1.25% share
   (VSS, the top's own cells), with the memories' power taken from their
   counted accesses and all power at the fast corner drawn at 1.2 V.
 * The Liberty views' output arcs read up to 0.10 ns pessimistic against
@@ -207,17 +226,17 @@ by the sign-off tool, and are not fixed:
 * The kit's 512x64 SRAM layout holds 795 Metal1 pin shapes off the 5 nm grid.
   Sign-off takes the kit's macros as black boxes, so this shows only when the
   top is checked with a partition's GDS inside it (`runs/first_pass.rst`).
-* Global Activ is 36.36% over the L against the 35% minimum, since the Activ
+* Global Activ is 36.57% over the L against the 35% minimum, since the Activ
   fill reaches up to the cells' own shapes at the kit's spacings
   (`runs/fill_density.rst`). `make activ-density` fails below 35.2%.
 * The kit's density deck places its 800 um windows on the bounding box of the
   outline on 189/0 and counts the part of a window outside the L as empty, so
-  it flags the 12 windows that cross the notch (40 markers under AFil.g2 and
-  M1Fil.h to M5Fil.h), which stay open as `tool:` rows. `make
+  it flags the 12 windows that cross the notch (34 markers under AFil.g2 and
+  M1Fil.h to M5Fil.h in release 1.5), which stay open as `tool:` rows. `make
   density-windows` measures those windows inside the L. The global figures
   and every window inside the L pass the deck itself.
-* The top's sign-off `drc` took 3,382 s in `make signoff` with density and
-  the extra rules, and the partition's 1,188 s with the extra rules (release 1.4).
+* The top's sign-off `drc` took 3,448 s in `make signoff` with density and
+  the extra rules, and the partition's 1,129 s with the extra rules (release 1.5).
 * The filled GDS files carry KLayout's write date, so a rerun of a fill stage
   gives a file with other bytes. Sign-off's top run looks for a passing run of
   the partition on the same file, so rerun the partition's drc and lvs after
