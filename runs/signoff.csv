@@ -1,6 +1,6 @@
 name,figure,value
 rsd_line,bench_burst_rate_pct,100
-rsd_line,bench_decode_latency_cycles,47
+rsd_line,bench_decode_latency_cycles,48
 rsd_line,bench_workload_from_ns,34684
 rsd_line,bench_workload_to_ns,54109
 rsd_line,cell_area_um2,389249
@@ -17,7 +17,7 @@ rsd_line,synth_cells,20706
 rsd_line,timed_endpoints,27082
 rsd_line,wire_length_um,1.28028e+06
 rsd_top,bench_burst_rate_pct,100
-rsd_top,bench_decode_latency_cycles,47
+rsd_top,bench_decode_latency_cycles,48
 rsd_top,bench_workload_from_ns,34684
 rsd_top,bench_workload_to_ns,54109
 rsd_top,cell_area_um2,583417
