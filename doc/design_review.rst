@@ -49,8 +49,8 @@ in both columns and orientations.
        cycles after its verdict (54 to 61 with N = 64 and 34 multipliers).
      - high
      - With R1 the decoder never waits. Latency counts from the last byte
-       entering the decoder, 47 cycles at the partition's ports with 34
-       solver multipliers (31 with 51).
+       leaving the deinterleaver, 48 cycles at the partition's ports with 34
+       solver multipliers (32 with 51).
      - every run checks each codeword against 48 cycles and prints
        ``FIGURE decode_latency_cycles``, with a locked goal on its maximum
    * - R3

@@ -645,28 +645,31 @@ Decode latency
 --------------
 
 The decode latency of a codeword runs from the cycle in which its last byte
-enters the decoder (``cw_valid``, ``cw_ready`` and ``cw_last`` inside
-``rsd_line``) to the cycle of ``out_valid`` with its first byte. It is at most 48
-cycles. The last byte enters after its verdict, so this also bounds the time
-from the later of the last byte and the last verdict.
+leaves the deinterleaver (``rsd_dil``'s read data, with the tag store's erased
+and missing flags beside it, at its output) to the cycle of ``out_valid`` with
+its first byte. It is at most 48 cycles. The last byte leaves after its
+verdict, so this also bounds the time from the later of the last byte and the
+last verdict.
 
 ========  ======  ============================================================
 51 mult.  34      Step, in cycles
           mult.
 ========  ======  ============================================================
+1         1       register that hands the byte to the decoder (``cw_data``,
+                  ``cw_valid``)
 2         2       last syndrome update and solver start
 16        32      16 solver iteration slots
 8         8       error evaluator, two coefficients a clock
 4         4       handover, buffer read and Forney pipeline to the decoder's
                   output register
 1         1       partition output stage
-31        47      total at the partition ports
-17        1       margin to the bound of 48
+32        48      total at the partition ports
+16        0       margin to the bound of 48
 ========  ======  ============================================================
 
 The solver runs all 16 slots whatever R and f are, so the latency is the same
 for every codeword. Each slot is one clock at 51 multipliers and two at 34.
-The first four rows are the decoder's own latency, which its unit testbench
+Rows two to five are the decoder's own latency, which its unit testbench
 measures as 46 cycles at 34 multipliers.
 
 At the ports the latency of codeword c on line N is measured, while nothing
@@ -676,23 +679,20 @@ stalls, as
 
    latency = t(fr_data lane N valid with the codeword's first byte)
            - t(dmN_byte accepts stream byte k = cN + N - 1 + L)
-           - INGRESS_CYCLES - FRONT_CYCLES - PORT_DELAY_CYCLES
+           - PORT_DELAY_CYCLES
 
-where k counts from the armed symbol's first byte and the constants are those
-of Fixed delays.
+where k counts from the armed symbol's first byte and ``PORT_DELAY_CYCLES``
+is that of Fixed delays.
 
-A framer stall can leave a line's output one cycle behind long after the
-stall ends. While ``fr_ready`` is low the partition's output stage fills its
-spare entry and the decoder holds its output for a cycle. If the line's output
-then runs without a gap, that cycle is never made up, and a codeword whose
-first byte follows the previous codeword's last byte directly leaves one cycle
-late. The testbench leaves out a codeword that met a stall after its
-releasing byte, or whose predecessor's last byte left at the bound or later,
-so such a codeword is measured at 48 cycles. Of the top's runs only ``stall``
-shows it, once: the first byte of codeword 53 of line 3 (I = 64, D = 3,
-N = 64, 10% input bubbles) leaves 145 cycles after the last cycle with
-``fr_ready`` low, one cycle after codeword 52's last byte, with the line's
-output unbroken in between. Every other run's largest latency is 47 cycles.
+A framer stall delays the codewords behind it. Bytes that leave the
+deinterleaver while the line's output is held wait in the decoder and the
+output stage, and the line makes that time up only in gaps of its output, so
+a codeword can reach ``out_*`` more than 48 cycles after its last byte left
+the deinterleaver, long after ``out_ready`` was last low. The bound of 48
+cycles holds for a codeword that leaves the deinterleaver while no earlier
+byte of its line waits behind a framer stall. The testbench measures only
+such codewords: it leaves out a codeword that met a stall after its releasing
+byte, or whose predecessor's last byte left at the bound or later.
 
 The decoder never waits, so one codeword's output never delays the next
 codeword's start. For N of 64 and more the partition delivers one byte per
@@ -1229,13 +1229,18 @@ Constant               From and to                                      Cycles
 =====================  ===============================================  =========
 ``INGRESS_CYCLES``     acceptance of a byte at ``dmN_byte`` to its      1
                        presentation at ``u_lineN``'s ``in_*``
+``DIL_CYCLES``         acceptance of input byte k = m + L at ``in_*``   3
+                       to deinterleaved byte m at ``rsd_dil``'s output
 ``FRONT_CYCLES``       acceptance of input byte k = m + L at ``in_*``   4
                        to deinterleaved byte m entering the decoder
                        (``cw_valid``)
 ``VD_CYCLES``          acceptance of a symbol's last tone at            6
                        ``dmN_err`` to its verdict at ``u_lineN``'s
                        ``vd_*``
-``PORT_DELAY_CYCLES``  a byte at ``u_lineN``'s ``out_*`` to the same    2
+``MERGE_CYCLES``       a byte at ``u_lineN``'s ``out_*`` to the same    2
                        byte in lane N of ``fr_data``
+``PORT_DELAY_CYCLES``  ``INGRESS_CYCLES`` + ``DIL_CYCLES`` +            6
+                       ``MERGE_CYCLES``, the ports' share of the
+                       decode latency's measure
 =====================  ===============================================  =========
 

@@ -72,7 +72,7 @@ its minimum.
 | Port budgets | demapper 3.1 ns, framer 4.7 ns, APB 9 ns | sign-off `sdc`, `constrained` and `clocks` pass at both levels | sign-off |
 | Views against sign-off | hand-off target: no port group more than 0.05 ns optimistic | at most +0.006 ns setup and +0.004 ns hold (top `func`, `shift` and `capture`), partition `func` +0.013 / +0.004 ns; every bad input fails | `make views-readback`, `make views-check-tests` |
 | Burst rate | 100% of one byte per clock | 100% in the peak workload; 100% at the gap rule's minimum and with verdicts in their deadline cycles | testbench `workload`, unit tests `pairs`, `deadline` |
-| Decode latency | at most 48 cycles | 48 at most over the runs: 47 in every run but `stall`, whose one codeword at 48 follows a framer stall (specification, Decode latency) | testbench, every run |
+| Decode latency | at most 48 cycles, from a codeword's last byte leaving the deinterleaver | 48 in each of the twelve runs (2,498 codewords measured, 316 left out after framer stalls), no margin, as the budget gives at 34 solver multipliers (specification, Decode latency) | testbench, every run; sign-off `bench` of 3f51a38 |
 | Partition cells | planned 18,000, limit 36,000 | 20,706 synthesized (2,815 registers, 127 on the free-running clock) | sign-off `size`, `make line-ungated-flops` |
 | Top cells | planned 11,000 own logic, limit 22,000 | 16,396 synthesized (6,495 registers) | sign-off `size` |
 | Outline | die at most 1,652,000 um2 (partition), 10,707,000 um2 (top) | 1,651,902 and 10,706,806 um2; the partition's floorplan keeps the frozen outline and stops above 54% of its core (53.0%) | sign-off `goals`, `make line-check-tests` |
