@@ -182,9 +182,12 @@ The constants are in the specification (Fixed delays), and the gap between
 bursts and the symbol length are derived there (Write-back, Verdicts). Within
 these rules every line takes one byte a cycle through each burst. A line that
 misses the gap between bursts may hold its input when the symbol table fills,
-a one-byte symbol can cost the next symbol's verdict while the input is held,
-and a line that misses the verdict deadline gets that symbol taken as clean
-and counted.
+a one-byte symbol while the input is held can cost the verdict of the symbol
+two after it (three ahead of the newest accepted one), and a line that misses
+the verdict deadline gets that symbol taken as clean and counted.
+``dmN_byte_first``, ``dmN_byte_last`` and ``dmN_byte_align`` count only in a
+transfer, and ``dmN_err_first`` and ``dmN_err_last`` only with
+``dmN_err_valid``.
 
 
 Registers
@@ -289,8 +292,9 @@ after release               lines disabled, bytes taken and discarded        acc
                                                                              read 0
 ==========================  ===============================================  ===============================================
 
-Both clocks must run during a reset. The two resets may be asserted and
-released together or in any order. After ``presetn`` the register file holds
+Both clocks must run during a reset. ``pclk`` may stop while ``APPLY`` and
+``SNAP`` read 0. The two resets may be asserted and released together or in
+any order. After ``presetn`` the register file holds
 its defaults while the lines keep running, so write the configuration again
 before the next apply, or the apply disables every running line.
 
@@ -343,9 +347,12 @@ because the detector first clears its references. An apply requested while
 ``rst_n`` is low commits at edge 6, so the first tone is taken at edge 521,
 and a symbol whose first tone and first byte come at edge 520 is not armed.
 
-In test mode the synchronizers are bypassed. ``dmN_byte_ready`` and
-``apb_pready`` then rise at edge 1, and the first tone after a waiting apply is
-taken at edge 519.
+In test mode the synchronizers are bypassed, and ``dmN_byte_ready`` and
+``apb_pready`` rise at edge 1. ``test_mode`` = 1 serves scan shift and capture
+only, and the functional ports are not defined then: test mode opens every
+clock gate, so every register that holds through its gate loads on every edge
+(the configuration registers of ``rsd_regs`` take ``pwdata`` at every ``pclk``
+edge, and the statistics counters count at every ``clk`` edge).
 
 Apply under reset
 -----------------
@@ -355,6 +362,10 @@ register and raises the request, (2) the request is synchronized into
 ``clk``, (3) the ``clk`` side captures, (4) commits and raises the
 acknowledge, (5) the acknowledge is synchronized into ``pclk``, which drops
 the request, (6) the ``clk`` side drops the acknowledge, and (7) busy clears.
+Each synchronization takes at most three edges of its clock and every other
+phase one, so with neither reset asserted busy clears at most 7 ``pclk`` and
+9 ``clk`` cycles after the write's edge (218 ns at 50 and 115 MHz). Busy
+for longer means the transfer is stuck.
 
 ==============  =================================================================  ========================================================
 Reset falls in  ``presetn``                                                        ``rst_n``
@@ -377,7 +388,9 @@ The snapshot runs in these phases: (1) the write to ``SNAP`` raises the
 request, (2) the request is synchronized into ``clk``, (3) the counters are
 copied (and cleared with CLEAR) and the acknowledge rises, (4) the ``pclk``
 side captures the copy and drops the request, (5) and (6) the acknowledge
-falls and busy clears.
+falls and busy clears. Counted as for the apply, busy clears at most 7
+``pclk`` and 8 ``clk`` cycles after the write's edge (210 ns at 50 and
+115 MHz) with neither reset asserted.
 
 ==============  ===============================================================  ===============================================================
 Reset falls in  ``presetn``                                                      ``rst_n``

@@ -204,6 +204,9 @@ Mode         ``test_mode``  ``scan_en``  ``mbist_en``  Use
 
 The mode pins are static in each mode and are held by case analysis in the
 sign-off constraints. Change ``mbist_en`` only while ``rst_n`` is low.
+``test_mode`` = 1 serves scan shift and capture only: it opens every clock
+gate, so registers that hold through a gate load on every edge, and the
+functional ports are not defined.
 
 
 Data flow
@@ -255,6 +258,9 @@ demapper is never blocked by it. A line is armed in these steps:
 4. If that ``dmN_byte_first`` has ``dmN_byte_align`` = 1, the symbol is armed.
    Otherwise the trial is dropped and the ingress waits for the next
    ``dmN_err_first``.
+
+The tones of every trial, a dropped one's included, reach the detector and
+step its references. Only a dropped trial's verdict is discarded.
 
 The armed symbol is symbol 0 on both streams. The ingress holds the trial's
 verdict until the symbol is armed and then sends it to the partition as symbol
@@ -618,7 +624,8 @@ solver  2L > R + f                          Uncorrectable from the codeword's
                                             first byte. No byte is changed.
 Chien   the number of roots among t = 0 to  Uncorrectable on the last byte
         N - 1 differs from L, the solver's  only. Earlier bytes may have been
-        length                              changed.
+        length                              changed. A root at the last byte
+                                            is corrected as at any other.
 Forney  Psi'(alpha^t) = 0 at a root         That byte is left unchanged.
                                             Uncorrectable on the last byte
                                             only.

@@ -155,8 +155,9 @@ by the sign-off tool, and are not fixed:
   Two are lost resets that no legal reset shows at a port.
 * Full rate rests on demapper rules that the interface document states and the
   specification derives: symbols of 2 to E bytes, and a gap rule on every two
-  consecutive gaps. A one-byte symbol while the input is held can lose its
-  successor's verdict, and gaps below the rule can fill the symbol table.
+  consecutive gaps. A one-byte symbol while the input is held can lose the
+  verdict of the symbol two after it, and gaps below the rule can fill the
+  symbol table.
 * The equivalence job turns the tool's control rule off, so pulses on clocks
   and resets are not checked by that step.
 * The partition is 14% and the top's own logic 49% over their planned cell
