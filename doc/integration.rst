@@ -41,7 +41,11 @@ sections below were written for release 1.4: a figure comes from ``make
 signoff`` of ac7aa5c (release 1.4) where the text names release 1.4 or gives
 no release, and from that of 60db6b3 (release 1.3) where it names release
 1.3. The section Release 1.5 gives the figures that changed with the new
-layouts; where it gives one, it replaces the older figure below.
+layouts; where it gives one, it replaces the older figure below. Taps, Drop
+and current density, and Power in scan shift give the grid reports of the
+release 1.5 layouts from ``make signoff`` of 3f51a38, which changes only the
+testbench's latency count and its record against 9e281e8 and gave the same
+sign-off figures.
 
 
 Release 1.5
@@ -59,11 +63,6 @@ capture reset removal, partition / top   +0.069 / +0.119 ns           +0.042 / +
 peak power, typical / fast               190.91 / 239.89 mW           188.98 / 237.53 mW
 a partition, typical / fast              42.57 / 53.49 mW             42.28 / 53.12 mW
 the top's own, typical / fast            20.25 / 25.48 mW             19.52 / 24.59 mW
-grid load, 1.25 x fast                   299.9 mW                     296.9 mW
-worst static drop, total                 1.18% (VSS)                  1.19% (VSS, ``u_line3``)
-highest current density of 70% limit     36.1%                        47.4% (a partition's VDD
-                                                                      Metal1 rail)
-scan shift power, fast                   171.4 mW                     169.8 mW
 partition flops behind a clock gate      89.8%                        95.5%
 top's global route, tightest area        100%, no edge over           107%, one Metal4 edge one
                                                                       track over; detailed
@@ -179,27 +178,30 @@ below. The positions are those of the routed top and of the top's sign-off
 configuration.
 
 The drop and current density limits apply at 1.25 times the peak workload's
-power. The workload draws more at the fast corner (239.9 mW, against
-190.9 mW at the typical corner), so ``make grid`` solves the grid at 1.25
-times the fast corner's power, 299.9 mW, drawn from the nominal 1.20 V. The
-currents below are those of its grid report (release 1.4).
+power. The workload draws more at the fast corner (237.5 mW, against
+189.0 mW at the typical corner), so ``make grid`` solves the grid at 1.25
+times the fast corner's power, 296.9 mW, drawn from the nominal 1.20 V. The
+currents and drops below are those of its grid report on the release 1.5
+layouts (``make grid`` in ``make signoff`` of 3f51a38, built from release
+1.5's RTL and scripts; ``runs/grid_report.rst``). A tap's drop is the worst
+total drop, partition included, in the part of the grid that it feeds.
 
-====  ========  =========  ===========  ============  ============
-Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak
-====  ========  =========  ===========  ============  ============
-VDD   168       TopMetal2  30 x 30      35.8          28.7
-VSS   500       TopMetal2  30 x 30      64.1          51.3
-VDD   832       TopMetal2  30 x 30      59.7          47.8
-VSS   1,164     TopMetal2  30 x 30      59.0          47.2
-VDD   1,496     TopMetal2  30 x 30      48.2          38.6
-VSS   1,828     TopMetal2  30 x 30      40.8          32.7
-VDD   2,160     TopMetal2  30 x 30      44.1          35.3
-VSS   2,492     TopMetal2  30 x 30      49.5          39.6
-VDD   2,824     TopMetal2  30 x 30      62.0          49.6
-VSS   3,156     TopMetal2  30 x 30      36.5          29.2
-VDD   sum                               249.9         199.9
-VSS   sum                               249.9         199.9
-====  ========  =========  ===========  ============  ============
+====  ========  =========  ===========  ============  ==========  ===============
+Net   x (um)    Layer      Size (um)    mA at 1.25 x  mA at peak  Drop at 1.25 x
+====  ========  =========  ===========  ============  ==========  ===============
+VDD   168       TopMetal2  30 x 30      35.4          28.3        11.72 mV, 0.977%
+VSS   500       TopMetal2  30 x 30      62.4          49.9        13.79 mV, 1.149%
+VDD   832       TopMetal2  30 x 30      57.5          46.0        12.62 mV, 1.052%
+VSS   1,164     TopMetal2  30 x 30      58.5          46.8        14.32 mV, 1.194%
+VDD   1,496     TopMetal2  30 x 30      48.6          38.9        12.78 mV, 1.065%
+VSS   1,828     TopMetal2  30 x 30      40.0          32.0        13.64 mV, 1.136%
+VDD   2,160     TopMetal2  30 x 30      41.6          33.3        9.09 mV, 0.757%
+VSS   2,492     TopMetal2  30 x 30      47.3          37.9        11.82 mV, 0.985%
+VDD   2,824     TopMetal2  30 x 30      64.3          51.4        13.24 mV, 1.104%
+VSS   3,156     TopMetal2  30 x 30      39.1          31.3        12.17 mV, 1.014%
+VDD   sum                               247.4         197.9
+VSS   sum                               247.4         197.9
+====  ========  =========  ===========  ============  ==========  ===============
 
 Drop and current density
 ------------------------
@@ -208,25 +210,24 @@ The block's drop limit of 2% per rail at 1.25 times the peak power counts from
 the taps, so your grid's drop to the taps is not part of it and must be
 budgeted at chip level. Inside the block the limit is shared as 0.75% in a
 partition and 1.25% from the taps to the partition pins and the top's cells.
-The current density limit is 70%.
+The current density limit is 70%. The figures are those of the same grid
+report.
 
 =====  ======================  ======================  ======================
 Rail   Partition (of 0.75%)    Top (of 1.25%)          Total (of 2%)
 =====  ======================  ======================  ======================
-VDD    1.731 mV, 0.144%        10.404 mV, 0.867%       12.104 mV, 1.009%
-VSS    1.860 mV, 0.155%        12.375 mV, 1.031%       14.194 mV, 1.183%
+VDD    2.21 mV, 0.184%         11.09 mV, 0.925%        13.24 mV, 1.104%
+VSS    2.46 mV, 0.205%         12.18 mV, 1.015%        14.32 mV, 1.194%
 =====  ======================  ======================  ======================
 
-The worst total is on VSS, in the region of the tap at x = 500 um, which
-feeds ``u_line0`` and ``u_line3``. The highest current density is 36.1% of the
-70% limit, in a Metal1 rail of a partition's VSS. The grid report takes each
+The worst total is on VSS, from the taps to ``u_line3``'s cells, in the region
+of the tap at x = 1,164 um, which feeds ``u_line0`` and ``u_line3``. The highest current density is 47.4% of the
+70% limit, in a Metal1 rail of a partition's VDD. The grid report takes each
 memory's power from the Liberty energy of its counted accesses in the workload
-window, which gives a partition 42.6 mW at the typical corner against the
-sign-off command's 11.87 mW for the same run, so its drops are on the safe
-side. Sign-off's own static drop at the workload's power is 0.315 mV (0.026%)
-in a partition and 2.50 mV (0.208%) at the top. Release 1.3 lowered the peak
-workload's power, mostly in the clock trees (see Clocks and resets), and
-release 1.4 raised the top's by 0.63 mW at its new placement.
+window, which gives a partition 42.3 mW at the typical corner against the
+sign-off command's 11.06 mW for the same run, so its drops are on the safe
+side. Sign-off's own static drop at the workload's power is 0.39 mV
+(0.0325%, VDD) in a partition and 2.72 mV (0.2266%, VSS) at the top.
 
 Power in scan shift
 -------------------
@@ -240,17 +241,19 @@ one full load of the longest chain.
 ==================  ==================  ==================
 Part                Shift, fast corner  Grid's load
 ==================  ==================  ==================
-each partition      29.9 to 31.2 mW     66.9 to 67.2 mW
-top's own logic     49.8 mW             31.9 mW
-block               171.4 mW            299.9 mW
+each partition      29.2 to 30.5 mW     66.4 to 66.7 mW
+top's own logic     50.1 mW             30.7 mW
+block               169.8 mW            296.9 mW
 ==================  ==================  ==================
 
-The block draws 57% of the grid's load in shift. The top's own cells and
-macros draw 1.56 times their share, with all 209 clock gates open, so the grid
-is solved again with each level at its shift power. Every drop stays below
-the same drop at the grid's load, 0.627% on VDD and 0.721% on VSS in total
-against 1.009% and 1.183%, and the highest current density is 18.6% of the
-70% limit (release 1.4).
+The figures are those of ``make shift-power`` in ``make signoff`` of 3f51a38
+(the release 1.5 layouts). The block draws 57% of the grid's load in shift.
+The top's own cells and macros draw 1.63 times their share, with all 209
+clock gates open, so the grid is solved again with each level at its shift
+power. Each rail's worst drop stays below the same drop at the grid's load:
+0.637% on VDD and 0.744% on VSS in total, against 1.104% and 1.194%. The
+highest current density in shift is 25.4% of the 70% limit, in a Metal1
+strap of the top's VSS.
 
 You need nothing beyond the shift mode as specified. All 20 chains can shift
 at once at 25 MHz on both clocks. The margin does not allow a faster shift
