@@ -133,4 +133,9 @@ top      9e281e8                  make signoff, clean checkout: SIGNOFF OPEN 30 
 both     9e281e8                  make signoff exit 2 after 157 minutes, naming views-check-tests (flat hold at fr_ready set to 0.1 ns lay within the tolerance) and antenna-check-tests (the top strip's pin climbs to Metal4 before its gate); every other own script and bad input passes; peak power 188.98 mW typical (release_1_5)
 both     fbaebe3, 1.5 build       make views-check-tests: the flat hold at fr_ready 0.1 ns below the layout's fails the read-back (0.100 ns optimistic); all thirteen bad inputs fail (release_1_5)
 both     7478358, 1.5 build       make antenna-check-tests: the top's strip on apb_paddr[9], chosen from the DEF, fails the deck with 10 markers (Ant.e_Metal3 among them); all nine bad inputs fail (release_1_5)
+line     3f51a38                  signoff --only bench --record, latency counted from the deinterleaver's output: 15 of 15, decode latency 48 cycles (release_1_5_1)
+top      3f51a38                  signoff --only bench --record: 16 of 16, decode latency 48 cycles in all twelve runs, 2,498 codewords measured (release_1_5_1)
+line     3f51a38                  make signoff, clean checkout: SIGNOFF PASS 29 passed (lock n/a); --release SIGNOFF PASS 30 passed, 15 minutes (release_1_5_1)
+top      3f51a38                  make signoff, clean checkout: SIGNOFF OPEN 29 passed, open drc (six tool rows, 34 markers); --release SIGNOFF FAIL on the same rows, 76 minutes (release_1_5_1)
+both     3f51a38                  make signoff exit 0 after 206 minutes, every own script and bad input passes; grid at 1.25 x 237.5 mW: worst total 1.194% (VSS), current density 47.4% (release_1_5_1, grid_report)
 =======  =======================  ==================================================

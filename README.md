@@ -19,29 +19,26 @@ clocking), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-Release 1.5 is commit 9e281e8. From a clean checkout of it, `make signoff`
-built both levels to GDS with their fill, ran the sign-off command on the
-partition and then on the top, and ran the project's own scripts, and `signoff
-run --release` followed at both levels (`runs/release_1_5.rst`). The partition
-is signed off: SIGNOFF PASS from `make signoff` and from `--release`. The top
-is not. It passes every check but `drc`, where the kit's density deck flags the
-800 um windows that cross the notch, because it counts their part outside the
-L as empty. Those six rules stand in `signoff/pending` as `tool:` rows, tried
-again in this release with the same result, `make density-windows` measures
-the windows inside the L in their place, and the top's run in `make signoff`
-is SIGNOFF OPEN. Its `--release` run fails on the same `drc` items, since a
-release run allows no open row. Two of the project's own bad-input tests
-failed in `make signoff`, since each had been set on an earlier layout: the top's
-antenna strip sat on an input whose net climbs above the strip's layer before
-its gate in the new layout, so the deck passed it, and the views' bad input set
-flat hold at `fr_ready` to 0.1 ns, within the read-back's tolerance of the new
-layout's 0.131 ns. Commits 7478358 and fbaebe3 take both from each layout,
-and on the release build `make views-check-tests` and `make
-antenna-check-tests` then passed, every bad input failing as it must (the
-top's new strip with 10 markers); `make signoff` was not run again. The
-figures below come from those runs unless a row names another. The commits
-after 9e281e8 add the run records, this file and the mended bad inputs, and
-none of them changes a layout.
+Release 1.5.1 is commit 3f51a38: release 1.5 (9e281e8) with the testbench
+counting the decode latency from the codeword's last byte leaving the
+deinterleaver, as the requirement does (`runs/release_1_5_1.rst`). Its RTL,
+constraints and layout scripts are release 1.5's. From a clean checkout of it,
+`make signoff` built both levels to GDS with their fill, ran the sign-off
+command on the partition and then on the top, and ran the project's own
+scripts and bad inputs; it ended with exit 0, every level and script passed,
+in 206 minutes. `signoff run --release` followed at both levels. The
+partition is signed off: SIGNOFF PASS from `make signoff` and from
+`--release`. The top is not. It passes every check but `drc`, where the kit's
+density deck flags the 800 um windows that cross the notch, because it counts
+their part outside the L as empty. Those six rules stand in `signoff/pending`
+as `tool:` rows, `make density-windows` measures the windows inside the L in
+their place, and the top's run in `make signoff` is SIGNOFF OPEN. Its
+`--release` run fails on the same `drc` items, since a release run allows no
+open row. Every sign-off figure equals the record of release 1.5's layouts in
+`runs/signoff.csv` but the decode latency, now 48 cycles. The figures below
+come from the runs of release 1.5 (`runs/release_1_5.rst`) unless a row names
+another; the latency, grid and shift-power figures come from `make signoff`
+of 3f51a38. The commits after 3f51a38 change documents and run records only.
 
 Release 1.5 gates the clocks of the partition's configuration registers, the
 constants derived from them and the BIST controller (127 of 2,815 flops left
@@ -82,8 +79,8 @@ its minimum.
 | Density and fill | the kit's density rules over the L, judged at the top: global 35 to 55% Activ, at least 15% GatPoly, 35 to 60% Metal1 to Metal5, 25 to 70% TopMetal1 and TopMetal2, and 800 um windows | global rules all pass in the top's sign-off (Activ 36.57%, GatPoly 21.63%, Metal1 to Metal5 36.28 to 42.67%, TopMetal1 33.53%, TopMetal2 56.88%); every window inside the L passes the deck; the 12 windows across the notch, flagged by the deck, measure 35.1 to 53.8% inside the L (six `tool:` rows, 34 markers); fill keep-outs pass (651,939 shapes on nine layers); global Activ 36.57% by the own check (at least 35.2%) | sign-off `drc` with density, `make density-windows`, `make fill-check`, `make activ-density` (`runs/fill_density.rst`) |
 | Timing with the fill | setup and hold stay closed | worst setup at slow from +1.313 to +1.268 ns flat and from +1.339 to +1.295 ns in the partition; worst hold at fast from +0.031 to +0.029 ns flat and to +0.033 ns in the partition | `make fill-timing` |
 | Kit's antenna deck | 0 markers at both levels; antenna areas on every pin of both LEFs; release 1.3: every top input at most 90% of its ratio | 0 markers in 31 rules, filled partition 631.9 s, top with the partitions merged 1,380.6 s; a diode at each of the top's 183 inputs (highest ratio 1,724.3 of 18,000); the LEFs match the routed DEF; the strips of both bad inputs fail the deck, the top's since its pin is taken from each layout's DEF (commit 7478358; the strip of `make signoff` passed) | `make antenna-deck`, `make antenna-ports`, `make views-lef`, `make antenna-check-tests` (`runs/antenna_deck.rst`, `runs/release_1_5.rst`) |
-| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.19% (VSS, `u_line3`); partition at most 0.205% of its 0.75% (fed at the top's TopVia2), top 1.02% of its 1.25% (VSS, its own cells and macros), at 1.25 x the fast corner's 237.5 mW | `make grid` (`runs/grid_report.rst`) |
-| Current density | under 70% of the DC limit | at most 47.4% of the 70% limit (a partition's VDD Metal1 rail; release 1.4: 36.1%) | `make grid` |
+| Static IR drop | 2% per rail at 1.25 x peak power (0.75% partition, 1.25% top at that power) | worst total 1.194% (VSS, taps to `u_line3`'s cells, region of the tap at x = 1,164 um), VDD 1.104%; partition at most 0.205% of its 0.75% (fed at the top's TopVia2), top 1.015% of its 1.25% (VSS, its own cells and macros), at 1.25 x the fast corner's 237.5 mW; each tap's current and drop in the record | `make grid` in `make signoff` of 3f51a38, release 1.5 layouts (`runs/grid_report.rst`) |
+| Current density | under 70% of the DC limit | at most 47.4% of the 70% limit (a Metal1 rail of a partition's VDD) | `make grid` in `make signoff` of 3f51a38 (`runs/grid_report.rst`) |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide and 50 um long | no violation on the routed top | `make top-tm2-final` |
 | Scan | every chain shifts, no chain on a synchronizer's first stage | 4 chains in the partition, 20 at the chip, all shift a pattern unchanged | `make gate` |
 | Control outputs after reset | never unknown | 33 known in all 400 cycles (without delays) | `make gate-xstate` |
@@ -101,16 +98,17 @@ kit's antenna deck and the fill's timing; the grid at 1.25 times the new peak
 workload and at the shift power; scan and BIST on the routed chip without
 delays, and BIST, scan shift and capture with the delays of both corners;
 coverage, mutants, the frozen outline, and the hand-off views with their
-read-back against sign-off; and, from release 1.5, the power goal's sum (the
+read-back against sign-off; the decode latency, 48 cycles from the
+deinterleaver's output, at the bound; and, from release 1.5, the power goal's sum (the
 fall from release 1.2 is 1.03 times the listed savings) with 127 partition
 flops left on the free-running clock. Open: the six `tool:` rows of
 `signoff/pending` (the top's density windows across the notch); the top's
 tightest global-route area, 107% with one gcell edge over, which release 1.4
 had brought to 100% (`runs/top_congestion_1_5.rst`); the clock gates' saving,
-half of what was listed for them; the two bad inputs that passed in `make signoff`
-(mended, and passed on the release build, without a new `make signoff`); and the other known weaknesses below. The run table
-and the records of the runs that decided something are in `runs/`, release
-1.5 in `runs/release_1_5.rst`, release 1.4 in `runs/release_1_4.rst`, release
+half of what was listed for them; and the other known weaknesses below. The
+run table and the records of the runs that decided something are in `runs/`,
+release 1.5.1 in `runs/release_1_5_1.rst`, release 1.5 in
+`runs/release_1_5.rst`, release 1.4 in `runs/release_1_4.rst`, release
 1.3 in `runs/release_1_3.rst`, the worst paths in `runs/worst_paths.rst`.
 
 ## Hand-off views
